@@ -1,0 +1,81 @@
+# Hogback-TSC top: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 30000
+
+[limits]
+ir_drop_pct = 2.0
+
+[timing]
+max_slew_ns = 0.070
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "bus_clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "bus_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.port]]
+name = ["op*", "rsp*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["l1_*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["bus_in*", "bus_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[goal]]
+figure = "bench_ops_per_cycle"
+min = 3.0
+
+[[goal]]
+figure = "bench_pop_latency_cycles"
+max = 10
