@@ -12,7 +12,7 @@ package tsc_pkg;
   localparam int NUM_LANES = 4;
 
   // scan chains
-  localparam int SLICE_SCAN_CHAINS = 4;
+  localparam int SLICE_SCAN_CHAINS = 8;
   localparam int TOP_CLK_SCAN_CHAINS = 24;
   localparam int TOP_BUS_SCAN_CHAINS = 2;
   localparam int SCAN_CHAINS = NUM_SLICES * SLICE_SCAN_CHAINS + TOP_CLK_SCAN_CHAINS + TOP_BUS_SCAN_CHAINS;

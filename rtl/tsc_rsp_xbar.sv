@@ -1,0 +1,117 @@
+// Response crossbar
+module tsc_rsp_xbar
+  import tsc_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_sync_n,
+
+  // slice answers
+  input  logic [NUM_SLICES-1:0]             slice_rsp_valid,
+  output logic [NUM_SLICES-1:0]             slice_rsp_ready,
+  input  logic [NUM_SLICES-1:0][1:0]        slice_rsp_lane,
+  input  logic [NUM_SLICES-1:0][39:0]       slice_rsp_data,
+
+  // config answer
+  input  logic                              cfg_answer_valid,
+  input  logic [1:0]                        cfg_answer_lane,
+  input  logic [39:0]                       cfg_answer_data,
+  output logic                              cfg_answer_taken,
+  output logic                              cfg_answer_done,
+
+  // response lanes
+  output logic [NUM_LANES-1:0]              rsp_valid,
+  input  logic [NUM_LANES-1:0]              rsp_ready,
+  output logic [NUM_LANES-1:0][39:0]        rsp_data
+);
+
+  localparam int SOURCES = NUM_SLICES + 1;
+
+  logic [NUM_SLICES-1:0]                  head_valid;
+  logic [NUM_SLICES-1:0][1:0]             head_lane;
+  logic [NUM_SLICES-1:0][39:0]            head_data;
+  logic [NUM_SLICES-1:0]                  skid_valid;
+  logic [NUM_SLICES-1:0][1:0]             skid_lane;
+  logic [NUM_SLICES-1:0]                  pop;
+  logic [NUM_SLICES-1:0]                  incoming;
+  logic [NUM_SLICES-1:0]                  next_valid;
+  logic [NUM_SLICES-1:0][1:0]             next_lane;
+  logic                                   cfg_next_valid;
+  logic [NUM_LANES-1:0][SOURCES-1:0]      request;
+  logic [NUM_LANES-1:0][SOURCES-1:0]      grant;
+  logic [SOURCES-1:0][39:0]               source_data;
+  logic [NUM_LANES-1:0]                   config_sent;
+
+  // receive buffers
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_buffer
+    tsc_rsp_buffer u_buffer (
+      .clk        (clk),
+      .rst_sync_n (rst_sync_n),
+      .in_valid   (slice_rsp_valid[s]),
+      .in_ready   (slice_rsp_ready[s]),
+      .in_lane    (slice_rsp_lane[s]),
+      .in_data    (slice_rsp_data[s]),
+      .pop        (pop[s]),
+      .head_valid (head_valid[s]),
+      .head_lane  (head_lane[s]),
+      .head_data  (head_data[s]),
+      .skid_valid (skid_valid[s]),
+      .skid_lane  (skid_lane[s])
+    );
+  end
+
+  // pop every buffer whose head is granted to a lane
+  always_comb begin
+    pop = '0;
+    cfg_answer_taken = 1'b0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      pop = pop | grant[l][NUM_SLICES-1:0];
+      cfg_answer_taken = cfg_answer_taken | grant[l][NUM_SLICES];
+    end
+  end
+
+  // Work out each buffer's head after this edge, from registered state and
+  // the slice's registered valid, so the lane grant can be registered in
+  // the same cycle in which the answer enters the buffer.
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      incoming[s] = slice_rsp_valid[s] & slice_rsp_ready[s];
+      if (pop[s]) begin
+        next_valid[s] = skid_valid[s] | incoming[s];
+        next_lane[s] = skid_valid[s] ? skid_lane[s] : slice_rsp_lane[s];
+      end else begin
+        next_valid[s] = head_valid[s] | incoming[s];
+        next_lane[s] = head_valid[s] ? head_lane[s] : slice_rsp_lane[s];
+      end
+    end
+    cfg_next_valid = cfg_answer_valid & !cfg_answer_taken;
+  end
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        request[l][s] = next_valid[s] && next_lane[s] == 2'(l);
+      end
+      request[l][NUM_SLICES] = cfg_next_valid && cfg_answer_lane == 2'(l);
+    end
+  end
+
+  assign source_data = {cfg_answer_data, head_data};
+
+  // lane arbiters and port registers
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
+    tsc_rsp_lane u_lane (
+      .clk         (clk),
+      .rst_sync_n  (rst_sync_n),
+      .request     (request[l]),
+      .source_data (source_data),
+      .grant       (grant[l]),
+      .rsp_valid   (rsp_valid[l]),
+      .rsp_ready   (rsp_ready[l]),
+      .rsp_data    (rsp_data[l]),
+      .config_sent (config_sent[l])
+    );
+  end
+
+  assign cfg_answer_done = |config_sent;
+
+endmodule
