@@ -155,7 +155,7 @@ Top ports
      - 0 and 0 in function, 1 and 1 in scan shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - ``SCAN_CHAINS`` (58)
+     - ``SCAN_CHAINS`` (90)
      - ``clk`` or ``bus_clk``
      - scan chains, see `Test ports`_
 
@@ -450,11 +450,11 @@ open. The chains invert, since the scan flops have only an inverted output.
 
    * - Bits of ``scan_in`` and ``scan_out``
      - Chains
-   * - ``4s`` to ``4s + 3``
+   * - ``8s`` to ``8s + 7``
      - slice s, ``clk``
-   * - 32 to 55
+   * - 64 to 87
      - the top's own ``clk`` registers
-   * - 56 to 57
+   * - 88 to 89
      - the top's ``bus_clk`` registers
 
 Slice boundary
@@ -478,7 +478,7 @@ a two-entry buffer to take one transfer a cycle.
      - core clock and raw core reset (synchronized in the slice)
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
-     - 1, 1, 4, 4
+     - 1, 1, 8, 8
      - test
    * - ``req_valid``, ``req_ready``
      - in, out
@@ -563,9 +563,14 @@ a two-entry buffer to take one transfer a cycle.
    * - ``quiet``
      - out
      - 1
-     - no op in the input buffer, the pipeline or the answer path, and no
-       spill or refill in progress
+     - no op in the input buffer, the pipeline or the answer path, no
+       spill or refill in progress, and no spill write unacknowledged
 
 ``quiet`` is 0 from the cycle after a ``req`` transfer until that op has
 left the answer path, so a 1 seen two cycles or more after the last
-transfer means that every op sent to the slice has completed.
+transfer means that every op sent to the slice has completed. It is 0 in
+reset, while ``all_idle`` is 1. ``cfg_widths`` and ``cfg_enable`` are
+registered at the slice's pins and must change only while the slice is
+quiet, which the config decoder ensures. A slice drops a config op or a
+reserved opcode that reaches it, without an answer. ``spill_data`` is 0
+while a refill read is presented.

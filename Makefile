@@ -1,0 +1,41 @@
+# Hogback-TSC build
+
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+include flow/top.mk
+include tb/bench.mk
+-include model/model.mk
+
+LINT_FILES := rtl/tsc_pkg.sv $(sort $(filter-out rtl/tsc_pkg.sv,$(wildcard rtl/*.sv))) \
+  macros/fakeram7_128x64.sv macros/fakeregfile_64x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: help lint test ci ci-signoff ci-flow
+
+help:
+	@echo "make test        lint, and every testbench run in both simulators"
+	@echo "make ci          what continuous integration runs"
+	@echo "make model       the protocol and pipeline models (outside CI)"
+	@echo "make slice-place the slice through placement; see flow/flow.mk"
+	@echo "make top-place   the top through placement; see flow/top.mk"
+
+# lint both levels
+lint:
+	@echo "lint: tsc_slice"
+	@verilator --lint-only -Wall -Wno-fatal --top-module tsc_slice $(LINT_FILES) 2>&1 | grep -E '^%(Error|Warning)' | head -40; \
+	  verilator --lint-only -Wno-fatal --top-module tsc_slice $(LINT_FILES)
+	@echo "lint: tsc_top"
+	@verilator --lint-only -Wno-fatal --top-module tsc_top $(LINT_FILES)
+
+test: lint bench bench-poppy
+
+# sign-off's source checks, each group in a folder of its own
+CI_SIGNOFF := build/signoff-ci
+ci-signoff:
+	signoff run signoff/tsc_slice.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/tsc_slice
+	signoff run signoff/tsc_top.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/tsc_top
+
+# the slice through global placement, its equivalence, early sign-off and floorplan check
+ci-flow: slice-place slice-equiv-placed slice-early slice-check-floorplan top-synth top-early
+
+ci: test ci-signoff ci-flow

@@ -1,0 +1,345 @@
+Hogback-TSC specification
+=========================
+
+Hogback-TSC is the ray-traversal stack cache of a GPU shader core. It holds
+the traversal stacks of up to 512 ray queries as a base node offset per ray
+plus variable-length signed deltas, packed into 64-bit lines, and it moves
+the bottom of deep stacks to the L1 and back without help from the
+traversal unit. It is built on ASAP7 and closed at the SS corner (0.63 V,
+100 C) at 900 MHz, with a 5% end-of-life slowdown on every cell delay on top
+of 5% on-chip variation.
+
+What you see at the ports (formats, op outcomes, ordering, resets and the
+L1 protocol) is given in the Hogback-TSC interface document. This page
+gives the design behind it: levels, units, pipelines, floorplan, clocking,
+power and test, with the main sizes and margins derived.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Content
+   * - top
+     - ``tsc_top``
+     - 1
+     - crossbars, configuration decoder, L1 arbiter, refill reorder queue,
+       bus pipeline
+   * - slice
+     - ``tsc_slice``
+     - ``NUM_SLICES`` = 8
+     - 64 rays: context macro, four line banks, working register and codec,
+       spill controller
+
+The slice is hardened once and placed eight times. It takes no parameter,
+so every copy is the same layout.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Setup / hold uncertainty
+   * - core
+     - ``clk``
+     - 1.111 ns
+     - 10 ns
+     - 33 ps / 8 ps
+   * - L2 return bus
+     - ``bus_clk``
+     - 1.25 ns, asynchronous to ``clk``
+     - 10 ns
+     - 38 ps / 8 ps
+
+In ``func`` both ``scan_en`` and ``test_mode`` are 0, and in ``shift`` both
+are 1. No signal crosses between ``clk`` and ``bus_clk``, so the only
+asynchronous inputs are the two reset pins.
+
+Each reset pin passes a two-flop synchronizer in its own domain, on both
+edges, and every other register has a synchronous reset or none. The
+handshake outputs are gated by the synchronizer output, which is a
+register, so they switch only on a clock edge and their path to the port is
+timed. A slice has its own synchronizer for ``rst_n``. The top and a slice
+can therefore leave reset one cycle apart. This is safe because each side's
+valid and ready are 0 while that side is in reset, so no transfer crosses
+the boundary until both are out of it.
+
+Operations
+----------
+
+A stack op names a ray by a 9-bit ID. Ray ``id`` lives in slice
+``id mod NUM_SLICES`` as local ray ``id div NUM_SLICES``. The ops are
+resume, push1, push2, pop and suspend. Config ops write the delta-width
+table, the spill base and the slice enables. Their formats and outcomes are
+in the interface document.
+
+Each stack entry is a 2-bit width code at its low end and a delta from the
+base. The width table gives ``w0 < w1 < w2`` and ``w3`` is 29, so every
+delta fits and small negative deltas fit a narrow code. A line holds 63 bits
+of entries below a sentinel 1, so it holds at least two entries. A push and a
+pop each change the top line by one funnel shift, and a push2 changes at
+most two lines.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - request crossbar
+     - ``tsc_op_xbar``
+     - a skid register on each op lane; a request queue of four ops for each
+       slice, which takes up to two ops a cycle in acceptance order; marks
+       invalid ray IDs; holds the lanes behind a config op
+   * - response crossbar
+     - ``tsc_rsp_xbar``
+     - a two-entry receive buffer for each slice, and for each response lane
+       a round-robin arbiter over the slices and a skid register
+   * - config decoder
+     - ``tsc_cfg_decode``
+     - drains the slices, checks the refusal rules, writes the registers and
+       answers
+   * - L1 arbiter
+     - ``tsc_l1_arb``
+     - merges the slices' spill writes and refill reads along the spine as a
+       pipelined chain, allocates tags, adds the spill base, keeps the count
+       of outstanding requests through a warm reset
+   * - refill reorder queue
+     - ``tsc_refill_rob``
+     - eight 256-bit entries allocated in request order, filled in any
+       order, delivered in order
+   * - bus pipeline
+     - ``tsc_bus_pipe``
+     - two flop stages on ``bus_clk``
+
+The SRAM macros, the clock gate cell and the reset synchronizer stand behind
+the wrappers ``tsc_bank_ram`` (``fakeram7_128x64``), ``tsc_ctx_ram``
+(``fakeregfile_64x64``), ``tsc_clock_gate`` (``ICGx1``) and
+``tsc_reset_sync``.
+
+Slice units
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Storage
+   * - input buffer
+     - eight ops; an op stays in it until it leaves E, so that stalls 3
+       and 4 can flush younger ops and issue them again
+   * - context
+     - one ``fakeregfile_64x64`` (one read and one write port): base,
+       top-line index, bit offset and spill count of each ray
+   * - ray state
+     - 64 x 2 flops: idle, active, suspended
+   * - line banks
+     - four ``fakeram7_128x64`` (single port), each with a one-entry write
+       buffer
+   * - working register and codec
+     - the top line and the line below it, with a funnel-shift decoder and
+       re-encoder
+   * - spill controller
+     - a one-group spill buffer, the refill in progress, and the count of
+       unacknowledged spill writes (at most two)
+   * - response path
+     - an output register and a queue of two answers
+
+The context word holds the base offset (29 bits), the top-line index (10
+bits), the bit offset of the top line (6 bits) and the number of groups in
+the L1 (8 bits).
+
+Line ``i`` of local ray ``r`` is held in bank ``(i + r) mod 4`` at entry
+``2r + (i div 4) mod 2``. A ray thus has eight resident lines in two groups
+of four, one line of each group in each bank, and fresh stacks of
+neighbouring rays start in different banks.
+
+Slice pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - I
+     - the op leaves the input buffer; the context read address is the
+       local ray
+   * - C
+     - context data arrives (218 ps access), replaced on a ray match by
+       stage W or by the last context write (W+1); the addresses of the top
+       line and the line below are formed
+   * - R
+     - both lines are read from their banks, unless a bypass will replace
+       them; a write-buffer hit or a ray match in W replaces lines and
+       context; the line below gets its fill position; the push entry, its
+       code and its size are formed from the offsets and the base
+   * - E
+     - decode or encode in the working register, which replaces the R data
+       when the op ahead is on the same ray; bit offset update and overflow
+       check; the pop result
+   * - W
+     - up to two edited lines go to their banks' write buffers; the
+       context is written and kept one more cycle as W+1; a pop that
+       stepped down reads the next lower line (the window read)
+
+The answer is registered at the end of E, so ``rsp_valid`` of the slice
+rises four cycles after the op crossed the slice boundary.
+
+The same-ray loop runs from E to E: the working register, the bit offset
+and the overflow check close in one cycle, and nothing else is in that
+loop. Bypasses take only registered values, so no E output reaches a macro
+pin in the same cycle. A write to the line that a write buffer already holds
+overwrites it, and a buffer drains on the next cycle in which its bank is not
+read. When a pop steps into the line below, the next lower line is read on
+the following cycle, ahead of the op in C, so a run of pops on one ray keeps
+one op a cycle.
+
+These are the stalls:
+
+1. The op in C needs a bank that stage W must drain a write buffer into
+   in that cycle, that the window read uses for another word, or that a
+   spill read or refill write uses: one cycle. A window read of the same
+   word is shared.
+2. A spill or refill beat reads or writes all four banks: one cycle.
+3. A push that opens a third group while the spill buffer is still full:
+   the push and every younger op are flushed, and issued again from the
+   input buffer once the spill buffer is free (about five cycles after the
+   L1 arbiter takes the old group).
+4. A pop whose next line is in the L1: the pop completes and answers, the
+   younger ops are flushed, and the slice issues nothing until the refill
+   of up to two groups has been written. A refill read waits until every
+   spill write of its slice is acknowledged, every write buffer has
+   drained and stage W is empty. The refill rewrites the ray's context.
+5. A full answer path: every stage holds.
+
+A sixth, rare stall freezes every stage for one cycle when a spilling push
+must itself drain a write buffer into a bank that its spill read uses.
+This is a departure from the list above, kept because it arises only at a
+spill and costs one cycle.
+
+L1 protocol
+-----------
+
+A request is a 256-bit write (spill) or a read (refill) of one group, with a
+6-bit tag whose top bit is a reset epoch. The L1 answers every request once,
+in any order. The block never reads a group whose write is not
+acknowledged, so the L1 need not order requests to one address.
+
+A warm core reset alone must not forget the requests in flight. Had it
+cleared the count of outstanding requests, an old spill write still queued
+in the L1 could land on a group written again after release, and after two
+resets the one-bit epoch would be back at its old value and accept an old
+read answer for a reused tag. The count and the epoch therefore survive a
+warm reset. After release the L1 arbiter takes and drops the old answers and
+sends nothing until the count is 0. Only a cold reset (``rst_n`` low for 32
+cycles or more) clears them, and you must apply one at power-up and with
+any reset of the L1. Ops are accepted during the drain, and only a push that
+must spill or a pop that must refill waits for it.
+
+Configuration
+-------------
+
+A config op takes effect only after every op accepted before it has
+completed, and the op lanes are held until it is answered. The decoder knows
+this from each slice's ``quiet`` flag, which is 0 from the cycle after an op
+reaches the slice until its answer has left, and during a spill or refill.
+Because the flag is registered and the op crosses a registered boundary, the
+decoder waits until every request queue and boundary register is empty and
+then reads ``quiet`` no earlier than two cycles after the last transfer. Only
+then are the ``all_idle`` flags current, and the refusal rules are applied
+to them. Without this wait, a resume still inside a slice is missed: the
+slice would be disabled with an active ray in it.
+
+Latency and throughput
+----------------------
+
+A pop without refill passes the op skid register, the slice request queue,
+stages I, C, R, E and W, the receive buffer and arbiter of the response
+crossbar, and the response skid register. That is 9 cycles from the
+handshake on ``op<n>`` to ``rsp<n>_valid``, one under the limit of 10.
+
+With four lanes and eight slices, an op meets another op for the same slice
+in about a third of the cycles, and the request queue takes two ops a cycle
+to absorb that. A slice takes one op a cycle and sends one answer a cycle:
+the receive buffer in the response crossbar covers the round trip of the
+registered ``rsp_ready``, so a run of pops on one ray is not halved. The
+target is 3.0 ops a cycle on the testbench's traversal workload.
+
+Timing
+------
+
+The SDC derates cell delays late by 1.1025 (5% on-chip variation times the
+5% aging slowdown) and early by 0.95, nets by 1.05 and 0.95, and the SRAM
+macros, which have a typical view only, by 1.155 and 0.90. Maximum
+transition is 70 ps on signal nets and 40 ps on clock paths. Every
+timing exception has a written reason and, inside one clock, a proof or a
+testbench assertion.
+
+Port budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay (``func``)
+     - Clock
+   * - ``op*``, ``rsp*``
+     - 445 ps
+     - ``clk``
+   * - ``l1_*``
+     - 555 ps
+     - ``clk``
+   * - ``bus_in``, ``bus_out``
+     - 500 ps
+     - ``bus_clk``
+   * - every port in ``shift``
+     - 2.5 ns
+     - its shift clock
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
+5 fF. LVT is the main threshold flavour (flops, clock tree and bulk logic),
+RVT and SLVT are allowed, and SLVT stays at or under 25% of the cells.
+
+Clocks, power and layers
+------------------------
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the top's
+power grid, and the slices take power on M6 pins. Clock trunks above the
+last-level buffers run on M5 and M6 in a slice and on M6 and M7 at the top.
+
+The insertion delay through the hierarchy must stay within 595 ps to every
+flop and the skew within 100 ps per domain, both read with the sign-off
+derates. The trees are built to about 320 ps at the top and 190 ps in a
+slice, 510 ps in all, which reads about 562 ps with the 1.1025 cell derate
+and leaves 33 ps. The skew is split as 40 ps inside a slice and 60 ps
+between the slices and the top. The top balances its own flops against the
+mean arrival at the slices' flops (slice pin arrival plus the slice's own
+insertion), not against the slice pins.
+
+The static IR drop limit of 3% is split as 2% at the top, fed at bump points
+on M9, and 1% in a slice, fed at its M6 pins. Each bank counts 1.5 mW and
+each context macro 0.4 mW. These figures rest on typical-only SRAM views,
+so power and drop are estimates.
+
+Test
+----
+
+Full scan replaces every flop but the reset synchronizers' with SDFH cells,
+which have an inverted output only, so the chains invert. Chains never mix
+clocks, each slice has its own eight chains, and no chain is longer than 500
+flops. The top has 24 chains on ``clk`` and 2 on ``bus_clk``. Clock gates
+are ``ICGx1`` cells behind ``tsc_clock_gate``, with the test enable driven
+by ``scan_en | test_mode``.

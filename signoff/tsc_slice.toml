@@ -1,0 +1,35 @@
+include = "signoff/tsc_slice.limits.toml"
+design = "designs/tsc_slice.json"
+
+[files]
+synth = "build/tsc_slice/synth/tsc_slice.v"
+def = "build/tsc_slice/final/tsc_slice.def"
+gds = "build/tsc_slice/final/tsc_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tsc_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsc_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the raw core reset enters the slice's own two-flop synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
