@@ -57,7 +57,6 @@ module tsc_slice
   logic [1:0]                head_lane;
   logic [OFFSET_BITS-1:0]    head_offset_a;
   logic [OFFSET_BITS-1:0]    head_offset_b;
-  logic                      transfer;
   logic                      queue_empty;
 
   // pipeline control
@@ -135,7 +134,7 @@ module tsc_slice
   logic                       e_valid;
   logic [LOCAL_RAY_BITS-1:0]  e_local_ray;
   logic                       e_new_base_valid;
-  logic [OFFSET_BITS-1:0]     e_new_base;
+  logic [OFFSET_BITS-1:0]     e_next_base;
   logic                       answer;
   logic [1:0]                 answer_lane;
   logic [39:0]                answer_data;
@@ -187,6 +186,7 @@ module tsc_slice
 
   // outputs before the reset gate
   logic ready_q;
+  logic idle_inside;
   logic response_valid;
   logic request_valid;
 
@@ -259,7 +259,6 @@ module tsc_slice
     .issue          (issue),
     .commit         (commit),
     .rewind         (kill),
-    .transfer       (transfer),
     .empty          (queue_empty)
   );
 
@@ -273,6 +272,7 @@ module tsc_slice
   tsc_slice_context u_context (
     .clk                (clk),
     .rst_n              (rst_sync_n),
+    .freeze             (freeze),
     .read_ray           (head_local_ray),
     .issue              (issue),
     .issue_opcode       (head_opcode),
@@ -411,7 +411,7 @@ module tsc_slice
     .e_valid          (e_valid),
     .e_new_base_valid (e_new_base_valid),
     .e_local_ray      (e_local_ray),
-    .e_new_base       (e_new_base),
+    .e_next_base      (e_next_base),
     .r_valid          (r_valid),
     .r_opcode         (r_opcode),
     .r_ray_id         (r_ray_id),
@@ -474,7 +474,7 @@ module tsc_slice
     .e_valid          (e_valid),
     .e_local_ray      (e_local_ray),
     .e_new_base_valid (e_new_base_valid),
-    .e_new_base       (e_new_base),
+    .e_next_base      (e_next_base),
     .kill             (kill),
     .commit           (commit),
     .refill_start     (refill_start),
@@ -546,6 +546,7 @@ module tsc_slice
   tsc_slice_response u_response (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .test_enable (test_enable),
     .answer      (answer),
     .answer_lane (answer_lane),
     .answer_data (answer_data),
@@ -562,12 +563,14 @@ module tsc_slice
   assign rsp_valid = response_valid & rst_sync_n;
   assign spill_valid = request_valid & rst_sync_n;
 
-  // registered quiet flag
+  // registered quiet flag, with the valid pin on the last select
+  assign idle_inside = !(!queue_empty | c_valid | r_valid | e_valid | w_valid | last_w_valid | response_busy | controller_busy | spill_wait);
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       quiet <= 1'b0;
     end else begin
-      quiet <= !(transfer | !queue_empty | c_valid | r_valid | e_valid | w_valid | last_w_valid | response_busy | controller_busy | spill_wait);
+      quiet <= req_valid ? (idle_inside & !ready_q) : idle_inside;
     end
   end
 

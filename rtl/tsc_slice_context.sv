@@ -4,6 +4,7 @@ module tsc_slice_context
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       freeze,
 
   // stage I
   input  logic [LOCAL_RAY_BITS-1:0]  read_ray,
@@ -66,12 +67,16 @@ module tsc_slice_context
   logic        c_first;
 
   logic        last_write_valid;
-  logic [LOCAL_RAY_BITS-1:0] last_write_ray;
   logic [63:0] last_write_data;
 
   logic [2:0]  below_low;
   logic        below_exists;
   logic        bypassed;
+
+  logic        r_match;
+  logic        e_match;
+  logic        w_match;
+  logic        last_write_match;
 
   // context macro, read in stage I
   tsc_ctx_ram u_context (
@@ -118,8 +123,28 @@ module tsc_slice_context
   end
 
   always_ff @(posedge clk) begin
-    last_write_ray <= write_ray;
     last_write_data <= write_data;
+  end
+
+  // Compare the rays that the stages will hold after this edge, so that the
+  // bypass selects and the read skips in C wait for no compare. An issue
+  // comes only in an advancing cycle, and the late issue and freeze only
+  // select among compares of flops.
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      r_match <= c_local_ray == read_ray;
+      e_match <= r_local_ray == read_ray;
+      w_match <= e_local_ray == read_ray;
+    end else if (freeze) begin
+      r_match <= r_local_ray == c_local_ray;
+      e_match <= e_local_ray == c_local_ray;
+      w_match <= w_local_ray == c_local_ray;
+    end else begin
+      r_match <= 1'b1;
+      e_match <= r_local_ray == c_local_ray;
+      w_match <= e_local_ray == c_local_ray;
+    end
+    last_write_match <= issue ? (write_ray == read_ray) : (write_ray == c_local_ray);
   end
 
   // bypass from W and W+1
@@ -127,10 +152,10 @@ module tsc_slice_context
 
   always_comb begin
     context_data = c_first ? macro_data : held_data;
-    if (last_write_valid && last_write_ray == c_local_ray) begin
+    if (last_write_valid && last_write_match) begin
       context_data = last_write_data;
     end
-    if (w_valid && w_local_ray == c_local_ray) begin
+    if (w_valid && w_match) begin
       context_data = w_data;
     end
   end
@@ -147,7 +172,7 @@ module tsc_slice_context
   assign c_spilled = context_data[52:45];
 
   // skip reads that a bypass from E or W will replace
-  assign bypassed = (r_valid & (r_local_ray == c_local_ray)) | (e_valid & (e_local_ray == c_local_ray));
+  assign bypassed = (r_valid & r_match) | (e_valid & e_match);
 
   // bank addressing of the top line and the line below
   assign below_low = c_top_index[2:0] - 3'd1;

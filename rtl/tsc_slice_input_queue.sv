@@ -28,7 +28,6 @@ module tsc_slice_input_queue
   input  logic                      issue,
   input  logic                      commit,
   input  logic                      rewind,
-  output logic                      transfer,
   output logic                      empty
 );
 
@@ -37,17 +36,19 @@ module tsc_slice_input_queue
 
   // An op stays here until it leaves stage E, so a flushed op can be issued again.
   logic [3:0] write_pointer;
+  logic [3:0] write_carry;
   logic [3:0] read_pointer;
   logic [3:0] retire_pointer;
   logic [3:0] retire_pointer_next;
   logic [3:0] used;
   logic       ready_q;
+  logic       transfer;
   logic       room_after_transfer;
   logic       room_without_transfer;
-  logic [3:0] write_pointer_stay;
-  logic [3:0] write_pointer_step;
-  logic       ready_stay;
-  logic       ready_step;
+  (* keep *) logic [3:0] write_pointer_stay;
+  (* keep *) logic [3:0] write_pointer_step;
+  (* keep *) logic       ready_stay;
+  (* keep *) logic       ready_step;
 
   logic [ENTRY_BITS-1:0] entry [ENTRIES];
   logic [ENTRY_BITS-1:0] incoming;
@@ -65,8 +66,12 @@ module tsc_slice_input_queue
 
   // The valid pin only selects between next states worked out from flops,
   // since the input stage has little more than a flop setup of the period.
+  // Step the pointer by the bits that an increment toggles, worked out from
+  // the flops. The next values are kept as wires because synthesis otherwise
+  // folds the valid pin back into the increment and the reset.
+  assign write_carry = {&write_pointer[2:0], &write_pointer[1:0], write_pointer[0], 1'b1};
   assign write_pointer_stay = rst_n ? write_pointer : 4'd0;
-  assign write_pointer_step = rst_n ? write_pointer + 4'd1 : 4'd0;
+  assign write_pointer_step = rst_n ? write_pointer ^ write_carry : 4'd0;
   assign ready_stay = rst_n & room_without_transfer;
   assign ready_step = rst_n & room_after_transfer;
 

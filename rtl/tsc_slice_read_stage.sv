@@ -49,7 +49,7 @@ module tsc_slice_read_stage
   input  logic                        e_valid,
   input  logic                        e_new_base_valid,
   input  logic [LOCAL_RAY_BITS-1:0]   e_local_ray,
-  input  logic [OFFSET_BITS-1:0]      e_new_base,
+  input  logic [OFFSET_BITS-1:0]      e_next_base,
 
   // to stage E
   output logic                        r_valid,
@@ -77,13 +77,13 @@ module tsc_slice_read_stage
   localparam logic [1:0] BELOW_ABSENT = 2'd0;
   localparam logic [1:0] BELOW_VALID = 2'd1;
 
-  logic [OFFSET_BITS-1:0]     r_offset_b;
   logic [OFFSET_BITS-1:0]     r_base;
   logic [TOP_LINE_BITS-1:0]   r_top_index;
   logic [BIT_OFFSET_BITS-1:0] r_bit_offset;
   logic [GROUP_BITS-1:0]      r_spilled;
 
   logic                       same_ray;
+  logic                       ray_ahead;
   logic [TOP_LINE_BITS-1:0]   below_index;
   logic [1:0]                 top_bank;
   logic [1:0]                 below_bank;
@@ -94,12 +94,12 @@ module tsc_slice_read_stage
   logic [LINE_BITS-1:0]       read_below_line;
   logic [BIT_OFFSET_BITS-1:0] read_below_offset;
   logic                       new_base;
+  logic                       c_same_ray;
+  logic [OFFSET_BITS-1:0]     c_push_base;
   logic [OFFSET_BITS-1:0]     delta_a;
   logic [OFFSET_BITS-1:0]     delta_b;
-  logic [OFFSET_BITS-1:0]     delta_a_read;
-  logic [OFFSET_BITS-1:0]     delta_b_read;
-  logic [OFFSET_BITS-1:0]     delta_a_ahead;
-  logic [OFFSET_BITS-1:0]     delta_b_ahead;
+  logic [OFFSET_BITS-1:0]     delta_a_base;
+  logic [OFFSET_BITS-1:0]     delta_b_base;
   logic [OFFSET_BITS-1:0]     delta_a_resume;
   logic [OFFSET_BITS-1:0]     delta_b_resume;
 
@@ -134,7 +134,6 @@ module tsc_slice_read_stage
       r_invalid <= c_invalid;
       r_lane <= c_lane;
       r_offset_a <= c_offset_a;
-      r_offset_b <= c_offset_b;
       r_base <= c_base;
       r_top_index <= c_top_index;
       r_bit_offset <= c_bit_offset;
@@ -151,6 +150,13 @@ module tsc_slice_read_stage
       same_ray <= 1'b0;
     end else if (!freeze) begin
       same_ray <= e_valid & (e_local_ray == c_local_ray);
+    end
+  end
+
+  // Likewise the op in E was in R while this op was in C.
+  always_ff @(posedge clk) begin
+    if (!freeze) begin
+      ray_ahead <= r_local_ray == c_local_ray;
     end
   end
 
@@ -232,16 +238,24 @@ module tsc_slice_read_stage
 
   // Push entries use the base that the op will see in E. Subtract from every
   // candidate base and select late, since the select waits for the ray compares.
-  assign new_base = e_new_base_valid & (e_local_ray == r_local_ray);
+  // The differences are taken in C: from the base that the op ahead leaves
+  // in W, or from its own context, and from the offset of a resume just
+  // ahead, which applies only if that resume finds its ray idle in E.
+  assign c_same_ray = e_valid & (e_local_ray == c_local_ray);
+  assign c_push_base = c_same_ray ? e_next_base : c_base;
 
-  assign delta_a_read = r_offset_a - r_base;
-  assign delta_b_read = r_offset_b - r_base;
-  assign delta_a_ahead = r_offset_a - w_base;
-  assign delta_b_ahead = r_offset_b - w_base;
-  assign delta_a_resume = r_offset_a - e_new_base;
-  assign delta_b_resume = r_offset_b - e_new_base;
-  assign delta_a = new_base ? delta_a_resume : (same_ray ? delta_a_ahead : delta_a_read);
-  assign delta_b = new_base ? delta_b_resume : (same_ray ? delta_b_ahead : delta_b_read);
+  always_ff @(posedge clk) begin
+    if (!freeze) begin
+      delta_a_base <= c_offset_a - c_push_base;
+      delta_b_base <= c_offset_b - c_push_base;
+      delta_a_resume <= c_offset_a - r_offset_a;
+      delta_b_resume <= c_offset_b - r_offset_a;
+    end
+  end
+
+  assign new_base = e_new_base_valid & ray_ahead;
+  assign delta_a = new_base ? delta_a_resume : delta_a_base;
+  assign delta_b = new_base ? delta_b_resume : delta_b_base;
 
   tsc_slice_encoder u_encode_a (
     .delta  (delta_a),

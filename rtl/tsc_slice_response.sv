@@ -2,6 +2,7 @@
 module tsc_slice_response (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        answer,
   input  logic [1:0]  answer_lane,
@@ -19,53 +20,74 @@ module tsc_slice_response (
   logic        read_slot;
   logic        write_slot;
   logic [1:0]  count;
+  logic        pending;
+  logic [1:0]  level;
+  logic        head;
   logic        waiting;
+  logic        offered;
   logic [41:0] next_output;
-  logic [41:0] held_output;
+  logic        output_load;
+  logic        output_clock;
+  logic        full_kept;
 
-  // next state when the output is taken and when it is kept
-  logic        valid_taken;
-  logic        valid_kept;
-  logic [1:0]  count_taken;
-  logic [1:0]  count_kept;
-  logic        read_taken;
-  logic        read_kept;
-  logic        write_taken;
-  logic        write_kept;
-
-  assign waiting = count != 2'd0;
-  assign next_output = waiting ? slot[read_slot] : {answer_lane, answer_data};
-  assign held_output = rsp_valid ? {rsp_lane, rsp_data} : next_output;
-
-  // Work out both outcomes of the output handshake, so rsp_ready only selects
-  // between them in front of the flops. An empty output takes the next answer
-  // either way.
-  assign valid_taken = rst_n & (waiting | answer);
-  assign valid_kept = rst_n & (rsp_valid | waiting | answer);
-  assign count_taken = rst_n ? count + {1'b0, answer & waiting} - {1'b0, waiting} : 2'd0;
-  assign count_kept = rst_n ? (rsp_valid ? count + {1'b0, answer} : count + {1'b0, answer & waiting} - {1'b0, waiting}) : 2'd0;
-  assign read_taken = rst_n & (read_slot ^ waiting);
-  assign read_kept = rst_n & (read_slot ^ (waiting & !rsp_valid));
-  assign write_taken = rst_n & (write_slot ^ (answer & waiting));
-  assign write_kept = rst_n & (write_slot ^ (answer & (waiting | rsp_valid)));
+  // Every answer enters a slot, also one that goes straight to the output.
+  // The entry that the output took at the last edge still counts in count
+  // and is dropped here, so the slots never wait for the ready pin.
+  assign level = count - {1'b0, pending};
+  assign head = read_slot ^ pending;
+  assign waiting = level != 2'd0;
+  assign offered = waiting | answer;
+  assign next_output = waiting ? slot[head] : {answer_lane, answer_data};
 
   always_ff @(posedge clk) begin
-    rsp_valid <= rsp_ready ? valid_taken : valid_kept;
-    count <= rsp_ready ? count_taken : count_kept;
-    read_slot <= rsp_ready ? read_taken : read_kept;
-    write_slot <= rsp_ready ? write_taken : write_kept;
-    {rsp_lane, rsp_data} <= rsp_ready ? next_output : held_output;
+    if (!rst_n) begin
+      count <= 2'd0;
+      read_slot <= 1'b0;
+      write_slot <= 1'b0;
+    end else begin
+      count <= level + {1'b0, answer};
+      read_slot <= head;
+      write_slot <= write_slot ^ answer;
+    end
   end
 
-  // Every answer is written into the free slot, so the slots never wait for the pin.
   always_ff @(posedge clk) begin
     if (answer) begin
       slot[write_slot] <= {answer_lane, answer_data};
     end
   end
 
-  // Stage E stops while both slots are taken.
-  assign full = count == 2'd2;
+  // The ready pin only selects between next values worked out from flops,
+  // and gates the clock of the output data, since the port leaves the slice
+  // little more than a flop setup of the period.
+  assign full_kept = rsp_valid & ((level == 2'd2) | ((level == 2'd1) & answer));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      pending <= 1'b0;
+      full <= 1'b0;
+    end else begin
+      rsp_valid <= rsp_ready ? offered : (rsp_valid | offered);
+      pending <= rsp_ready ? offered : (!rsp_valid & offered);
+      full <= !rsp_ready & full_kept;
+    end
+  end
+
+  // load the output register whenever it is empty or taken
+  assign output_load = !rsp_valid | rsp_ready;
+
+  tsc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (test_enable),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    {rsp_lane, rsp_data} <= next_output;
+  end
+
   assign busy = rsp_valid | (count != 2'd0);
 
 endmodule

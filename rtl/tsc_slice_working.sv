@@ -47,7 +47,7 @@ module tsc_slice_working
   output logic                        e_valid,
   output logic [LOCAL_RAY_BITS-1:0]   e_local_ray,
   output logic                        e_new_base_valid,
-  output logic [OFFSET_BITS-1:0]      e_new_base,
+  output logic [OFFSET_BITS-1:0]      e_next_base,
   output logic                        kill,
   output logic                        commit,
   output logic                        refill_start,
@@ -276,7 +276,7 @@ module tsc_slice_working
 
   // A resume of an idle ray sets the base that a push right behind it encodes against.
   assign e_new_base_valid = e_valid & is_resume & !dropped & ray_idle;
-  assign e_new_base = e_offset_a;
+  assign e_next_base = next_base;
 
   // pop: the code in bits 1:0 gives the entry size
   assign pop_code = in_top_line[1:0];
