@@ -129,6 +129,7 @@ module tsc_slice
   logic [4:0]                 r_size_b;
   logic [LOCAL_RAY_BITS-1:0]  state_ray;
   logic [1:0]                 flop_state;
+  logic                       c_ray_busy;
 
   // stage E
   logic                       e_valid;
@@ -301,6 +302,8 @@ module tsc_slice
     .w_top_index        (w_top_index),
     .w_bit_offset       (w_bit_offset),
     .w_spilled          (w_spilled),
+    .w_state            (w_state),
+    .c_ray_busy         (c_ray_busy),
     .write_enable       (context_write),
     .write_ray          (context_write_ray),
     .write_data         (context_write_data),
@@ -367,6 +370,8 @@ module tsc_slice
     .rst_n        (rst_sync_n),
     .read_ray     (state_ray),
     .read_state   (flop_state),
+    .c_ray        (c_local_ray),
+    .c_busy       (c_ray_busy),
     .write_enable (w_valid & !freeze & w_state_change),
     .write_ray    (w_local_ray),
     .write_state  (w_state),

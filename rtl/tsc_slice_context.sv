@@ -39,6 +39,10 @@ module tsc_slice_context
   input  logic [TOP_LINE_BITS-1:0]   w_top_index,
   input  logic [BIT_OFFSET_BITS-1:0] w_bit_offset,
   input  logic [GROUP_BITS-1:0]      w_spilled,
+  input  logic [1:0]                 w_state,
+
+  // state flop of the ray in C
+  input  logic                       c_ray_busy,
 
   // context write, from stage W or the refill
   input  logic                       write_enable,
@@ -72,6 +76,7 @@ module tsc_slice_context
   logic [2:0]  below_low;
   logic        below_exists;
   logic        bypassed;
+  logic        ray_busy;
 
   logic        r_match;
   logic        e_match;
@@ -174,14 +179,18 @@ module tsc_slice_context
   // skip reads that a bypass from E or W will replace
   assign bypassed = (r_valid & r_match) | (e_valid & e_match);
 
+  // An idle ray's context may never have been written, since no reset clears
+  // the macro, so it drives no bank read. No op on an idle ray uses its lines.
+  assign ray_busy = (w_valid & w_match) ? (w_state != RAY_IDLE) : c_ray_busy;
+
   // bank addressing of the top line and the line below
   assign below_low = c_top_index[2:0] - 3'd1;
   assign below_exists = (c_top_index != 10'd0) & (c_top_index != {c_spilled, 2'b00});
 
-  assign read_top = c_valid & !bypassed & (c_bit_offset != 6'd0);
+  assign read_top = c_valid & !bypassed & ray_busy & (c_bit_offset != 6'd0);
   assign read_top_bank = c_top_index[1:0] + c_local_ray[1:0];
   assign read_top_address = {c_local_ray, c_top_index[2]};
-  assign read_below = c_valid & !bypassed & below_exists;
+  assign read_below = c_valid & !bypassed & ray_busy & below_exists;
   assign read_below_bank = below_low[1:0] + c_local_ray[1:0];
   assign read_below_address = {c_local_ray, below_low[2]};
 

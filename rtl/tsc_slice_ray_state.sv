@@ -6,6 +6,8 @@ module tsc_slice_ray_state
   input  logic                      rst_n,
   input  logic [LOCAL_RAY_BITS-1:0] read_ray,
   output logic [1:0]                read_state,
+  input  logic [LOCAL_RAY_BITS-1:0] c_ray,
+  output logic                      c_busy,
   input  logic                      write_enable,
   input  logic [LOCAL_RAY_BITS-1:0] write_ray,
   input  logic [1:0]                write_state,
@@ -27,6 +29,7 @@ module tsc_slice_ray_state
   end
 
   assign read_state = state[read_ray];
+  assign c_busy = busy[c_ray];
 
   always_comb begin
     for (int ray = 0; ray < RAYS_PER_SLICE; ray++) begin
