@@ -124,6 +124,41 @@ Top units
      - ``tsc_bus_pipe``
      - two flop stages on ``bus_clk``
 
+The request crossbar keeps acceptance order per slice, which is stricter
+than the order per ray that the interface promises. Each lane's two slots
+carry registered relation bits against every slot of the other lanes
+("older than me" and "older and for the same slice, or a config"), set when
+an op is accepted and moved with it. A lane's head goes to its slice's queue
+when no older op of the same slice waits in another lane, no older config
+waits anywhere, and the queue has room. This keeps slice-number compares off
+the dispatch path. A blocked head blocks its own lane.
+
+The L1 arbiter grants one slice a cycle, never the same slice twice in a
+row, one cycle ahead of the transfer, so the write slot or reorder-queue
+entry is reserved with the grant. The granted request travels flop to flop
+along its half of the spine into a two-entry merge buffer at the centre, and
+then to a two-entry skid register at the north pins, where the spill base is
+added. ``l1_rsp_ready`` is 1 whenever the top is out of reset, and answers
+are captured at the pins and decoded in the next cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Depth
+   * - op lane (head and skid)
+     - 2
+   * - request queue of a slice (head and body)
+     - 4, written up to twice a cycle
+   * - receive buffer of a slice
+     - 2
+   * - response lane output
+     - 3
+   * - L1 merge buffer, L1 port skid
+     - 2, 2
+   * - refill reorder queue
+     - 8 groups
+
 The SRAM macros, the clock gate cell and the reset synchronizer stand behind
 the wrappers ``tsc_bank_ram`` (``fakeram7_128x64``), ``tsc_ctx_ram``
 (``fakeregfile_64x64``), ``tsc_clock_gate`` (``ICGx1``) and
@@ -258,9 +293,13 @@ this from each slice's ``quiet`` flag, which is 0 from the cycle after an op
 reaches the slice until its answer has left, and during a spill or refill.
 Because the flag is registered and the op crosses a registered boundary, the
 decoder waits until every request queue and boundary register is empty and
-then reads ``quiet`` no earlier than two cycles after the last transfer. Only
-then are the ``all_idle`` flags current, and the refusal rules are applied
-to them. Without this wait, a resume still inside a slice is missed: the
+then reads ``quiet`` no earlier than two cycles after the last transfer. In
+the RTL a slice counts as drained when its queue and boundary register are
+empty, no op has crossed for three cycles, and a registered copy of its
+``quiet`` is 1, and every slice must show this for four cycles in a row.
+Only then are the ``all_idle`` flags current, and the refusal rules are
+applied to them. The op lanes close on the edge after a config is accepted
+and open again two edges after its answer leaves the response port. Without this wait, a resume still inside a slice is missed: the
 slice would be disabled with an active ray in it.
 
 Latency and throughput
@@ -343,3 +382,47 @@ clocks, each slice has its own eight chains, and no chain is longer than 500
 flops. The top has 24 chains on ``clk`` and 2 on ``bus_clk``. Clock gates
 are ``ICGx1`` cells behind ``tsc_clock_gate``, with the test enable driven
 by ``scan_en | test_mode``.
+
+Model checking
+--------------
+
+Two Murphi models check the L1 protocol and the slice pipeline before and
+beside the RTL (``make model``, outside CI, about five minutes on eight
+threads). They check ownership, data, order and deadlock, and each
+counterexample is kept as a directed case for the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - Leaves out
+   * - L1 protocol
+     - two slices, one ray each spilling and refilling two groups, a
+       two-entry reorder queue, an L1 of six requests answering in any order
+     - addresses and the spill base, more than two slices, a deeper
+       reorder queue
+   * - slice pipeline
+     - two rays, lines of exactly two entries, groups of two lines, four
+       banks with write buffers, one-entry answer path
+     - resume, suspend and ray states, config, the input buffer, invalid
+       IDs, the line limit, wider lines, four-line groups, two-group
+       refills, a second spill of one ray, starvation, the codec
+
+The models settled these rules:
+
+- The count of outstanding L1 requests rises when the L1 accepts a request
+  and falls at every answer, dropped or not. During the drain after a warm
+  reset every answer is dropped, whatever its epoch. The epoch alone fails
+  after two warm resets, and a count cleared by every reset lets an old
+  write land on new data after one.
+- A refill read waits until every spill write of its slice is acknowledged
+  and the spill buffer is empty. Without the wait the read can overtake the
+  write in the L1.
+- When stage W writes a bank whose write buffer holds another line, that
+  buffer drains in the same cycle, and an op in C that reads the bank waits
+  one cycle (stall 1). Without the forced drain a buffered line is lost
+  when C keeps the bank busy.
+- The spill read of all four banks waits one cycle while W needs a forced
+  drain. The RTL reads in W's first cycle and freezes on that conflict, the
+  sixth stall above.

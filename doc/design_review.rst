@@ -1,0 +1,181 @@
+Hogback-TSC design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later from the same two
+documents. Each finding below comes with its failing case, its severity,
+the fix that the design carries or the reason for none, and the test or run
+that covers it. Bench runs are named by their plusargs (``test=...``), and
+a run counts only where it passes in the project's own runs. The status
+column names the run that showed the figure.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The context bypass from R, E and W misses an op on the same ray four
+       ops later, since the two-port macro has no write-through; the line
+       bypass misses at distance two. A push is lost.
+     - serious
+     - C bypasses from W and from a last-context-write register (W+1); R
+       takes lines and context from W on a ray match; the ray matches are
+       registered a cycle early.
+     - ``test=same_ray`` (same ray at distances 1 to 5 with other rays
+       between, push then pop); the slice pipeline model
+   * - DR-2
+     - A bypass from E into C's bank addressing puts the one-cycle loop, a
+       mux and the macro setup onto the bank pins.
+     - serious
+     - Bypasses take only registered values; distance 1 stays inside the
+       E-to-E loop.
+     - Placed slice timing: worst path into the bank and context pins and
+       the E-to-E loop (runs/ record of the first slice placement)
+   * - DR-3
+     - A same-ray push stream stalls on every op because the write buffer
+       never drains; every fresh stack starts in bank 0.
+     - serious
+     - Bank reads that a bypass replaces are skipped; a write to the
+       buffered line overwrites it; banks rotate by ray.
+     - ``test=same_ray`` (1,000 back-to-back pushes then pops on one ray,
+       one op accepted every cycle)
+   * - DR-4
+     - One full-width entry a line makes a run of pops empty a line every
+       cycle, so the ray gets one op in two or three cycles and a pop
+       answers in 11.
+     - serious
+     - Entries are LSB-aligned below a sentinel with ``w3`` = 29, so a line
+       holds two; the next lower line is read the cycle after a step-down.
+     - ``test=same_ray`` (pops over full-width entries, one op a cycle,
+       latency within 10); the slice pipeline model
+   * - DR-5
+     - A push2 across a line boundary changes two lines, but W wrote one.
+     - serious
+     - W writes up to two lines into two banks' write buffers.
+     - ``test=same_ray`` (push2 at every bit offset of the top line, then
+       pops)
+   * - DR-6
+     - A pop on lane 1 overtakes an older push of the same ray waiting in
+       lane 2's skid register.
+     - serious
+     - The request queues take ops in acceptance order, lane index only
+       within one cycle; the crossbar keeps age bits per lane slot.
+     - ``test=backpressure`` (one ray's ops spread over four lanes under
+       contention, checked against the reference model)
+   * - DR-7
+     - A width-table or spill-base write is accepted while rays are
+       suspended, so stored and spilled stacks decode wrongly.
+     - serious
+     - Both writes are refused unless every ray is idle; disabling a slice
+       with a non-idle ray is refused; each slice exports ``all_idle``.
+     - ``test=config`` (config writes with active, suspended and spilled
+       rays; refused status and unchanged stacks)
+   * - DR-8
+     - A core reset alone leaves L1 answers to old requests, which land on
+       tags reissued after release.
+     - serious
+     - Tags carry an epoch, and the second review's case 1 adds a count of
+       outstanding requests kept through a warm reset, with a drain.
+     - ``test=reset_core`` (warm reset with answers outstanding, answered
+       after release); the L1 protocol model
+   * - DR-9
+     - A registered ready with a synchronous reset stays high on the first
+       reset edge, so a port accepts an op that reset then drops.
+     - serious
+     - Every handshake output is a register gated by the synchronizer
+       output; the second review's case 2 makes both edges synchronous.
+     - ``test=reset_core``, ``test=reset_bus``, ``test=reset_both`` (each
+       reset in every phase of traffic, no handshake in reset, an access in
+       the first cycle after release)
+   * - DR-10
+     - At six or seven slices an invalid ray ID aliases a valid ray.
+     - serious
+     - The crossbar marks IDs at or above ``64 * NUM_SLICES`` and sends the
+       whole ID; the slice drops the op and answers a pop with ERROR.
+     - ``test=invalid`` at eight slices, and the bench built with six and
+       seven slices (``make bench BENCH_SLICES=6`` and ``7``)
+   * - DR-11
+     - The 2:1 outline fits eight slices only.
+     - serious
+     - The size rule stands; eight slices were kept after the first
+       synthesis (see the specification, section Size).
+     - The first synthesis count and the top floorplan check
+   * - DR-12
+     - The slice was sized from synthesized area, so scan and taps put it
+       near 60% routed.
+     - serious
+     - The slice is sized from the placed area, held to 52 to 54% routed.
+     - The floorplan check in CI (placed); the routed figure comes with the
+       first routed slice
+   * - DR-13
+     - An insertion of 350 + 200 ps reads over 595 ps with the cell derate,
+       and balancing the top to the slice pins gives 200 ps of skew.
+     - serious
+     - Trees built to about 320 + 190 ps; the top balances to the slices'
+       flop arrival; skew split 40 ps and 60 ps.
+     - Not yet run: the flat-timing script comes with the first clock
+       trees
+   * - DR-14
+     - The spine's wire count had no margin.
+     - minor
+     - Every spine signal and strap is counted in the floorplan document;
+       M2 is used in the spine.
+     - Global-route overflow and congestion of the first top placement
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A warm core reset forgets L1 requests in flight. An old spill write
+       can land after a new write of the same group, and after two resets
+       the one-bit epoch accepts an old read answer for a reused tag.
+     - serious
+     - The count of outstanding requests and the epoch survive a warm
+       reset; after release every answer is dropped and nothing is sent
+       until the count is 0; only a cold reset (32 cycles) clears them.
+     - ``test=reset_core`` and ``test=review``; the L1 protocol model
+       (both failures of the old scheme reproduced)
+   * - R2-2
+     - Asynchronous reset assertion switches handshake outputs inside the
+       neighbours' setup window.
+     - serious
+     - Both edges of each reset are synchronized, and the handshake gating
+       is a register, so outputs change only on a clock edge and the path
+       to the port is timed.
+     - ``test=reset_core``, ``test=reset_both`` (outputs low from the first
+       reset edge, no transfer in reset); timing of the handshake ports
+   * - R2-3
+     - A registered response handshake lets a slice answer only every
+       second cycle.
+     - serious
+     - The response crossbar keeps a two-entry receive buffer per slice
+       behind a registered ``rsp_ready``.
+     - ``test=same_ray`` and ``test=review`` (a long run of pops on one
+       ray, one answer a cycle)
+   * - R2-4
+     - The config decoder cannot tell that a slice has completed a resume
+       still in its pipeline, so it disables a slice that then holds an
+       active ray.
+     - serious
+     - Each slice exports ``quiet``; the decoder waits for empty queues
+       and boundary registers and a ``quiet`` seen two cycles after the
+       last transfer.
+     - ``test=review`` (resume then an immediate disable of its slice,
+       refused)
