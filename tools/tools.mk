@@ -1,0 +1,22 @@
+# Tools of the flow
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# thread count of every tool run
+TOOL_THREADS ?= 8
+
+# synthesis: gatesyn, driven by the script beside this file
+SYNTH_EXE := gatesyn
+SYNTH = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
+
+# place and route: laypnr, which takes OpenROAD's command line and Tcl
+OPENROAD_EXE := /usr/local/bin/laypnr
+PNR = $(OPENROAD_EXE) -no_splash -threads $(TOOL_THREADS) -exit
+
+# simulation: poppy
+SIM_EXE := poppy
+SIM = $(SIM_EXE) sim
+
+# equivalence: eqcheck, against a reference that gatesyn writes from the RTL
+EQUIV_EXE := eqcheck
+EQUIV = $(TOOLS_DIR)/equiv.sh
