@@ -14,6 +14,25 @@ sdc = ["constraints/tsc_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/tsc_slice_shift.sdc"]
 
+# The slice's port budgets are its own, derived in its SDC: every port is
+# registered at the pin, and the top's wiring gets the rest of the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.88]
+output_ns = [0.0, 0.88]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]
