@@ -17,6 +17,13 @@ PNR = $(OPENROAD_EXE) -no_splash -threads $(TOOL_THREADS) -exit
 SIM_EXE := poppy
 SIM = $(SIM_EXE) sim
 
+# one four-state run: $(call sim_run,FILE_LIST,TOP,SEED)
+sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
+
 # equivalence: eqcheck, against a reference that gatesyn writes from the RTL
 EQUIV_EXE := eqcheck
 EQUIV = $(TOOLS_DIR)/equiv.sh
+
+# Clock tree options of laypnr's own: its builder spends skew on timing
+# unless -max_skew bounds it.
+CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
