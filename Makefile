@@ -27,7 +27,7 @@ lint:
 	@echo "lint: tsc_top"
 	@verilator --lint-only -Wno-fatal --top-module tsc_top $(LINT_FILES)
 
-test: lint bench bench-poppy
+test: lint bench bench-sim
 
 # sign-off's source checks, each group in a folder of its own
 CI_SIGNOFF := build/signoff-ci

@@ -47,13 +47,14 @@
       "tb/tsc_tb_pkg.sv",
       "tb/tsc_ref_model.sv",
       "tb/tsc_l1_model.sv",
+      "tb/tsc_bench.sv",
       "tb/tsc_tb.sv"
     ],
     "inc": [
       "tb"
     ],
     "data": [],
-    "seconds": 30,
+    "seconds": 10,
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
       "+test=workload",

@@ -59,13 +59,14 @@
       "tb/tsc_tb_pkg.sv",
       "tb/tsc_ref_model.sv",
       "tb/tsc_l1_model.sv",
+      "tb/tsc_bench.sv",
       "tb/tsc_tb.sv"
     ],
     "inc": [
       "tb"
     ],
     "data": [],
-    "seconds": 30,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=latency",

@@ -1,0 +1,383 @@
+// Hogback-TSC top-level testbench
+`timescale 1ns/1ps
+
+module tsc_tb;
+
+  import tsc_pkg::*;
+  import tsc_tb_pkg::*;
+  import tsc_ref_model_pkg::*;
+  import tsc_l1_model_pkg::*;
+  import tsc_bench_pkg::*;
+
+  // clocks and resets
+  real period_ns = 1.111;
+  real bus_period_ns = 1.25;
+  longint period_ps = 1111;
+  longint clock_start_ps = 0;
+  logic clk = 1'b0;
+  logic bus_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic bus_rst_n = 1'b0;
+
+  // block ports
+  logic [3:0] op_valid = '0;
+  logic [3:0] op_ready;
+  logic [79:0] op_data [4] = '{default: '0};
+  logic [3:0] rsp_valid;
+  logic [3:0] rsp_ready = '0;
+  logic [39:0] rsp_data [4];
+  logic l1_req_valid;
+  logic l1_req_ready = 1'b0;
+  logic l1_req_write;
+  logic [34:0] l1_req_addr;
+  logic [5:0] l1_req_tag;
+  logic [255:0] l1_req_data;
+  logic l1_rsp_valid = 1'b0;
+  logic l1_rsp_ready;
+  logic [5:0] l1_rsp_tag = '0;
+  logic [255:0] l1_rsp_data = '0;
+  logic [287:0] bus_in = '0;
+  logic [287:0] bus_out;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  tsc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .bus_clk(bus_clk),
+    .bus_rst_n(bus_rst_n),
+    .op0_valid(op_valid[0]),
+    .op0_ready(op_ready[0]),
+    .op0_data(op_data[0]),
+    .op1_valid(op_valid[1]),
+    .op1_ready(op_ready[1]),
+    .op1_data(op_data[1]),
+    .op2_valid(op_valid[2]),
+    .op2_ready(op_ready[2]),
+    .op2_data(op_data[2]),
+    .op3_valid(op_valid[3]),
+    .op3_ready(op_ready[3]),
+    .op3_data(op_data[3]),
+    .rsp0_valid(rsp_valid[0]),
+    .rsp0_ready(rsp_ready[0]),
+    .rsp0_data(rsp_data[0]),
+    .rsp1_valid(rsp_valid[1]),
+    .rsp1_ready(rsp_ready[1]),
+    .rsp1_data(rsp_data[1]),
+    .rsp2_valid(rsp_valid[2]),
+    .rsp2_ready(rsp_ready[2]),
+    .rsp2_data(rsp_data[2]),
+    .rsp3_valid(rsp_valid[3]),
+    .rsp3_ready(rsp_ready[3]),
+    .rsp3_data(rsp_data[3]),
+    .l1_req_valid(l1_req_valid),
+    .l1_req_ready(l1_req_ready),
+    .l1_req_write(l1_req_write),
+    .l1_req_addr(l1_req_addr),
+    .l1_req_tag(l1_req_tag),
+    .l1_req_data(l1_req_data),
+    .l1_rsp_valid(l1_rsp_valid),
+    .l1_rsp_ready(l1_rsp_ready),
+    .l1_rsp_tag(l1_rsp_tag),
+    .l1_rsp_data(l1_rsp_data),
+    .bus_in(bus_in),
+    .bus_out(bus_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bench state
+  string test_name = "workload";
+  int seed = 1;
+  tsc_bench bench;
+  tsc_ref_model model;
+  tsc_l1_model l1;
+  tsc_random random;
+  tsc_random bus_random;
+  event cycle_done;
+  longint bus_cycle = 0;
+  longint bus_checked = 0;
+
+  // reset synchronizer view and edge times
+  logic sync_first = 1'b0;
+  logic sync_now = 1'b0;
+  logic sync_prev = 1'b0;
+
+  // bus pipeline reference
+  logic bus_sync_first = 1'b0;
+  logic bus_sync_now = 1'b0;
+  logic [287:0] bus_stage1 = '0;
+  logic [287:0] bus_stage2 = '0;
+
+  // clocks
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    period_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
+    clock_start_ps = period_ps - period_ps / 2;
+    forever begin
+      #(real'(period_ps - period_ps / 2) / 1000.0);
+      clk = 1'b1;
+      #(real'(period_ps / 2) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    int start;
+    if (!$value$plusargs("seed=%d", start)) start = 1;
+    #(0.137 + 0.083 * real'(start % 7));
+    forever begin
+      bus_clk = 1'b1;
+      #(bus_period_ns / 2.0);
+      bus_clk = 1'b0;
+      #(bus_period_ns / 2.0);
+    end
+  end
+
+  always @(posedge clk) begin
+    sync_prev = sync_now;
+    sync_now = sync_first;
+    sync_first = rst_n;
+  end
+
+  // handshake outputs may change only at a rising edge of clk
+  always @(op_ready, rsp_valid, l1_req_valid, l1_rsp_ready) begin
+    real now;
+    longint now_ps;
+    now = $realtime;
+    now_ps = longint'($rtoi(now * 1000.0 + 0.5));
+    if (bench != null && now_ps >= clock_start_ps && (now_ps - clock_start_ps) % period_ps != 0)
+      bench.handshake_change_ps = now_ps;
+  end
+
+  // sample at the falling edge, then drive the inputs for the next rising edge
+  always @(negedge clk) begin
+    if (bench != null) begin
+      bench.pin_op_ready = op_ready;
+      bench.pin_rsp_valid = rsp_valid;
+      for (int lane = 0; lane < 4; lane++) bench.pin_rsp_data[lane] = rsp_data[lane];
+      bench.pin_req_valid = l1_req_valid;
+      bench.pin_req = {l1_req_write, l1_req_addr, l1_req_tag, l1_req_data};
+      bench.pin_l1_rsp_ready = l1_rsp_ready;
+      bench.sync_now = sync_now;
+      bench.sync_prev = sync_prev;
+      bench.core_step();
+      op_valid = bench.drive_op_valid;
+      for (int lane = 0; lane < 4; lane++) op_data[lane] = bench.drive_op_data[lane];
+      rsp_ready = bench.drive_rsp_ready;
+      l1_req_ready = bench.drive_req_ready;
+      l1_rsp_valid = bench.drive_rsp_valid;
+      l1_rsp_tag = bench.drive_rsp_tag;
+      l1_rsp_data = bench.drive_rsp_data;
+      -> cycle_done;
+    end
+  end
+
+  // bus pipeline: bus_out is bus_in of two bus_clk cycles before, and 0 from reset
+  always @(posedge bus_clk) begin
+    logic registers_run;
+    registers_run = bus_sync_now;
+    bus_sync_now = bus_sync_first;
+    bus_sync_first = bus_rst_n;
+    bus_stage2 = registers_run ? bus_stage1 : '0;
+    bus_stage1 = registers_run ? bus_in : '0;
+  end
+
+  always @(negedge bus_clk) begin
+    bus_cycle++;
+    if (bus_cycle > STARTUP_CYCLES && bench != null) begin
+      if (bus_out !== bus_stage2 && !(bus_out === '0 && !bus_sync_now))
+        bench.fail($sformatf("bus_out %h, expected %h (bus cycle %0d)", bus_out, bus_stage2, bus_cycle));
+      bus_checked++;
+    end
+    if (bus_random != null)
+      for (int i = 0; i < 9; i++) bus_in[32*i+:32] = bus_random.bits32();
+  end
+
+  // test helpers
+
+  function automatic void fail(string text);
+    bench.fail(text);
+  endfunction
+
+  function automatic void send(int lane, logic [79:0] op, int gap = 0);
+    bench.send(lane, op, gap);
+  endfunction
+
+  function automatic int plusarg_int(string name, int fallback);
+    int value;
+    if ($value$plusargs({name, "=%d"}, value)) return value;
+    return fallback;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  task automatic wait_sent();
+    while (bench.pending_lane_ops() != 0) @(cycle_done);
+  endtask
+
+  // wait until every op was taken and every answer and L1 request came back
+  task automatic wait_quiet(int limit = 20000);
+    longint start;
+    start = bench.cycle;
+    while (!bench.quiet() && bench.cycle - start <= limit) @(cycle_done);
+    if (!bench.quiet()) begin
+      bench.fail($sformatf("not quiet after %0d cycles", limit));
+      bench.report_pending();
+    end
+    wait_cycles(2);
+  endtask
+
+  task automatic drain();
+    bench.gen_on = 0;
+    l1.hold_answers = 0;
+    l1.hold_requests = 0;
+    l1.stall_kind = -1;
+    if (l1.ready_percent < 50) l1.ready_percent = 50;
+    if (l1.answer_percent < 50) l1.answer_percent = 50;
+    for (int lane = 0; lane < 4; lane++)
+      if (bench.rsp_ready_percent[lane] < 50) bench.rsp_ready_percent[lane] = 50;
+    wait_quiet(40000);
+  endtask
+
+  // pop every stack down to empty, leaving all rays idle
+  task automatic empty_all_rays();
+    wait_quiet();
+    bench.queue_empty_all();
+    wait_quiet();
+    if (!model.all_idle()) fail("rays still busy after emptying");
+  endtask
+
+  task automatic write_config(int lane, logic [1:0] target, logic [34:0] value, int expect_done = -1);
+    send(lane, make_config(target, value));
+    wait_quiet();
+    if (expect_done >= 0 && model.answer.offset[0] != expect_done[0])
+      fail($sformatf("test setup: config target %0d %s", target, model.answer.offset[0] ? "done" : "refused"));
+  endtask
+
+  task automatic set_widths(int w0, int w1, int w2);
+    write_config(0, CFG_WIDTHS, width_value(w0, w1, w2), 1);
+  endtask
+
+  // rst_n low for a whole number of clk cycles, at a random phase
+  task automatic core_reset_pulse(bit cold, int cycles = 0);
+    real phase;
+    int length;
+    length = cycles > 0 ? cycles : (cold ? COLD_RESET_CYCLES : 4);
+    @(posedge clk);
+    phase = real'(random.range(60, int'(period_ps) - 60)) / 1000.0;
+    #(phase);
+    bench.reset_cold = cold;
+    rst_n = 1'b0;
+    if (cold) begin
+      l1.in_reset = 1;
+      l1.reset();
+    end
+    #(period_ns * real'(length));
+    rst_n = 1'b1;
+    l1.in_reset = 0;
+  endtask
+
+  task automatic bus_reset_pulse(int cycles = 4);
+    real phase;
+    @(posedge bus_clk);
+    phase = real'(random.range(60, 1190)) / 1000.0;
+    #(phase);
+    bus_rst_n = 1'b0;
+    #(bus_period_ns * real'(cycles));
+    bus_rst_n = 1'b1;
+  endtask
+
+  // an entry of the given size under the width table 1, 2, 3
+  function automatic logic [28:0] sized_delta(int size);
+    case (size)
+      3: return bench.delta_for_code(0);
+      4: return bench.delta_for_code(1);
+      5: return bench.delta_for_code(2);
+      default: return bench.delta_for_code(3);
+    endcase
+  endfunction
+
+  // sizes of 3 to 5 bits that add up to a bit offset
+  function automatic int next_size(int left);
+    if (left <= 5) return left;
+    if (left <= 7) return 3;
+    if (left == 8) return 4;
+    return 5;
+  endfunction
+
+  // tests
+  `include "tsc_tb_tests.svh"
+
+  // watchdog
+  initial begin
+    longint limit_ns;
+    if (!$value$plusargs("watchdog_ns=%d", limit_ns)) limit_ns = 400000;
+    #(real'(limit_ns));
+    $display("ERROR watchdog: run still going after %0d ns", limit_ns);
+    $display("BENCH FAIL");
+    $fatal(1, "watchdog");
+  end
+
+  // main
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    bench = new(seed, test_name);
+    model = bench.model;
+    l1 = bench.l1;
+    random = bench.random;
+    bus_random = new(longint'(seed) + 77);
+    $display("test %s, seed %0d, NUM_SLICES %0d, clk period %0.3f ns", test_name, seed, NUM_SLICES, period_ns);
+
+    // power-up cold reset of both domains
+    bench.reset_cold = 1;
+    l1.in_reset = 1;
+    #(period_ns * 40.0 + 0.3);
+    bus_rst_n = 1'b1;
+    #(period_ns * 2.0);
+    rst_n = 1'b1;
+    l1.in_reset = 0;
+    wait_cycles(6);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "deep": test_deep();
+      "config": test_config();
+      "invalid": test_invalid();
+      "reset_core": test_reset_core();
+      "reset_bus": test_reset_bus();
+      "reset_both": test_reset_both();
+      "backpressure": test_backpressure();
+      "same_ray": test_same_ray();
+      "review": test_review();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // drain and look for stray answers
+    drain();
+    wait_cycles(64);
+    if (!bench.quiet()) begin
+      fail("work left at the end");
+      bench.report_pending();
+    end
+    bench.summary();
+    $display("bus: %0d cycles checked", bus_checked);
+    if (bench.total_errors() != 0) begin
+      $display("%0d errors", bench.total_errors());
+      $display("BENCH FAIL");
+      $fatal(1, "bench failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,998 @@
+// Test sequences of the top-level testbench
+
+  // push entries of one code until the top line reaches the line and bit offset
+  task automatic push_until(int lane, int id, int code, int line, int position);
+    while (!(model.top_line(id) == line && model.bit_offset[id] == position)) begin
+      if (model.top_line(id) > line) begin
+        fail($sformatf("test setup overshot line %0d on ray %0d", line, id));
+        return;
+      end
+      send(lane, op_push1(id, bench.offset_with_code(id, code)));
+      wait_quiet();
+    end
+  endtask
+
+  // few rays per lane and wide entries, so that stacks spill and refill often
+  task automatic deep_traffic();
+    bench.traffic_defaults();
+    bench.gen_locals = 1;
+    bench.gen_deep_percent = 70;
+    bench.gen_deep_min = 17;
+    bench.gen_deep_max = 50;
+    bench.gen_budget_min = 20;
+    bench.gen_budget_max = 90;
+    bench.gen_code_weight = '{10, 10, 20, 60};
+  endtask
+
+  // sustained traversal traffic on all four lanes
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_ops;
+    longint cycles;
+    int length;
+    real rate;
+    length = plusarg_int("cycles", 20000);
+    bench.traffic_defaults();
+    bench.gen_deep_percent = 3;
+    bench.set_l1(6, 30, 90, 90);
+    bench.set_rsp_ready(92);
+    $display("workload: %0d cycles of traffic on four lanes", length);
+    bench.gen_on = 1;
+    wait_cycles(500);
+    start_cycle = bench.cycle;
+    start_ops = bench.count_accepted;
+    wait_cycles(length);
+    cycles = bench.cycle - start_cycle;
+    rate = real'(bench.count_accepted - start_ops) / real'(cycles);
+    bench.gen_on = 0;
+    $display("workload: %0d ops in %0d cycles, lanes %0d %0d %0d %0d", bench.count_accepted - start_ops, cycles,
+             bench.count_accepted_lane[0], bench.count_accepted_lane[1], bench.count_accepted_lane[2], bench.count_accepted_lane[3]);
+    $display("FIGURE ops_per_cycle %0.3f", rate);
+    $display("FIGURE cycles %0d", cycles);
+    if (rate < 3.0) fail($sformatf("workload throughput %0.3f ops a cycle is under 3.0", rate));
+  endtask
+
+  // one pop alone in an idle block, answered after exactly the specified 9 cycles
+  task automatic measure_pop(int lane, int id);
+    wait_quiet();
+    bench.latency_on = 1;
+    bench.latency_exact = 9;
+    send(lane, op_pop(id));
+    wait_quiet();
+    bench.latency_on = 0;
+    bench.latency_exact = -1;
+  endtask
+
+  task automatic test_latency();
+    int id;
+    int ids [4];
+    bench.set_l1(4, 12, 100, 100);
+    bench.set_rsp_ready(100);
+    $display("latency: single pops in every stack position");
+    for (int lane = 0; lane < 4; lane++) begin
+      begin
+        id = ray_of((2 * lane) % NUM_SLICES, 8 + lane);
+        measure_pop(lane, id);
+        send(lane, op_resume(id, random.offset()));
+        measure_pop(lane, id);
+        send(lane, op_resume(id, random.offset()));
+        for (int i = 0; i < 3; i++) send(lane, op_push1(id, bench.offset_with_code(id, 0)));
+        measure_pop(lane, id);
+        send(lane, op_suspend(id));
+        measure_pop(lane, id);
+        send(lane, op_resume(id, '0));
+        wait_quiet();
+        // full-width entries: one left in line 1, line 4 and line 8, then the refill point
+        push_until(lane, id, 3, 1, 31);
+        measure_pop(lane, id);
+        push_until(lane, id, 3, 4, 31);
+        measure_pop(lane, id);
+        push_until(lane, id, 3, 8, 31);
+        measure_pop(lane, id);
+        measure_pop(lane, id);
+        while (!(model.top_line(id) == 4 && model.bit_offset[id] == 31)) begin
+          send(lane, op_pop(id));
+          wait_quiet();
+        end
+        send(lane, op_pop(id));
+        wait_quiet();
+        measure_pop(lane, id);
+        while (model.state[id] != RAY_IDLE) measure_pop(lane, id);
+      end
+    end
+
+    // pops over full-width entries at one op a cycle
+    id = ray_of(3 % NUM_SLICES, 21);
+    send(0, op_resume(id, random.offset()));
+    for (int i = 0; i < 16; i++) send(0, op_push1(id, bench.offset_with_code(id, 3)));
+    wait_quiet();
+    if (model.top_line(id) != 7) fail("test setup: full-width stack is not eight lines");
+    bench.start_record(4'b0001);
+    bench.latency_on = 1;
+    for (int i = 0; i < 17; i++) send(0, op_pop(id));
+    wait_quiet();
+    bench.latency_on = 0;
+    bench.stop_record();
+    bench.check_accept_rate("full-width pops", 0, 0);
+    bench.check_answer_rate("full-width pops", 0);
+
+    // four lanes on four slices, each at one op and one answer a cycle
+    $display("latency: four lanes on four slices at full rate");
+    for (int k = 0; k < 4; k++) begin
+      ids[k] = ray_of(k, 30 + k);
+      send(k, op_resume(ids[k], random.offset()));
+    end
+    wait_quiet();
+    bench.start_record(4'b1111);
+    for (int i = 0; i < 50; i++)
+      for (int k = 0; k < 4; k++) send(k, op_push1(ids[k], bench.offset_with_code(ids[k], 0)));
+    wait_quiet();
+    bench.stop_record();
+    for (int k = 0; k < 4; k++) bench.check_accept_rate("four streams of pushes", 0, k);
+    bench.start_record(4'b1111);
+    for (int i = 0; i < 51; i++)
+      for (int k = 0; k < 4; k++) send(k, op_pop(ids[k]));
+    wait_quiet();
+    bench.stop_record();
+    for (int k = 0; k < 4; k++) begin
+      bench.check_accept_rate("four streams of pops", 0, k);
+      bench.check_answer_rate("four streams of pops", k);
+    end
+
+    // one ray fed from two and then four lanes keeps its slice busy on every cycle
+    $display("latency: one ray from two and four lanes");
+    set_widths(1, 2, 3);
+    id = ray_of(5 % NUM_SLICES, 40);
+    send(0, op_resume(id, 29'h0555_5555));
+    wait_quiet();
+    bench.start_record(4'b0011);
+    for (int i = 0; i < 84; i++)
+      for (int k = 0; k < 2; k++) send(k, op_push1(id, 29'h0555_5555 - 29'(k)));
+    wait_quiet();
+    bench.stop_record();
+    bench.check_combined_rate("one ray pushed from two lanes", 0.99, 12);
+    if (model.top_line(id) != 7 || model.bit_offset[id] != 63) fail("test setup: stack is not eight full lines");
+    bench.start_record(4'b1111);
+    for (int i = 0; i < 42; i++)
+      for (int k = 0; k < 4; k++) send(k, op_pop(id));
+    wait_quiet();
+    bench.stop_record();
+    bench.check_combined_rate("one ray popped from four lanes", 0.99, 12);
+    send(0, op_pop(id));
+    wait_quiet();
+    set_widths(6, 12, 20);
+
+    // a disabled slice answers at once too
+    write_config(1, CFG_ENABLES, enables_without(NUM_SLICES - 1), 1);
+    measure_pop(1, ray_of(NUM_SLICES - 1, 5));
+    write_config(1, CFG_ENABLES, all_enables(), 1);
+    if (NUM_RAYS < IDS) measure_pop(2, NUM_RAYS + 3);
+
+    $display("latency: %0d pops measured, worst %0d cycles", bench.latency_count, bench.latency_worst);
+    $display("FIGURE pop_latency_cycles %0d", bench.latency_worst);
+  endtask
+
+  // stacks at the line limit, a long same-ray stream, and random deep traffic
+  task automatic test_deep();
+    int ids [2];
+    int id;
+    int count;
+    int length;
+    length = plusarg_int("cycles", 6000);
+
+    $display("deep: two stacks filled to line 1023");
+    bench.set_l1(4, 24, 90, 90);
+    bench.set_rsp_ready(100);
+    ids[0] = ray_of(1 % NUM_SLICES, 40);
+    ids[1] = ray_of(5 % NUM_SLICES, 63);
+    for (int k = 0; k < 2; k++) send(k, op_resume(ids[k], random.offset()));
+    wait_quiet();
+    for (int i = 0; i < 2047; i++)
+      for (int k = 0; k < 2; k++) send(k, op_push1(ids[k], bench.offset_with_code(ids[k], 3)));
+    wait_quiet(60000);
+    for (int k = 0; k < 2; k++) begin
+      if (model.top_line(ids[k]) != 1023 || model.bit_offset[ids[k]] != 31)
+        fail($sformatf("test setup: ray %0d at line %0d bit %0d", ids[k], model.top_line(ids[k]),
+                       model.bit_offset[ids[k]]));
+      send(k, op_push2(ids[k], bench.offset_with_code(ids[k], 3), bench.offset_with_code(ids[k], 3)));
+      send(k, op_push1(ids[k], bench.offset_with_code(ids[k], 3)));
+      send(k, op_push1(ids[k], bench.offset_with_code(ids[k], 0)));
+      send(k, op_push2(ids[k], bench.offset_with_code(ids[k], 0), bench.offset_with_code(ids[k], 0)));
+    end
+    wait_quiet();
+    if (model.count_limit_drops != 6) fail($sformatf("test setup: %0d pushes dropped at the limit", model.count_limit_drops));
+    for (int i = 0; i < 2050; i++)
+      for (int k = 0; k < 2; k++) send(k, op_pop(ids[k]));
+    wait_quiet(60000);
+
+    $display("deep: 1000 pushes then 1000 pops on one ray");
+    bench.set_l1(4, 12, 100, 100);
+    id = ray_of(2 % NUM_SLICES, 30);
+    send(2, op_resume(id, random.offset()));
+    wait_quiet();
+    bench.start_record(4'b0100);
+    for (int i = 0; i < 1000; i++) send(2, op_push1(id, bench.offset_with_code(id, 0)));
+    wait_quiet();
+    bench.stop_record();
+    bench.check_accept_rate("1000 pushes", 24, 2);
+    bench.start_record(4'b0100);
+    for (int i = 0; i < 1001; i++) send(2, op_pop(id));
+    wait_quiet();
+    bench.stop_record();
+    bench.check_accept_rate("1000 pops", 24, 2);
+
+    $display("deep: spill and refill of one group back and forth");
+    bench.set_l1(20, 60, 80, 80);
+    for (int k = 0; k < 4; k++) begin
+      id = ray_of((3 * k) % NUM_SLICES, 50 + k);
+      send(k, op_resume(id, random.offset()));
+    end
+    wait_quiet();
+    for (int round = 0; round < 6; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        id = ray_of((3 * k) % NUM_SLICES, 50 + k);
+        count = 17 - model.depth(id);
+        for (int i = 0; i < count; i++) send(k, op_push1(id, bench.offset_with_code(id, 3)));
+        for (int i = 0; i < 9; i++) send(k, op_pop(id));
+      end
+      wait_quiet();
+    end
+    empty_all_rays();
+
+    $display("deep: every slice spills and refills at once, L1 answers held");
+    bench.set_l1(10, 80, 100, 100);
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      id = ray_of(slice, 60);
+      send(slice % 4, op_resume(id, random.offset()));
+      for (int i = 0; i < 40; i++) send(slice % 4, op_push1(id, bench.offset_with_code(id, 3)));
+    end
+    wait_cycles(30);
+    l1.hold_answers = 1;
+    wait_cycles(200);
+    $display("deep: %0d L1 requests held", l1.outstanding.size());
+    if (l1.outstanding.size() < 2 * NUM_SLICES) fail("test setup: spill writes of every slice were not held");
+    l1.hold_answers = 0;
+    wait_quiet();
+    l1.hold_answers = 1;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      id = ray_of(slice, 60);
+      for (int i = 0; i < 26; i++) send(slice % 4, op_pop(id));
+    end
+    wait_cycles(200);
+    $display("deep: %0d L1 requests held", l1.outstanding.size());
+    if (l1.outstanding.size() != 8) fail("test setup: the refill reorder queue was not filled");
+    l1.hold_answers = 0;
+    wait_quiet();
+    empty_all_rays();
+
+    $display("deep: random deep traffic, L1 answering out of order");
+    bench.traffic_defaults();
+    bench.gen_locals = 2;
+    bench.gen_deep_percent = 60;
+    bench.gen_deep_min = 40;
+    bench.gen_deep_max = 200;
+    bench.gen_budget_min = 100;
+    bench.gen_budget_max = 500;
+    bench.gen_code_weight = '{25, 25, 20, 30};
+    bench.set_l1(5, 80, 70, 80);
+    bench.set_rsp_ready(85);
+    bench.gen_on = 1;
+    wait_cycles(length);
+    bench.gen_on = 0;
+    drain();
+    empty_all_rays();
+  endtask
+
+  // configuration writes against rays in every state
+  task automatic test_config();
+    int rays [4];
+    int id;
+    int lane;
+    int length;
+    logic [1:0] target;
+    logic [34:0] value;
+    length = plusarg_int("cycles", 3000);
+    bench.set_l1(4, 30, 90, 90);
+    bench.set_rsp_ready(100);
+
+    $display("config: refusals with active, suspended and spilled rays");
+    for (int k = 0; k < 4; k++) begin
+      rays[k] = ray_of(k % NUM_SLICES, 3 + 2 * k);
+      send(k, op_resume(rays[k], random.offset()));
+    end
+    for (int i = 0; i < 20; i++) begin
+      send(0, op_push1(rays[0], bench.offset_with_code(rays[0], 3)));
+      send(2, op_push1(rays[2], bench.offset_with_code(rays[2], 3)));
+    end
+    for (int i = 0; i < 3; i++) begin
+      send(1, op_push1(rays[1], bench.offset_with_code(rays[1], 0)));
+      send(3, op_push1(rays[3], bench.offset_with_code(rays[3], 1)));
+    end
+    send(2, op_suspend(rays[2]));
+    send(3, op_suspend(rays[3]));
+    wait_quiet();
+    write_config(1, CFG_WIDTHS, width_value(4, 9, 18), 0);
+    write_config(2, CFG_SPILL_BASE, 35'h1_0000_0000, 0);
+    for (int k = 0; k < 4; k++) write_config(k, CFG_ENABLES, enables_without(k % NUM_SLICES), 0);
+    send(0, op_suspend(rays[0]));
+    send(1, op_suspend(rays[1]));
+    wait_quiet();
+    write_config(3, CFG_WIDTHS, width_value(4, 9, 18), 0);
+    write_config(0, CFG_SPILL_BASE, 35'h1_0000_0000, 0);
+    write_config(1, CFG_ENABLES, enables_without(0), 0);
+
+    $display("config: a disabled slice drops every op");
+    id = ray_of(4 % NUM_SLICES, 2);
+    write_config(2, CFG_ENABLES, enables_without(4 % NUM_SLICES), 1);
+    send(0, op_resume(id, random.offset()));
+    send(0, op_push1(id, random.offset()));
+    send(0, op_push2(id, random.offset(), random.offset()));
+    send(0, op_pop(id));
+    send(0, op_suspend(id));
+    send(0, op_pop(id));
+    wait_quiet();
+    write_config(2, CFG_ENABLES, all_enables(), 1);
+    send(0, op_pop(id));
+    write_config(3, 2'd3, 35'h5_5555_5555, 0);
+    for (int k = 0; k < 4; k++) send(k, op_resume(rays[k], '0));
+    empty_all_rays();
+
+    $display("config: width tables out of range");
+    write_config(0, CFG_WIDTHS, width_value(0, 5, 9), 0);
+    write_config(1, CFG_WIDTHS, width_value(5, 5, 9), 0);
+    write_config(2, CFG_WIDTHS, width_value(3, 9, 9), 0);
+    write_config(3, CFG_WIDTHS, width_value(3, 9, 29), 0);
+    write_config(0, CFG_WIDTHS, width_value(3, 9, 31), 0);
+    write_config(1, CFG_WIDTHS, width_value(9, 5, 20), 0);
+    write_config(2, CFG_WIDTHS, width_value(3, 2, 20), 0);
+    write_config(3, CFG_WIDTHS, width_value(1, 27, 28), 1);
+
+    $display("config: traffic under a new width table");
+    deep_traffic();
+    bench.gen_locals = 2;
+    bench.gen_code_weight = '{30, 30, 20, 20};
+    set_widths(3, 9, 17);
+    bench.gen_on = 1;
+    wait_cycles(length);
+    bench.gen_on = 0;
+    drain();
+    empty_all_rays();
+
+    $display("config: traffic under a spill base that wraps the address space");
+    write_config(1, CFG_SPILL_BASE, 35'h7_FFF0_001F, 1);
+    set_widths(2, 5, 11);
+    bench.gen_on = 1;
+    wait_cycles(length);
+    bench.gen_on = 0;
+    drain();
+    empty_all_rays();
+    write_config(2, CFG_SPILL_BASE, 35'h0_0040_0000, 1);
+    write_config(3, CFG_WIDTHS, width_value(6, 12, 20), 1);
+
+    $display("config: config and stack ops in one cycle");
+    id = ray_of(5 % NUM_SLICES, 1);
+    wait_quiet();
+    send(0, op_resume(id, random.offset()));
+    send(1, make_config(CFG_WIDTHS, width_value(5, 11, 19)));
+    wait_quiet();
+    send(2, op_pop(id));
+    send(3, make_config(CFG_WIDTHS, width_value(5, 11, 19)));
+    wait_quiet();
+    send(0, make_config(CFG_WIDTHS, width_value(6, 12, 20)));
+    send(1, op_resume(id, random.offset()));
+    send(1, op_push1(id, bench.offset_with_code(id, 1)));
+    wait_quiet();
+    send(2, op_pop(id));
+    send(2, op_pop(id));
+    send(3, make_config(CFG_SPILL_BASE, 35'h0_0000_0000));
+    wait_quiet();
+
+    $display("config: configs at every distance behind a resume and behind an emptying pop");
+    for (int distance = 0; distance <= 8; distance++) begin
+      id = ray_of(2 % NUM_SLICES, 50 + distance);
+      send(0, op_resume(id, random.offset()));
+      send(1, make_config(CFG_ENABLES, enables_without(2 % NUM_SLICES)), distance);
+      wait_quiet();
+      send(2, op_pop(id));
+      send(3, make_config(CFG_WIDTHS, width_value(6, 12, 20)), distance);
+      wait_quiet();
+      send(0, op_resume(id, random.offset()));
+      send(0, op_suspend(id));
+      send(1, make_config(CFG_SPILL_BASE, '0), distance);
+      wait_quiet();
+      send(3, op_resume(id, '0));
+      send(3, op_pop(id));
+      send(2, make_config(CFG_ENABLES, enables_without(2 % NUM_SLICES)), distance);
+      wait_quiet();
+      write_config(0, CFG_ENABLES, all_enables(), 1);
+    end
+
+    $display("config: a config held behind a stalled answer lane");
+    id = ray_of(6 % NUM_SLICES, 9);
+    send(0, op_resume(id, random.offset()));
+    send(0, op_push1(id, random.offset()));
+    wait_quiet();
+    bench.rsp_ready_percent[2] = 0;
+    send(2, make_config(CFG_ENABLES, all_enables()));
+    for (int k = 0; k < 4; k++) send(k, op_push1(id, random.offset()));
+    wait_cycles(40);
+    bench.rsp_ready_percent[2] = 100;
+    wait_quiet();
+    empty_all_rays();
+
+    $display("config: configs in random traffic");
+    bench.traffic_defaults();
+    bench.gen_on = 1;
+    for (int i = 0; i < length / 200; i++) begin
+      wait_cycles(random.range(100, 300));
+      lane = random.range(0, 3);
+      target = 2'(random.range(0, 3));
+      case (target)
+        CFG_WIDTHS: value = width_value(random.range(1, 8), random.range(9, 16), random.range(17, 28));
+        CFG_SPILL_BASE: value = {random.offset(), 6'(random.range(0, 63))};
+        CFG_ENABLES: value = random.chance(50) ? all_enables() : enables_without(random.range(0, NUM_SLICES - 1));
+        default: value = 35'(random.offset());
+      endcase
+      if (random.chance(30)) bench.rsp_ready_percent[lane] = 20;
+      send(lane, make_config(target, value));
+      wait_cycles(30);
+      bench.rsp_ready_percent[lane] = 100;
+    end
+    bench.gen_on = 0;
+    drain();
+    write_config(0, CFG_ENABLES, all_enables(), 1);
+    empty_all_rays();
+
+    $display("config: resume and at once disable its slice");
+    id = ray_of(6 % NUM_SLICES, 4);
+    send(0, op_resume(id, random.offset()));
+    send(0, make_config(CFG_ENABLES, enables_without(6 % NUM_SLICES)));
+    wait_quiet();
+    if (model.answer.offset[0]) fail("test setup: disable after resume was done");
+    send(0, op_push1(id, bench.offset_with_code(id, 2)));
+    send(0, op_pop(id));
+    send(0, op_pop(id));
+    wait_quiet();
+    id = ray_of(7 % NUM_SLICES, 4);
+    send(0, op_resume(id, random.offset()));
+    send(1, make_config(CFG_ENABLES, enables_without(7 % NUM_SLICES)));
+    wait_quiet();
+    send(0, op_push2(id, bench.offset_with_code(id, 0), bench.offset_with_code(id, 3)));
+    for (int i = 0; i < 3; i++) send(0, op_pop(id));
+    wait_quiet();
+    write_config(0, CFG_ENABLES, all_enables(), 1);
+    empty_all_rays();
+  endtask
+
+  // every op in every state, invalid IDs and disabled slices
+  task automatic test_invalid();
+    int id;
+    int alias_id;
+    int length;
+    logic [28:0] kept;
+    length = plusarg_int("cycles", 4000);
+    bench.set_l1(4, 30, 90, 90);
+    bench.set_rsp_ready(90);
+
+    $display("invalid: random ops in every ray state");
+    bench.traffic_defaults();
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      bench.gen_pool.push_back(ray_of(slice, 10 + slice));
+      bench.gen_pool.push_back(ray_of(slice, 60 - slice));
+    end
+    if (NUM_RAYS < IDS) begin
+      bench.gen_pool.push_back(NUM_RAYS);
+      bench.gen_pool.push_back(IDS - 1);
+    end
+    bench.gen_wrong_percent = 50;
+    bench.gen_suspend_percent = 10;
+    bench.gen_budget_min = 5;
+    bench.gen_budget_max = 40;
+    bench.gen_on = 1;
+    wait_cycles(length);
+    bench.gen_on = 0;
+    drain();
+    foreach (bench.op_state_seen[state, opcode]) begin
+      if (opcode != OP_CONFIG && bench.op_state_seen[state][opcode] == 0)
+        fail($sformatf("op %s never met a ray in state %0d", op_name(3'(opcode)), state));
+    end
+    empty_all_rays();
+
+    $display("invalid: a resume of an active ray keeps its base");
+    id = ray_of(2 % NUM_SLICES, 33);
+    send(1, op_resume(id, 29'h0123_4567));
+    send(1, op_push1(id, 29'h0123_4570));
+    send(1, op_resume(id, 29'h1ABC_DEF0));
+    send(1, op_push1(id, 29'h0123_4560));
+    send(1, op_suspend(id));
+    send(1, op_suspend(id));
+    send(1, op_push1(id, 29'h0000_0001));
+    send(1, op_pop(id));
+    send(1, op_resume(id, 29'h1ABC_DEF0));
+    send(1, op_resume(id, 29'h1ABC_DEF0));
+    for (int i = 0; i < 4; i++) send(1, op_pop(id));
+    send(1, op_suspend(id));
+    send(1, op_push2(id, 29'h1, 29'h2));
+    wait_quiet();
+
+    if (NUM_RAYS < IDS) begin
+      $display("invalid: IDs from %0d up must not alias valid rays", NUM_RAYS);
+      for (int k = 0; k < IDS - NUM_RAYS; k += 7) begin
+        alias_id = k;
+        id = NUM_RAYS + k;
+        send(k % 4, op_resume(alias_id, random.offset()));
+        send(k % 4, op_push1(alias_id, bench.offset_with_code(alias_id, 1)));
+        send(k % 4, op_push1(alias_id, bench.offset_with_code(alias_id, 3)));
+        send(k % 4, op_resume(id, random.offset()));
+        send(k % 4, op_push1(id, random.offset()));
+        send(k % 4, op_push2(id, random.offset(), random.offset()));
+        send(k % 4, op_pop(id));
+        send(k % 4, op_suspend(id));
+        send(k % 4, make_op(3'd6, id, random.offset(), random.offset()));
+        send(k % 4, make_op(3'd7, id, random.offset(), random.offset()));
+        send(k % 4, op_pop(id));
+        send(k % 4, op_push1(alias_id, bench.offset_with_code(alias_id, 0)));
+        for (int i = 0; i < 4; i++) send(k % 4, op_pop(alias_id));
+        send(k % 4, op_pop(id));
+      end
+      wait_quiet();
+    end else begin
+      $display("invalid: the highest IDs are valid at %0d slices", NUM_SLICES);
+      for (int k = 0; k < 16; k++) begin
+        id = IDS - 1 - k;
+        send(k % 4, op_resume(id, random.offset()));
+        send(k % 4, op_push2(id, bench.offset_with_code(id, k % 4), bench.offset_with_code(id, 3 - k % 4)));
+        for (int i = 0; i < 3; i++) send(k % 4, op_pop(id));
+      end
+      wait_quiet();
+    end
+
+    $display("invalid: reserved opcodes on rays in every state");
+    id = ray_of(1 % NUM_SLICES, 12);
+    for (int state = 0; state < 3; state++) begin
+      if (state >= 1) send(2, op_resume(id, 29'h0AAA_0000));
+      if (state >= 1) send(2, op_push1(id, 29'h0AAA_0011));
+      if (state == 2) send(2, op_suspend(id));
+      send(2, make_op(3'd6, id, random.offset(), random.offset()));
+      send(2, make_op(3'd7, id, random.offset(), random.offset()));
+      if (state == 2) send(2, op_resume(id, '0));
+      for (int i = 0; i < 3; i++) send(2, op_pop(id));
+    end
+    wait_quiet();
+
+    $display("invalid: ops to a disabled slice");
+    id = ray_of(3 % NUM_SLICES, 7);
+    write_config(3, CFG_ENABLES, enables_without(3 % NUM_SLICES), 1);
+    for (int opcode = 0; opcode < 8; opcode++) begin
+      if (opcode != OP_CONFIG) begin
+        send(opcode % 4, make_op(3'(opcode), id, random.offset(), random.offset()));
+        send(opcode % 4, op_pop(id));
+      end
+    end
+    wait_quiet();
+    write_config(3, CFG_ENABLES, all_enables(), 1);
+    send(0, op_pop(id));
+    send(0, op_resume(id, 29'h1000));
+    send(0, op_push1(id, 29'h0FFF));
+    send(0, op_pop(id));
+    send(0, op_pop(id));
+    wait_quiet();
+  endtask
+
+  // warm core resets at every cycle of an L1 transfer
+  task automatic test_reset_core();
+    int iterations;
+    int offset;
+    bit want_write;
+    longint start;
+    iterations = plusarg_int("iterations", 32);
+    deep_traffic();
+    bench.set_l1(6, 6, 100, 100);
+    bench.set_rsp_ready(90);
+    bench.gen_on = 1;
+    for (int i = 0; i < iterations; i++) begin
+      wait_cycles(random.range(60, 200));
+      want_write = i % 2 == 0;
+      offset = (i / 2) % 16;
+      l1.stall_kind = want_write;
+      l1.stall_left = 2;
+      bench.seen_read = 0;
+      bench.seen_write = 0;
+      start = bench.cycle;
+      while (!(want_write ? bench.seen_write : bench.seen_read) && bench.cycle - start < 3000) @(cycle_done);
+      if (!(want_write ? bench.seen_write : bench.seen_read))
+        fail($sformatf("test setup: no L1 %s request within 3000 cycles", want_write ? "write" : "read"));
+      wait_cycles(offset);
+      $display("reset_core: warm reset %0d cycles after an L1 %s request appeared", offset,
+               want_write ? "write" : "read");
+      if (i % 3 == 2) l1.hold_answers = 1;
+      core_reset_pulse(0);
+      wait_cycles(random.range(40, 160));
+      l1.hold_answers = 0;
+      l1.stall_kind = -1;
+      l1.latency_max = 6 + 4 * (i % 4);
+    end
+    bench.gen_on = 0;
+    drain();
+  endtask
+
+  // bus resets while the core runs on
+  task automatic test_reset_bus();
+    int resets_before;
+    deep_traffic();
+    bench.gen_locals = 4;
+    bench.set_l1(4, 30, 90, 90);
+    bench.set_rsp_ready(90);
+    resets_before = bench.resets_seen;
+    bench.gen_on = 1;
+    for (int i = 0; i < plusarg_int("iterations", 16); i++) begin
+      wait_cycles(random.range(20, 200));
+      $display("reset_bus: bus reset %0d", i);
+      bus_reset_pulse(4);
+    end
+    wait_cycles(200);
+    bench.gen_on = 0;
+    drain();
+    if (bench.resets_seen != resets_before) fail("the core saw a reset during bus resets");
+  endtask
+
+  // cold resets, and both domains reset together
+  task automatic test_reset_both();
+    int iterations;
+    real skew;
+    iterations = plusarg_int("iterations", 9);
+    deep_traffic();
+    bench.set_l1(6, 40, 90, 80);
+    bench.set_rsp_ready(90);
+    bench.gen_on = 1;
+    for (int i = 0; i < iterations; i++) begin
+      wait_cycles(random.range(100, 400));
+      skew = real'(random.range(0, 2000)) / 1000.0;
+      case (i % 3)
+        0: begin
+          $display("reset_both: cold core reset");
+          core_reset_pulse(1);
+        end
+        1: begin
+          $display("reset_both: warm core reset and bus reset together");
+          fork
+            core_reset_pulse(0);
+            begin
+              #(skew);
+              bus_reset_pulse(4);
+            end
+          join
+        end
+        default: begin
+          $display("reset_both: cold core reset and bus reset together");
+          fork
+            core_reset_pulse(1);
+            begin
+              #(skew);
+              bus_reset_pulse(4);
+            end
+          join
+        end
+      endcase
+    end
+    wait_cycles(300);
+    bench.gen_on = 0;
+    drain();
+  endtask
+
+  // response lanes and the L1 request port held back
+  task automatic test_backpressure();
+    deep_traffic();
+    bench.gen_locals = 2;
+    bench.gen_deep_percent = 40;
+    bench.set_l1(4, 40, 90, 90);
+    bench.set_rsp_ready(80);
+    bench.gen_on = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("backpressure: response lane %0d held", lane);
+      bench.rsp_ready_percent[lane] = 0;
+      wait_cycles(300);
+      bench.rsp_ready_percent[lane] = 80;
+      wait_cycles(100);
+    end
+    $display("backpressure: all response lanes at 25%%");
+    bench.set_rsp_ready(25);
+    wait_cycles(800);
+    bench.set_rsp_ready(90);
+    $display("backpressure: L1 request port held");
+    l1.hold_requests = 1;
+    wait_cycles(400);
+    l1.hold_requests = 0;
+    $display("backpressure: L1 request port at 15%% and slow answers");
+    l1.ready_percent = 15;
+    l1.answer_percent = 20;
+    wait_cycles(1000);
+    $display("backpressure: everything at once");
+    bench.set_rsp_ready(30);
+    l1.ready_percent = 30;
+    l1.answer_percent = 30;
+    wait_cycles(1000);
+    bench.gen_on = 0;
+    drain();
+  endtask
+
+  // same ray at short distances, push2 at every bit offset, one ray on four lanes
+  task automatic test_same_ray();
+    int rays [4];
+    int id;
+    int filler;
+    int lane;
+    int sizes [5][2];
+    int left;
+    int size;
+    int full_lines;
+    int entries;
+    logic [28:0] base;
+    bench.set_l1(4, 30, 90, 90);
+    bench.set_rsp_ready(100);
+
+    $display("same_ray: one ray at distances 1 to 5 with rays of its slice between");
+    for (int k = 0; k < 4; k++) begin
+      rays[k] = ray_of(0, 1 + 8 * k);
+      send(0, op_resume(rays[k], random.offset()));
+      for (int i = 0; i < 3; i++) send(0, op_push1(rays[k], bench.offset_with_code(rays[k], k)));
+    end
+    wait_quiet();
+    for (int round = 0; round < 8; round++) begin
+      for (int distance = 1; distance <= 5; distance++) begin
+        for (int pattern = 0; pattern < 6; pattern++) begin
+          id = rays[0];
+          case (pattern)
+            0: send(0, op_push1(id, bench.offset_with_code(id, round % 4)));
+            1: send(0, op_push2(id, bench.offset_with_code(id, 3), bench.offset_with_code(id, round % 4)));
+            2: send(0, op_pop(id));
+            3: send(0, op_push1(id, bench.offset_with_code(id, 3)));
+            4: send(0, op_push2(id, bench.offset_with_code(id, 3), bench.offset_with_code(id, 3)));
+            default: send(0, op_pop(id));
+          endcase
+          for (int i = 1; i < distance; i++) begin
+            filler = rays[1 + random.range(0, 2)];
+            if (random.chance(60)) send(0, op_push1(filler, bench.offset_with_code(filler, random.range(0, 3))));
+            else send(0, op_pop(filler));
+          end
+          case (pattern)
+            0, 1: send(0, op_pop(id));
+            2: send(0, op_push1(id, bench.offset_with_code(id, 2)));
+            3: send(0, op_push1(id, bench.offset_with_code(id, 3)));
+            default: send(0, op_pop(id));
+          endcase
+        end
+      end
+      // idle cycles in place of other rays
+      for (int distance = 1; distance <= 5; distance++) begin
+        send(0, op_push1(rays[0], bench.offset_with_code(rays[0], 3)));
+        send(0, op_pop(rays[0]), distance - 1);
+        send(0, op_push2(rays[0], bench.offset_with_code(rays[0], 1), bench.offset_with_code(rays[0], 3)), distance - 1);
+        send(0, op_pop(rays[0]), distance - 1);
+      end
+      wait_quiet();
+      for (int k = 0; k < 4; k++) begin
+        if (model.state[rays[k]] == RAY_IDLE) begin
+          send(0, op_resume(rays[k], random.offset()));
+          for (int i = 0; i < 2 + round; i++) send(0, op_push1(rays[k], bench.offset_with_code(rays[k], 3)));
+        end
+      end
+      wait_quiet();
+    end
+
+    $display("same_ray: dense random ops on four rays of one slice");
+    for (int i = 0; i < plusarg_int("dense", 3000); i++) begin
+      id = rays[random.range(0, 3)];
+      if (model.state[id] == RAY_IDLE) begin
+        send(0, op_resume(id, random.offset()));
+      end else if (random.chance(model.depth(id) < 30 ? 60 : 40)) begin
+        if (random.chance(40)) send(0, op_push2(id, bench.offset_with_code(id, random.range(0, 3)),
+                                                bench.offset_with_code(id, random.range(0, 3))));
+        else send(0, op_push1(id, bench.offset_with_code(id, random.range(0, 3))));
+      end else begin
+        send(0, op_pop(id));
+      end
+      if (bench.lane_queue[0].size() > 64) wait_sent();
+    end
+    wait_quiet();
+    empty_all_rays();
+
+    $display("same_ray: push2 at every bit offset of the top line");
+    set_widths(1, 2, 3);
+    sizes = '{'{3, 3}, '{3, 31}, '{31, 3}, '{31, 31}, '{5, 4}};
+    lane = 0;
+    for (int position = 0; position <= 63; position++) begin
+      for (int pair = 0; pair < 5 && position != 1 && position != 2; pair++) begin
+        id = ray_of(random.range(0, NUM_SLICES - 1), 4 * random.range(0, 15) + lane);
+        base = random.offset();
+        send(lane, op_resume(id, base));
+        // full lines first, so that the push2 meets lines in every bank and group
+        full_lines = position == 0 ? 0 : random.range(0, 9);
+        entries = 2 * full_lines + 2;
+        for (int i = 0; i < 2 * full_lines; i++) send(lane, op_push1(id, base + sized_delta(31)));
+        left = position;
+        while (left > 0) begin
+          size = next_size(left);
+          send(lane, op_push1(id, base + sized_delta(size)));
+          left -= size;
+          entries++;
+        end
+        send(lane, op_push2(id, base + sized_delta(sizes[pair][0]), base + sized_delta(sizes[pair][1])));
+        for (int i = 0; i <= entries; i++) send(lane, op_pop(id));
+        lane = (lane + 1) % 4;
+        if (bench.lane_queue[0].size() > 200) wait_sent();
+      end
+    end
+    wait_quiet();
+    set_widths(6, 12, 20);
+
+    $display("same_ray: one ray on four lanes under contention");
+    bench.traffic_defaults();
+    bench.gen_pool.push_back(ray_of(0, 5));
+    bench.gen_pool.push_back(ray_of(0, 5));
+    bench.gen_pool.push_back(ray_of(0, 5));
+    bench.gen_pool.push_back(ray_of(0, 9));
+    bench.gen_pool.push_back(ray_of(1 % NUM_SLICES, 5));
+    bench.gen_deep_percent = 50;
+    bench.gen_suspend_percent = 3;
+    bench.set_rsp_ready(70);
+    bench.set_l1(4, 30, 80, 80);
+    bench.gen_on = 1;
+    wait_cycles(plusarg_int("contention", 3000));
+    bench.gen_on = 0;
+    drain();
+    empty_all_rays();
+  endtask
+
+  // the extra review cases
+  task automatic test_review();
+    int id;
+    int ids [4];
+    longint start;
+    int count;
+    bench.set_l1(4, 20, 100, 100);
+    bench.set_rsp_ready(100);
+
+    $display("review: warm reset with spill writes outstanding, answered late");
+    id = ray_of(2 % NUM_SLICES, 17);
+    send(0, op_resume(id, random.offset()));
+    wait_quiet();
+    l1.hold_answers = 1;
+    for (int i = 0; i < 40; i++) send(0, op_push1(id, bench.offset_with_code(id, 3)));
+    start = bench.cycle;
+    while (l1.outstanding.size() < 2 && bench.cycle - start < 500) @(cycle_done);
+    if (l1.outstanding.size() < 2) fail("test setup: spill writes did not go out");
+    wait_cycles(5);
+    core_reset_pulse(0);
+    bench.lane_queue[0].delete();
+    // new stacks on the same ray and others, pushing past the spill point while the old writes wait
+    count = int'(bench.count_accepted);
+    send(0, op_resume(id, random.offset()));
+    for (int i = 0; i < 40; i++) send(0, op_push1(id, bench.offset_with_code(id, 3)));
+    for (int k = 1; k < 4; k++) begin
+      ids[k] = ray_of((2 + k) % NUM_SLICES, 17);
+      send(k, op_resume(ids[k], random.offset()));
+      for (int i = 0; i < 24; i++) send(k, op_push1(ids[k], bench.offset_with_code(ids[k], 3)));
+    end
+    wait_cycles(200);
+    if (l1.old_count() == 0) fail("test setup: old requests were answered early");
+    if (bench.count_accepted - count < 60)
+      fail($sformatf("only %0d ops accepted while old L1 requests were outstanding", bench.count_accepted - count));
+    l1.hold_answers = 0;
+    wait_quiet();
+    for (int i = 0; i < 41; i++) send(0, op_pop(id));
+    for (int k = 1; k < 4; k++)
+      for (int i = 0; i < 25; i++) send(k, op_pop(ids[k]));
+    wait_quiet();
+
+    $display("review: two warm resets in a row with a refill read outstanding");
+    for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+      id = ray_of(5 % NUM_SLICES, 30 + repeat_count);
+      send(1, op_resume(id, random.offset()));
+      for (int i = 0; i < 20; i++) send(1, op_push1(id, bench.offset_with_code(id, 3)));
+      wait_quiet();
+      l1.hold_answers = 1;
+      for (int i = 0; i < 13; i++) send(1, op_pop(id));
+      start = bench.cycle;
+      count = 0;
+      while (bench.cycle - start < 300 && count == 0) begin
+        @(cycle_done);
+        foreach (l1.outstanding[i]) if (!l1.outstanding[i].write) count++;
+      end
+      if (count == 0) fail("test setup: no refill read went out");
+      wait_cycles(2 + repeat_count);
+      core_reset_pulse(0);
+      wait_cycles(3 + 5 * repeat_count);
+      core_reset_pulse(0);
+      send(1, op_resume(id, random.offset()));
+      for (int i = 0; i < 24; i++) send(1, op_push1(id, bench.offset_with_code(id, 3)));
+      for (int i = 0; i < 12; i++) send(1, op_pop(id));
+      wait_cycles(150);
+      if (l1.old_count() == 0) fail("test setup: the old read was answered early");
+      l1.hold_answers = 0;
+      wait_quiet();
+      for (int i = 0; i < 13; i++) send(1, op_pop(id));
+      wait_quiet();
+    end
+
+    $display("review: handshakes in reset and an op in the first cycle after release");
+    for (int k = 0; k < 4; k++) begin
+      ids[k] = ray_of(k % NUM_SLICES, 44);
+      send(k, op_resume(ids[k], random.offset()));
+      for (int i = 0; i < 16; i++) send(k, op_push1(ids[k], bench.offset_with_code(ids[k], 3)));
+    end
+    wait_quiet();
+    for (int round = 0; round < 4; round++) begin
+      bench.set_rsp_ready(0);
+      l1.ready_percent = 0;
+      for (int k = 0; k < 4; k++) begin
+        send(k, op_pop(ids[k]));
+        send(k, op_pop(ids[k]));
+        for (int i = 0; i < 3; i++) send(k, op_push1(ids[k], bench.offset_with_code(ids[k], 3)));
+      end
+      wait_cycles(12 + round);
+      if (rsp_valid == 0) fail("test setup: no answer waiting at reset");
+      fork
+        core_reset_pulse(round == 3);
+        begin
+          // queue the next ops while the block is in reset, so that they wait at the ports
+          while (!bench.flushed) @(cycle_done);
+          for (int k = 0; k < 4; k++) begin
+            bench.lane_queue[k].delete();
+            send(k, op_resume(ids[k], random.offset()));
+            send(k, op_push1(ids[k], bench.offset_with_code(ids[k], 0)));
+            send(k, op_pop(ids[k]));
+            send(k, op_push2(ids[k], bench.offset_with_code(ids[k], 3), bench.offset_with_code(ids[k], 3)));
+            for (int i = 0; i < 14; i++) send(k, op_push1(ids[k], bench.offset_with_code(ids[k], 3)));
+          end
+        end
+      join
+      bench.set_rsp_ready(100);
+      l1.ready_percent = 100;
+      wait_quiet();
+      if (model.state[ids[0]] != RAY_ACTIVE) fail("the op in the first cycle after release was lost");
+    end
+    empty_all_rays();
+
+    $display("review: a long run of pops answers once a cycle");
+    set_widths(1, 2, 3);
+    id = ray_of(4 % NUM_SLICES, 50);
+    send(3, op_resume(id, 29'h0777_7777));
+    wait_quiet();
+    count = model.count_spills;
+    for (int i = 0; i < 168; i++) send(3, op_push1(id, i % 2 == 0 ? 29'h0777_7777 : 29'h0777_7776));
+    wait_quiet();
+    if (model.top_line(id) != 7 || model.bit_offset[id] != 63 || model.count_spills != count)
+      fail("test setup: pop run stack is not eight full lines");
+    bench.start_record(4'b1000);
+    count = model.count_refills;
+    for (int i = 0; i < 169; i++) send(3, op_pop(id));
+    wait_quiet();
+    bench.stop_record();
+    if (model.count_refills != count) fail("test setup: pop run refilled");
+    bench.check_accept_rate("pop run", 0, 3);
+    bench.check_answer_rate("pop run", 3);
+    if (bench.answer_record[3].size() != 169) fail($sformatf("pop run gave %0d answers", bench.answer_record[3].size()));
+    set_widths(6, 12, 20);
+
+    $display("review: resume followed at once by disabling its slice");
+    for (int k = 0; k < 3; k++) begin
+      id = ray_of((1 + k) % NUM_SLICES, 20 + k);
+      send(k, op_resume(id, random.offset()));
+      send(k, make_config(CFG_ENABLES, enables_without((1 + k) % NUM_SLICES)));
+      send(k, op_push1(id, bench.offset_with_code(id, k)));
+      send(k, op_pop(id));
+      send(k, op_pop(id));
+      wait_quiet();
+      if (model.enables != '1) fail("test setup: slice was disabled");
+    end
+    id = ray_of(5 % NUM_SLICES, 26);
+    send(0, op_resume(id, random.offset()));
+    send(1, make_config(CFG_ENABLES, enables_without(5 % NUM_SLICES)));
+    wait_quiet();
+    send(2, op_push1(id, bench.offset_with_code(id, 1)));
+    send(2, op_pop(id));
+    send(2, op_pop(id));
+    wait_quiet();
+    if (model.enables != '1) fail("test setup: slice was disabled");
+  endtask
