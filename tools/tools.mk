@@ -27,3 +27,8 @@ EQUIV = $(TOOLS_DIR)/equiv.sh
 # Clock tree options of laypnr's own: its builder spends skew on timing
 # unless -max_skew bounds it.
 CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
+
+# Hold repair on a routed database: laypnr pads every end that meets hold
+# narrowly, for crosstalk that no limit asks for (500 buffers on the slice),
+# unless -hold_missed_only keeps it to the ends under the margin.
+ECO_HOLD_TOOL_ARGS = -hold_missed_only
