@@ -148,3 +148,186 @@ slice-equiv-placed: $(SLICE_BUILD)/placed.def
 # sign-off's constraint and tap checks on the placed slice
 slice-early: $(SLICE_BUILD)/placed.def
 	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/tsc_slice.toml --early $<
+
+# ---------------------------------------------------------------------------
+# slice: clock tree, routing, finishing and views for the top
+
+SLICE_ROUTE_CONFIG := $(PROJECT_DIR)/flow/tsc_slice/route.mk
+SLICE_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(SLICE_ROUTE_CONFIG) WORK_HOME=$(SLICE_ORFS_HOME) SLICE_BUILD=$(SLICE_BUILD) \
+  DONT_USE_CELLS="$(DONT_USE_PATTERNS)" $(SLICE_FLOW_ARGS)
+SLICE_LOGS := $(SLICE_ORFS_HOME)/logs/asap7/tsc_slice/base
+SLICE_FINAL := $(SLICE_BUILD)/final
+SLICE_VIEWS := $(SLICE_BUILD)/views
+SLICE_EARLY_VIEWS := $(SLICE_BUILD)/views_early
+SLICE_ROUTE_INPUTS := $(SLICE_ROUTE_CONFIG) $(SLICE_CONFIG) $(TOOLS_DIR)/tools.mk $(COMMON)/kit.mk $(DONT_USE_FILE)
+LAYOUT_TYPICAL_LIBS := $(call asap7_libs,$(LAYOUT_VT),TT)
+
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-views slice-views-early slice-route-report \
+  slice-clock-layers slice-equiv-final slice-route-check
+
+# Copy a stage's input database and constraints into the flow's folder.
+define restore_stage
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_BUILD)/$(1).odb $(SLICE_RESULTS)/$(2).odb
+	cp $(SLICE_BUILD)/$(1).sdc $(SLICE_RESULTS)/$(2).sdc
+endef
+
+# clock tree, macro clocks and repair at both corners
+$(SLICE_BUILD)/cts.sum: $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/place.sdc $(SLICE_ROUTE_INPUTS) \
+    $(COMMON)/clock_prepare.tcl $(COMMON)/clock_finish.tcl FORCE
+	$(call checksum,$(SLICE_FLOW_ARGS))
+
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/cts.sum
+	@echo "flow: clock tree of tsc_slice"
+	$(call restore_stage,place,3_place)
+	$(SLICE_ROUTE_ORFS) do-cts
+	cp $(SLICE_RESULTS)/4_cts.sdc $(SLICE_BUILD)/cts.sdc
+	cp $(SLICE_RESULTS)/4_cts.odb $@
+
+slice-cts: $(SLICE_BUILD)/cts.odb
+
+# global route, with repair on its parasitics
+$(SLICE_BUILD)/grt.sum: $(SLICE_BUILD)/cts.odb $(SLICE_ROUTE_INPUTS) $(COMMON)/route_prepare.tcl FORCE
+	$(call checksum,$(SLICE_FLOW_ARGS))
+
+$(SLICE_BUILD)/grt.odb: $(SLICE_BUILD)/grt.sum
+	@echo "flow: global route of tsc_slice"
+	$(call restore_stage,cts,4_cts)
+	$(SLICE_ROUTE_ORFS) do-grt
+	cp $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_BUILD)/grt.sdc
+	cp $(SLICE_RESULTS)/5_1_grt.odb $@
+	@grep -E 'Total|^M[0-9]' $(SLICE_LOGS)/5_1_grt.log | tail -12
+
+slice-grt: $(SLICE_BUILD)/grt.odb
+
+# detailed route, antenna repair and filler cells
+$(SLICE_BUILD)/route.sum: $(SLICE_BUILD)/grt.odb $(SLICE_ROUTE_INPUTS) FORCE
+	$(call checksum,$(SLICE_FLOW_ARGS))
+
+$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/route.sum
+	@echo "flow: detailed route of tsc_slice"
+	$(call restore_stage,grt,5_1_grt)
+	$(SLICE_ROUTE_ORFS) do-route
+	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_BUILD)/route.sdc
+	cp $(SLICE_RESULTS)/5_route.odb $@
+
+slice-route: $(SLICE_BUILD)/route.odb
+
+# Hold repair on the extracted wires of the routed slice, for the ends that
+# routing took under the hold margin.
+SLICE_FILL_CELLS := $(foreach vt,$(LAYOUT_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+SLICE_ECO_HOLD_MARGIN ?= 5
+
+$(SLICE_BUILD)/eco.sum: $(SLICE_BUILD)/route.odb $(SLICE_ROUTE_INPUTS) $(COMMON)/eco_repair.tcl FORCE
+	$(call checksum,$(SLICE_ECO_HOLD_MARGIN))
+
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.sum
+	@echo "flow: hold repair of the routed tsc_slice"
+	@mkdir -p $(SLICE_BUILD)/reports_eco
+	ECO_SLOW_LIBS="$(LAYOUT_SLOW_LIBS) $(MACRO_LIBS)" ECO_FAST_LIBS="$(LAYOUT_FAST_LIBS) $(MACRO_LIBS)" \
+	ECO_ODB=$(SLICE_BUILD)/route.odb ECO_SDC=$(SLICE_BUILD)/route.sdc ECO_OUT=$@ \
+	ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) ECO_HOLD_ARGS="$(ECO_HOLD_TOOL_ARGS)" ECO_RULES=$(PLATFORM_DIR_ASAP7)/rcx_patterns.rules \
+	ECO_REPORTS=$(SLICE_BUILD)/reports_eco PLATFORM_DIR=$(PLATFORM_DIR_ASAP7) \
+	DONT_USE_CELLS="$(DONT_USE_PATTERNS)" FILL_CELLS="$(SLICE_FILL_CELLS)" \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 \
+	$(PNR) $(COMMON)/eco_repair.tcl > $(SLICE_BUILD)/reports_eco/eco.log 2>&1 \
+	  || (tail -30 $(SLICE_BUILD)/reports_eco/eco.log; exit 1)
+	cp $(SLICE_BUILD)/route.sdc $(SLICE_BUILD)/eco.sdc
+	@grep -E '^(eco|worst|tns)' $(SLICE_BUILD)/reports_eco/eco.log
+
+slice-eco: $(SLICE_BUILD)/eco.odb
+
+# final database, DEF, netlist, parasitics and GDS
+$(SLICE_BUILD)/final.sum: $(SLICE_BUILD)/eco.odb $(SLICE_ROUTE_INPUTS) FORCE
+	$(call checksum,$(SLICE_FLOW_ARGS))
+
+$(SLICE_FINAL)/tsc_slice.def: $(SLICE_BUILD)/final.sum
+	@echo "flow: final views of tsc_slice"
+	$(call restore_stage,eco,5_route)
+	$(SLICE_ROUTE_ORFS) do-finish
+	$(SLICE_ROUTE_ORFS) do-gds
+	mkdir -p $(SLICE_FINAL)
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_FINAL)/tsc_slice.odb
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_FINAL)/tsc_slice.sdc
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_FINAL)/tsc_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_FINAL)/tsc_slice.spef
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL)/tsc_slice.gds
+	cp $(SLICE_RESULTS)/6_final.def $@
+
+slice-final: $(SLICE_FINAL)/tsc_slice.def
+
+# Views for the top: the abstract, and one Liberty view a corner, each
+# written in a session with that corner alone, from constraints without the
+# driving cells, which would count into every arc.
+view_libs = $(if $(filter slow,$(1)),$(LAYOUT_SLOW_LIBS),$(if $(filter fast,$(1)),$(LAYOUT_FAST_LIBS),$(LAYOUT_TYPICAL_LIBS))) $(MACRO_LIBS)
+define write_view
+	VIEW_LIBS="$(call view_libs,$(1))" VIEW_ODB=$(2) VIEW_SDC=$(3)/tsc_slice_views.sdc VIEW_TREE=1 \
+	VIEW_PARASITICS=$(4) VIEW_RULES=$(PLATFORM_DIR_ASAP7)/rcx_patterns.rules VIEW_CORNER=$(1) \
+	VIEW_LIB_OUT=$(3)/tsc_slice_$(1).lib VIEW_LEF_OUT=$(5) PLATFORM_DIR=$(PLATFORM_DIR_ASAP7) \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 \
+	$(PNR) $(COMMON)/write_timing_views.tcl > $(3)/$(1).log 2>&1 || (tail -20 $(3)/$(1).log; exit 1)
+	@grep -E '^(views|worst)' $(3)/$(1).log
+
+endef
+
+$(SLICE_VIEWS)/tsc_slice_views.sdc: $(SLICE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(SLICE_VIEWS)/tsc_slice.lef: $(SLICE_FINAL)/tsc_slice.def $(SLICE_VIEWS)/tsc_slice_views.sdc $(COMMON)/write_timing_views.tcl
+	$(call write_view,slow,$(SLICE_FINAL)/tsc_slice.odb,$(SLICE_VIEWS),extract,$@)
+	$(call write_view,fast,$(SLICE_FINAL)/tsc_slice.odb,$(SLICE_VIEWS),extract,)
+	$(call write_view,typical,$(SLICE_FINAL)/tsc_slice.odb,$(SLICE_VIEWS),extract,)
+
+slice-views: $(SLICE_VIEWS)/tsc_slice.lef
+
+# Provisional views from the database after the tree, on estimated wires,
+# so that the top can time against real arcs before the slice is routed.
+$(SLICE_EARLY_VIEWS)/tsc_slice_views.sdc: $(SLICE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(SLICE_EARLY_VIEWS)/tsc_slice.lef: $(SLICE_BUILD)/cts.odb $(SLICE_EARLY_VIEWS)/tsc_slice_views.sdc \
+    $(COMMON)/write_timing_views.tcl
+	$(call write_view,slow,$(SLICE_BUILD)/cts.odb,$(SLICE_EARLY_VIEWS),placement,$@)
+	$(call write_view,fast,$(SLICE_BUILD)/cts.odb,$(SLICE_EARLY_VIEWS),placement,)
+
+slice-views-early: $(SLICE_EARLY_VIEWS)/tsc_slice.lef
+
+# timing, clock tree and utilization of the routed slice, one session for
+# each mode and corner
+SLICE_ROUTED_REPORTS := $(SLICE_BUILD)/reports_routed
+define report_routed
+	REPORT_LIBS="$(call view_libs,$(2))" REPORT_ODB=$(SLICE_FINAL)/tsc_slice.odb \
+	REPORT_SDC=$(PROJECT_DIR)/constraints/tsc_slice_$(1).sdc REPORT_MODE=$(1) REPORT_CORNER=$(2) \
+	REPORT_RULES=$(PLATFORM_DIR_ASAP7)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR_ASAP7) \
+	REPORT_LOG=$(SLICE_ROUTED_REPORTS)/$(1)_$(2).log $(PNR) $(COMMON)/report_routed.tcl > $(SLICE_ROUTED_REPORTS)/$(1)_$(2).log 2>&1 \
+	  || (tail -20 $(SLICE_ROUTED_REPORTS)/$(1)_$(2).log; exit 1)
+	@grep -E '^(report|worst|tns)' $(SLICE_ROUTED_REPORTS)/$(1)_$(2).log
+
+endef
+
+slice-route-report: $(SLICE_FINAL)/tsc_slice.def $(COMMON)/report_routed.tcl
+	@mkdir -p $(SLICE_ROUTED_REPORTS)
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call report_routed,$(mode),$(corner))))
+
+# equivalence of the final netlist with the RTL
+slice-equiv-final: $(SLICE_FINAL)/tsc_slice.def
+	EQUIV_TOP=tsc_slice EQUIV_FILES=$(SLICE_BUILD)/files.f EQUIV_NETLIST=$(SLICE_FINAL)/tsc_slice.v \
+	EQUIV_STAGES=$(SLICE_BUILD)/synth/stages EQUIV_LIBS="$(LAYOUT_SLOW_LIBS) $(MACRO_LIBS)" \
+	EQUIV_CLOCKS=clk EQUIV_CONSTANTS="scan_en=0" EQUIV_REMOVE_PORTS=scan_out \
+	EQUIV_WORK=$(SLICE_BUILD)/equiv_final EQUIV_THREADS=$(TOOL_THREADS) $(EQUIV)
+
+# wire of the clock trunks by layer, with every piece off M5 and M6
+slice-clock-layers: $(SLICE_FINAL)/tsc_slice.def $(COMMON)/report_clock_layers.tcl
+	@mkdir -p $(SLICE_ROUTED_REPORTS)
+	REPORT_ODB=$(SLICE_FINAL)/tsc_slice.odb TRUNK_LAYERS="M5 M6" \
+	$(PNR) $(COMMON)/report_clock_layers.tcl > $(SLICE_ROUTED_REPORTS)/clock_layers.log 2>&1 \
+	  || (tail -20 $(SLICE_ROUTED_REPORTS)/clock_layers.log; exit 1)
+	@grep '^clock layers' $(SLICE_ROUTED_REPORTS)/clock_layers.log | head -8
+
+# sign-off's layout and timing checks on the routed slice, short of a whole run
+slice-route-check: $(SLICE_FINAL)/tsc_slice.def
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/tsc_slice.toml -j $(TOOL_THREADS) \
+	  --only slack,electrical,clocks,placement,routing --out build/signoff-slice-check

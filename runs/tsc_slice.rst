@@ -1,12 +1,14 @@
 Slice runs
 ==========
 
-Every run below went through placement, with setup repair at ideal clocks
-where noted, and was timed at the slow corner with the constraints of
-functional mode. Hold is at ideal clocks, before any hold repair. Overflow is
-the total of the global route estimate over M2 to M6. No run was routed, so
-no DRC count exists yet. Area is the placed cell area with taps, without the
-1,678.7 um2 of macros, and the utilization counts both over the core.
+Runs 1 to 11 went through placement, with setup repair at ideal clocks
+where noted, and were timed at the slow corner with the constraints of
+functional mode. Their hold is at ideal clocks, before any hold repair.
+Runs R1 to R4 go on through the clock tree and routing, and give setup at
+the slow corner and hold at the worse of both corners. Overflow is the total
+of the global route estimate over M2 to M6, and DRC counts the router's
+violations. Area is the cell area with taps, without the 1,678.7 um2 of
+macros, and the utilization counts both over the core.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +130,45 @@ no DRC count exists yet. Area is the placed cell area with taps, without the
      - 0
      - not routed
      - 3,120.4, 52.4%
+   * - R1
+     - seventh
+     - as run 11, clock tree and macro clocks on the register tree
+     - +14.2
+     - 0
+     - +6.0
+     - global routing stopped, 749 macro pins off the M4 tracks
+     - not routed
+     - 53.6% after the tree
+   * - R2
+     - seventh
+     - macros on the M4 track grid, setup margin 10 ps, hold 6 ps
+     - +10.4
+     - 0
+     - 0 or more
+     - 0
+     - not routed
+     - 54.3% at global routing
+   * - R3
+     - seventh
+     - setup margin 0, hold 5 ps, real hold misses only at global routing, routed
+     - +17.8
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 3,233.1, 53.66%
+   * - R4
+     - seventh
+     - as R3, clock trunks on M5 and M6, hold repair on the routed slice
+     - +19.4
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 3,234.2, 53.68%
 
 The records *First placement of the slice* (runs 1, 2, S1 and S2), *Context
-macro and threshold flavours* (S2 to S5) and *Outline of the slice* (runs 6
-to 11) give the causes and fixes.
+macro and threshold flavours* (S2 to S5), *Outline of the slice* (runs 6
+to 11) and *Clock tree and routing of the slice* (R1 to R4) give the causes
+and fixes. R3 and R4 are timed by the sign-off check on extracted wires, R1
+and R2 on estimated ones.

@@ -28,6 +28,11 @@ proc macros_of {block master} {
 # Round a position to the site or row grid.
 proc snap {value step} { expr {round($value / $step) * $step} }
 
+# Raise a height to the M4 track pitch. The macros' pins are M4 bars on a
+# 0.048 um grid from their origin, so the router reaches them only with the
+# origin on that grid too, which the row grid alone does not give.
+proc on_track {value} { expr {ceil($value / 0.048 - 1e-6) * 0.048} }
+
 # find the macros
 set banks [macros_of $block fakeram7_128x64]
 set contexts [macros_of $block fakeregfile_64x64]
@@ -45,15 +50,15 @@ set keep_out [expr {2 * $::env(MACRO_ROWS_HALO_X)}]
 # west edge. The east bank stands lower, so that the context macro fits above
 # it, and the south-east bank shares its keep-out.
 set west_x [snap $core_left 0.054]
-set west_y [snap [expr {$core_bottom + 26.0}] 0.27]
+set west_y [on_track [expr {$core_bottom + 26.0}]]
 set south_west_x [snap [expr {$core_left + 20.0}] 0.054]
 set east_x [snap [expr {$core_right - $bank_width}] 0.054]
-set east_y [snap [expr {$core_bottom + 18.0}] 0.27]
+set east_y [on_track [expr {$core_bottom + 18.0}]]
 set south_east_x [snap [expr {$east_x - $keep_out - $bank_width}] 0.054]
 set bank_places [list \
   [list $west_x $west_y MY] \
-  [list $south_west_x $core_bottom MY] \
-  [list $south_east_x $core_bottom R0] \
+  [list $south_west_x [on_track $core_bottom] MY] \
+  [list $south_east_x [on_track $core_bottom] R0] \
   [list $east_x $east_y R0]]
 foreach bank $banks place $bank_places {
   lassign $place x y orientation
@@ -62,7 +67,7 @@ foreach bank $banks place $bank_places {
 
 # context macro on the east edge, sharing the east bank's keep-out
 set context_x [snap [expr {$core_right - $context_width}] 0.054]
-set context_y [snap [expr {$east_y + $bank_height + $keep_out}] 0.27]
+set context_y [on_track [expr {$east_y + $bank_height + $keep_out}]]
 place_macro -macro_name [lindex $contexts 0] -location [list $context_x $context_y] -orientation R0 -exact
 
 foreach name [concat $banks $contexts] {
