@@ -426,3 +426,34 @@ The models settled these rules:
 - The spill read of all four banks waits one cycle while W needs a forced
   drain. The RTL reads in W's first cycle and freezes on that conflict, the
   sixth stall above.
+
+Size
+----
+
+The cells were counted at the first synthesis of each level, with every
+register kept under its own name and polarity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Registers
+     - Planned
+   * - slice
+     - 15,944 (macros included)
+     - 2,984
+     - 18,000
+   * - top, own logic
+     - 33,867
+     - 8,915
+     - 15,000
+
+Eight slices give 8 x 15,944 + 33,867 = 161,419 cells and seven give
+145,475, so eight stay nearest the planned 160,000 and the outline keeps
+two rows of four. The top's own logic is more than twice its estimate. Most
+of it is registers (request queues 2,304, reorder queue 2,560, L1 staging
+about 1,400, answer path about 1,170, bus 576) and the inverters that
+sit on the inverted outputs of the ASAP7 flops, since each register keeps
+its polarity. It stays under 1.5 times the sign-off configuration's planned
+30,000.
