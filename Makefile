@@ -39,3 +39,14 @@ ci-signoff:
 ci-flow: slice-place slice-equiv-placed slice-early slice-check-floorplan top-synth top-early
 
 ci: test ci-signoff ci-flow
+
+# layout pictures for the README and the run records
+PICTURE_LEFS := $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(MACRO_LEFS)
+picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_PNG=$(abspath $(3)) \
+  PICTURE_WIDTH=$(4) openroad -no_splash -exit scripts/layout_picture.tcl > build/picture.log 2>&1
+
+.PHONY: pictures
+pictures: runs/tsc_slice_routed.png
+
+runs/tsc_slice_routed.png: build/tsc_slice/final/tsc_slice.def scripts/layout_picture.tcl
+	$(call picture,$(PICTURE_LEFS),$<,$@,600)
