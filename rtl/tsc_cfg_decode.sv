@@ -3,7 +3,7 @@ module tsc_cfg_decode
   import tsc_pkg::*;
 (
   input  logic                        clk,
-  input  logic                        rst_sync_n,
+  input  logic                        rst_local_n,
 
   // config op from the request crossbar
   input  logic                        op_valid,
@@ -84,7 +84,7 @@ module tsc_cfg_decode
 
   // sequence one config op
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       state <= STATE_IDLE;
       drained_count <= 3'd0;
       write_done <= 1'b0;

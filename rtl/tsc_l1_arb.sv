@@ -4,6 +4,7 @@ module tsc_l1_arb
 (
   input  logic                                 clk,
   input  logic                                 rst_sync_n,
+  input  logic                                 rst_local_n,
 
   // slice spill ports
   input  logic [NUM_SLICES-1:0]                spill_valid,
@@ -40,8 +41,25 @@ module tsc_l1_arb
 
   localparam int SLICE_BITS = 3;
   localparam int ROB_ENTRIES = 8;
-  localparam int MERGE_BITS = 1 + RAY_ID_BITS + GROUP_BITS + L1_TAG_BITS + BEAT_BITS;
+  localparam int MERGE_DEPTH = 2;
+  localparam int REQUEST_BITS = 1 + BEAT_BITS;
+  localparam int LOCATION_BITS = RAY_ID_BITS + GROUP_BITS;
+  localparam int HIGH_BITS = L1_ADDR_BITS - 5 - RAY_ID_BITS - GROUP_BITS;
   localparam int PORT_BITS = 1 + L1_ADDR_BITS + L1_TAG_BITS + BEAT_BITS;
+
+  // Slices of the west half of the spine: column c holds slice c in the
+  // south row and slice NUM_SLICES - 1 - c in the north row.
+  function automatic logic [NUM_SLICES-1:0] west_slices();
+    logic [NUM_SLICES-1:0] west;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      int column;
+      column = (s < (NUM_SLICES + 1) / 2) ? s : NUM_SLICES - 1 - s;
+      west[s] = column < (NUM_SLICES + 2) / 4;
+    end
+    return west;
+  endfunction
+
+  localparam logic [NUM_SLICES-1:0] WEST = west_slices();
 
   // reset tracking, kept through a warm reset
   logic [COLD_RESET_CYCLES-2:0] reset_cycles;
@@ -49,14 +67,30 @@ module tsc_l1_arb
   logic [4:0]                   outstanding;
   logic                         stale;
 
-  // grants and write slots
+  // registered view of the slice requests, one cycle old
+  logic [NUM_SLICES-1:0]        view_valid;
+  logic [NUM_SLICES-1:0]        view_write;
+  logic [NUM_SLICES-1:0][LOCATION_BITS-1:0] view_location;
+
+  // grants, write slots, and the tag and address that travel beside the request
   logic [NUM_SLICES-1:0]        grant;
+  logic [NUM_SLICES-1:0]        grant_last;
+  logic                         granted;
+  logic                         grant_write;
+  logic [SLICE_BITS-1:0]        grant_index;
+  logic                         passing;
+  logic [L1_TAG_BITS-1:0]       passing_tag;
+  logic [L1_ADDR_BITS-1:0]      passing_address;
   logic [NUM_SLICES-1:0]        pointer_mask;
   logic [NUM_SLICES-1:0][1:0]   slot_busy;
 
-  // merge FIFO at the spine centre, and port registers at the pins
-  logic [1:0]                   merge_valid;
-  logic [1:0][MERGE_BITS-1:0]   merge_entry;
+  // chain stage of each half, merge FIFO at the centre, port registers at the pins
+  logic [1:0]                   half_valid;
+  logic [1:0][REQUEST_BITS-1:0] half_request;
+  logic [L1_ADDR_BITS-1:0]      local_base;
+  logic [HIGH_BITS-1:0]         base_high_next;
+  logic [MERGE_DEPTH-1:0]       merge_valid;
+  logic [MERGE_DEPTH-1:0][PORT_BITS-1:0] merge_entry;
   logic                         port_head_valid;
   logic [PORT_BITS-1:0]         port_head;
   logic                         port_skid_valid;
@@ -77,21 +111,32 @@ module tsc_l1_arb
   logic                         answer_fire;
   logic [4:0]                   outstanding_next;
   logic [NUM_SLICES-1:0]        transfer_slice;
-  logic                         transfer;
-  logic                         transfer_write;
-  logic [SLICE_BITS-1:0]        transfer_index;
-  logic                         transfer_slot;
-  logic [MERGE_BITS-1:0]        transfer_entry;
+  logic [1:0]                   half_take;
+  logic [1:0][REQUEST_BITS-1:0] half_next;
+  logic                         allocate_slot;
+  logic [L1_TAG_BITS-1:0]       allocate_tag;
+  logic [LOCATION_BITS-1:0]     pick_location;
+  logic [LOCATION_BITS-1:0]     grant_location;
+  logic [L1_ADDR_BITS-1:0]      allocate_address;
+  logic [NUM_SLICES-1:0]        pointer_next;
+  logic                         arrive;
+  logic [PORT_BITS-1:0]         arrive_entry;
   logic                         merge_move;
-  logic [1:0]                   merge_count;
-  logic [1:0]                   merge_count_next;
+  logic [2:0]                   merge_kept;
+  logic [2:0]                   merge_reserved;
+  logic [MERGE_DEPTH:0]         shifted_valid;
+  logic [MERGE_DEPTH:0][PORT_BITS-1:0] shifted_entry;
   logic                         rob_room;
   logic [NUM_SLICES-1:0]        eligible;
   logic [NUM_SLICES-1:0]        masked_eligible;
   logic [NUM_SLICES-1:0]        pick_from;
+  logic [NUM_SLICES-1:0]        pick;
+  logic                         pick_write;
+  logic [SLICE_BITS-1:0]        pick_index;
+  logic                         grant_allowed;
   logic [NUM_SLICES-1:0]        grant_next;
-  logic [NUM_SLICES-1:0]        granted_and_below;
-  logic [PORT_BITS-1:0]         port_in;
+  logic                         grant_write_next;
+  logic [SLICE_BITS-1:0]        grant_index_next;
   logic                         port_pop;
   logic                         port_load_head;
   logic                         port_load_skid;
@@ -142,66 +187,39 @@ module tsc_l1_arb
     end
   end
 
-  // take the granted slice's request
-  always_comb begin
-    transfer_slice = grant & spill_valid;
-    transfer = transfer_slice != '0;
-    transfer_write = 1'b0;
-    transfer_index = '0;
-    transfer_slot = 1'b0;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      if (transfer_slice[s]) begin
-        transfer_write = spill_write[s];
-        transfer_index = SLICE_BITS'(s);
-        transfer_slot = slot_busy[s][0];
-      end
-    end
-  end
-
-  // select the request data, zero for a read
-  always_comb begin
-    logic [RAY_ID_BITS-1:0] ray_id;
-    logic [GROUP_BITS-1:0]  group;
-    logic [BEAT_BITS-1:0]   data;
-    logic [L1_TAG_BITS-1:0] tag;
-    ray_id = '0;
-    group = '0;
-    data = '0;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      if (transfer_slice[s]) begin
-        ray_id = ray_id | spill_ray_id[s];
-        group = group | spill_group[s];
-      end
-      if (transfer_slice[s] && spill_write[s]) begin
-        data = data | spill_data[s];
-      end
-    end
-    if (transfer_write) begin
-      tag = {epoch, 1'b1, transfer_index, transfer_slot};
+  // Take the requests into a register beside the arbiter. The arbiter works
+  // on this view, one cycle old, so a slice granted in either of the last two
+  // cycles is left out, because its valid may since have fallen or named a
+  // new request.
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      view_valid <= '0;
+      view_write <= '0;
     end else begin
-      tag = {epoch, 1'b0, 1'b0, rob_tail};
+      view_valid <= spill_valid;
+      view_write <= spill_write;
     end
-    transfer_entry = {transfer_write, ray_id, group, tag, data};
   end
 
-  assign rob_alloc = transfer & !transfer_write;
-  assign rob_alloc_slice = transfer_index;
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      view_location[s] <= {spill_ray_id[s], spill_group[s]};
+    end
+  end
 
-  // Grant one slice a cycle, a cycle ahead of the transfer. A slice is not
-  // granted twice in a row, so the valid seen now is the one granted, and
-  // its write slot or reorder entry is known to be free.
+  // Grant one slice a cycle, a cycle ahead of the transfer. A request that
+  // was valid in the view and was not granted since is still presented, so
+  // every grant is taken and its write slot or reorder entry is reserved with it.
   assign merge_move = merge_valid[0] & port_ready;
-  assign merge_count = 2'(merge_valid[0]) + 2'(merge_valid[1]);
-  assign merge_count_next = merge_count + 2'(transfer) - 2'(merge_move);
-  assign rob_room = (rob_count + 4'(transfer & !transfer_write)) < 4'(ROB_ENTRIES);
+  assign merge_reserved = merge_kept + 3'(passing) + 3'(granted);
+  assign rob_room = (rob_count + 4'(granted & !grant_write)) < 4'(ROB_ENTRIES);
 
+  // Pick among the slices whose own conditions hold, then let the shared
+  // ones (merge room, reorder room, the drain after reset) stop the pick, so
+  // they meet the pick at its last gate.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      if (spill_write[s]) begin
-        eligible[s] = spill_valid[s] & !grant[s] & (slot_busy[s] != 2'b11);
-      end else begin
-        eligible[s] = spill_valid[s] & !grant[s] & rob_room;
-      end
+      eligible[s] = view_valid[s] & !grant[s] & !grant_last[s] & (!view_write[s] | (slot_busy[s] != 2'b11));
     end
   end
 
@@ -209,46 +227,165 @@ module tsc_l1_arb
   assign pick_from = (masked_eligible != '0) ? masked_eligible : eligible;
 
   always_comb begin
-    grant_next = '0;
-    if (!stale && merge_count_next <= 2'd1) begin
-      for (int s = NUM_SLICES - 1; s >= 0; s--) begin
-        if (pick_from[s]) begin
-          grant_next = '0;
-          grant_next[s] = 1'b1;
+    pick = '0;
+    pick_write = 1'b0;
+    pick_index = '0;
+    for (int s = NUM_SLICES - 1; s >= 0; s--) begin
+      if (pick_from[s]) begin
+        pick = '0;
+        pick[s] = 1'b1;
+        pick_write = view_write[s];
+        pick_index = SLICE_BITS'(s);
+      end
+    end
+  end
+
+  assign grant_allowed = !stale && merge_reserved < 3'(MERGE_DEPTH) && (pick_write || rob_room);
+  assign grant_next = grant_allowed ? pick : '0;
+  assign grant_write_next = pick_write;
+  assign grant_index_next = pick_index;
+
+  assign pointer_next = ~((pick - 1'b1) | pick);
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      grant <= '0;
+      grant_last <= '0;
+      granted <= 1'b0;
+      passing <= 1'b0;
+      pointer_mask <= '1;
+    end else begin
+      grant <= grant_next;
+      grant_last <= grant;
+      granted <= grant_next != '0;
+      passing <= granted;
+      if (grant_allowed && pick != '0) begin
+        pointer_mask <= pointer_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_write <= grant_write_next;
+    grant_index <= grant_index_next;
+  end
+
+  assign spill_ready = grant & {NUM_SLICES{rst_sync_n}};
+
+  // allocate the tag in the transfer cycle, zero slot unless it is busy
+  assign allocate_slot = slot_busy[grant_index][0];
+  assign rob_alloc = granted & !grant_write;
+  assign rob_alloc_slice = grant_index;
+
+  always_comb begin
+    if (grant_write) begin
+      allocate_tag = {epoch, 1'b1, grant_index, allocate_slot};
+    end else begin
+      allocate_tag = {epoch, 1'b0, 1'b0, rob_tail};
+    end
+  end
+
+  // Take the picked request's ray ID and group from the view, and add the
+  // spill base to them in the transfer cycle. The group and the ray ID are
+  // added to their parts of the base side by side, and the carries pick the
+  // upper parts, whose increments are registered. The base and its increment
+  // settle here two cycles after a write, long before the next L1 request,
+  // since a base write needs every ray idle.
+  always_ff @(posedge clk) begin
+    local_base <= spill_base;
+    base_high_next <= local_base[L1_ADDR_BITS-1 -: HIGH_BITS] + HIGH_BITS'(1);
+  end
+
+  always_comb begin
+    pick_location = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (pick[s]) begin
+        pick_location = pick_location | view_location[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_location <= pick_location;
+  end
+
+  always_comb begin
+    logic [RAY_ID_BITS-1:0] ray_id;
+    logic [GROUP_BITS-1:0]  group;
+    logic [GROUP_BITS:0]    group_sum;
+    logic [RAY_ID_BITS:0]   ray_sum;
+    logic [RAY_ID_BITS:0]   ray_sum_carry;
+    logic [RAY_ID_BITS:0]   ray_part;
+    logic [HIGH_BITS-1:0]   high;
+    {ray_id, group} = grant_location;
+    group_sum = {1'b0, local_base[5 +: GROUP_BITS]} + {1'b0, group};
+    ray_sum = {1'b0, local_base[5 + GROUP_BITS +: RAY_ID_BITS]} + {1'b0, ray_id};
+    ray_sum_carry = ray_sum + (RAY_ID_BITS + 1)'(1);
+    ray_part = group_sum[GROUP_BITS] ? ray_sum_carry : ray_sum;
+    high = ray_part[RAY_ID_BITS] ? base_high_next : local_base[L1_ADDR_BITS-1 -: HIGH_BITS];
+    allocate_address = {high, ray_part[RAY_ID_BITS-1:0], group_sum[GROUP_BITS-1:0], local_base[4:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    passing_tag <= allocate_tag;
+    passing_address <= allocate_address;
+  end
+
+  // Move the transfer into the chain stage of its half, which stands at the
+  // quarter point of the spine, so no wire of the merge spans more than a
+  // quarter of the die. Read data is zero.
+  assign transfer_slice = grant & spill_valid;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_take[h] = 1'b0;
+      half_next[h] = '0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (transfer_slice[s] && WEST[s] == (h == 0)) begin
+          half_take[h] = 1'b1;
+          half_next[h] = half_next[h] | {spill_write[s],
+                                         spill_data[s] & {BEAT_BITS{spill_write[s]}}};
         end
       end
     end
   end
 
-  assign granted_and_below = (grant_next - 1'b1) | grant_next;
-
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      grant <= '0;
-      pointer_mask <= '1;
+    if (!rst_local_n) begin
+      half_valid <= 2'b00;
     end else begin
-      grant <= grant_next;
-      if (grant_next != '0) begin
-        pointer_mask <= ~granted_and_below;
-      end
+      half_valid <= half_take;
     end
   end
 
-  assign spill_ready = grant & {NUM_SLICES{rst_sync_n}};
+  // Load zero when the half takes nothing, so the merge ORs the halves.
+  always_ff @(posedge clk) begin
+    half_request <= half_next;
+  end
+
+  // join the request with its address and tag at the spine centre
+  always_comb begin
+    logic                 write;
+    logic [BEAT_BITS-1:0] data;
+    {write, data} = half_request[0] | half_request[1];
+    arrive_entry = {write, passing_address, passing_tag, data};
+  end
+
+  assign arrive = half_valid != 2'b00;
 
   // hold write slots from the transfer to the acknowledgement
   assign answer_write = answer_valid & !answer_drop & answer_tag[4];
   assign answer_read = answer_valid & !answer_drop & !answer_tag[4];
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       slot_busy <= '0;
       ack_q <= '0;
     end else begin
       for (int s = 0; s < NUM_SLICES; s++) begin
         ack_q[s] <= answer_write && answer_tag[3:1] == SLICE_BITS'(s);
         for (int slot = 0; slot < 2; slot++) begin
-          if (transfer_slice[s] && transfer_write && transfer_slot == 1'(slot)) begin
+          if (grant[s] && grant_write && allocate_slot == 1'(slot)) begin
             slot_busy[s][slot] <= 1'b1;
           end else if (answer_write && answer_tag[3:1] == SLICE_BITS'(s) && answer_tag[0] == 1'(slot)) begin
             slot_busy[s][slot] <= 1'b0;
@@ -260,46 +397,40 @@ module tsc_l1_arb
 
   assign ack_valid = ack_q & {NUM_SLICES{rst_sync_n}};
 
-  // merge FIFO
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      merge_valid <= 2'b00;
-    end else begin
-      if (merge_move) begin
-        merge_valid[0] <= merge_valid[1] | transfer;
-        merge_valid[1] <= merge_valid[1] & transfer;
-      end else begin
-        merge_valid[0] <= merge_valid[0] | transfer;
-        merge_valid[1] <= merge_valid[1] | (merge_valid[0] & transfer);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (merge_move) begin
-      merge_entry[0] <= merge_valid[1] ? merge_entry[1] : transfer_entry;
-      merge_entry[1] <= transfer_entry;
-    end else begin
-      if (!merge_valid[0]) begin
-        merge_entry[0] <= transfer_entry;
-      end
-      if (!merge_valid[1]) begin
-        merge_entry[1] <= transfer_entry;
-      end
-    end
-  end
-
-  // add the spill base on the way to the port
+  // merge FIFO, oldest in entry 0
   always_comb begin
-    logic                   write;
-    logic [RAY_ID_BITS-1:0] ray_id;
-    logic [GROUP_BITS-1:0]  group;
-    logic [L1_TAG_BITS-1:0] tag;
-    logic [BEAT_BITS-1:0]   data;
-    logic [L1_ADDR_BITS-1:0] address;
-    {write, ray_id, group, tag, data} = merge_entry[0];
-    address = spill_base + L1_ADDR_BITS'({ray_id, group, 5'd0});
-    port_in = {write, address, tag, data};
+    merge_kept = 3'd0;
+    for (int e = 0; e < MERGE_DEPTH; e++) begin
+      merge_kept = merge_kept + 3'(merge_valid[e]);
+    end
+    merge_kept = merge_kept - 3'(merge_move);
+  end
+
+  assign shifted_valid = {1'b0, merge_valid};
+  assign shifted_entry = {{PORT_BITS{1'b0}}, merge_entry};
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      merge_valid <= '0;
+    end else begin
+      for (int e = 0; e < MERGE_DEPTH; e++) begin
+        if (arrive && merge_kept == 3'(e)) begin
+          merge_valid[e] <= 1'b1;
+        end else if (merge_move) begin
+          merge_valid[e] <= shifted_valid[e+1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < MERGE_DEPTH; e++) begin
+      if (arrive && merge_kept == 3'(e)) begin
+        merge_entry[e] <= arrive_entry;
+      end else if (merge_move) begin
+        merge_entry[e] <= shifted_entry[e+1];
+      end
+    end
   end
 
   // port skid register, head drives the pins
@@ -308,7 +439,7 @@ module tsc_l1_arb
   assign port_load_skid = merge_move & !port_load_head;
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       port_head_valid <= 1'b0;
       port_skid_valid <= 1'b0;
       port_ready <= 1'b0;
@@ -333,10 +464,10 @@ module tsc_l1_arb
     if (port_pop && port_skid_valid) begin
       port_head <= port_skid;
     end else if (port_load_head) begin
-      port_head <= port_in;
+      port_head <= merge_entry[0];
     end
     if (port_load_skid) begin
-      port_skid <= port_in;
+      port_skid <= merge_entry[0];
     end
   end
 
@@ -348,10 +479,16 @@ module tsc_l1_arb
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       rsp_ready_q <= 1'b0;
+    end else begin
+      rsp_ready_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
       answer_valid <= 1'b0;
       answer_drop <= 1'b0;
     end else begin
-      rsp_ready_q <= 1'b1;
       answer_valid <= answer_fire;
       answer_drop <= stale | (l1_rsp_tag[L1_TAG_BITS-1] != epoch);
     end

@@ -6,6 +6,7 @@ module tsc_op_queue
 ) (
   input  logic                                      clk,
   input  logic                                      rst_sync_n,
+  input  logic                                      rst_local_n,
 
   // writes from the lane dispatcher, write 0 older than write 1
   input  logic [1:0]                                write_valid,
@@ -81,7 +82,7 @@ module tsc_op_queue
   assign body_write_second = next_slot(body_write);
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       head_valid <= 1'b0;
       body_read <= 2'd0;
       body_write <= 2'd0;
@@ -143,7 +144,7 @@ module tsc_op_queue
 
   // return a credit for every op taken by the slice
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       credit_return <= 1'b0;
     end else begin
       credit_return <= transfer;
@@ -152,7 +153,7 @@ module tsc_op_queue
 
   // track quiet at least two cycles after the last transfer
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       since_transfer <= 2'd3;
       quiet_sample <= 1'b0;
       drained <= 1'b0;

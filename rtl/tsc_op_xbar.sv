@@ -6,6 +6,8 @@ module tsc_op_xbar
 ) (
   input  logic                                      clk,
   input  logic                                      rst_sync_n,
+  input  logic                                      rst_lanes_n,
+  input  logic [NUM_SLICES-1:0]                     rst_queue_n,
 
   // op lanes
   input  logic [NUM_LANES-1:0]                      op_valid,
@@ -61,6 +63,7 @@ module tsc_op_xbar
 
   logic [NUM_LANES-1:0]                           ready_q;
   logic [2:0]                                     config_pending;
+  logic [NUM_LANES-1:0]                           config_taken;
   logic [NUM_SLICES-1:0][2:0]                     credit;
   logic [NUM_SLICES-1:0]                          credit_one;
   logic [NUM_SLICES-1:0]                          credit_two;
@@ -78,6 +81,7 @@ module tsc_op_xbar
   logic [NUM_LANES-1:0]                           dispatch_config;
   logic [NUM_LANES-1:0]                           dispatch_second;
   logic [NUM_LANES-1:0]                           pop;
+  logic [NUM_LANES-1:0]                           config_taken_now;
   logic [2:0]                                     configs_accepted;
   logic [2:0]                                     config_pending_next;
   logic [NUM_SLICES-1:0][1:0]                     write_valid;
@@ -148,7 +152,7 @@ module tsc_op_xbar
     for (int s = 0; s < NUM_SLICES; s++) begin
       logic [2:0] credit_next;
       credit_next = credit[s] - 3'(write_valid[s][0]) - 3'(write_valid[s][1]) + 3'(credit_return[s]);
-      if (!rst_sync_n) begin
+      if (!rst_lanes_n) begin
         credit[s] <= 3'(QUEUE_DEPTH);
         credit_one[s] <= 1'b1;
         credit_two[s] <= 1'b1;
@@ -176,11 +180,15 @@ module tsc_op_xbar
   end
 
   // Close every lane from the edge that takes a config until its answer
-  // has left, so nothing accepted later can pass it.
+  // has left, so nothing accepted later can pass it. The count adds the
+  // configs taken at the last edge, so only a flag of the lane inputs
+  // reaches the ready registers.
+  assign config_taken_now = accept & in_config;
+
   always_comb begin
     configs_accepted = 3'd0;
     for (int l = 0; l < NUM_LANES; l++) begin
-      configs_accepted = configs_accepted + 3'(accept[l] & in_config[l]);
+      configs_accepted = configs_accepted + 3'(config_taken[l]);
     end
     config_pending_next = config_pending + configs_accepted - 3'(cfg_done);
   end
@@ -254,16 +262,17 @@ module tsc_op_xbar
 
   // advance the lane registers
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_lanes_n) begin
       slot_valid <= '0;
       slot_slice <= '0;
       slot_config <= '0;
       older <= '0;
       blocks <= '0;
-      ready_q <= '0;
       config_pending <= 3'd0;
+      config_taken <= '0;
     end else begin
       config_pending <= config_pending_next;
+      config_taken <= config_taken_now;
       older <= older_next;
       blocks <= blocks_next;
       for (int l = 0; l < NUM_LANES; l++) begin
@@ -272,7 +281,19 @@ module tsc_op_xbar
           slot_slice[l][p] <= next_slice[l][p];
           slot_config[l][p] <= next_config[l][p];
         end
-        ready_q[l] <= source[l][1] == FROM_NONE && config_pending_next == 3'd0;
+      end
+    end
+  end
+
+  // The ready registers follow the synchronizer output, one cycle ahead of
+  // the lane state, so the lanes open on the edge that the interface gives.
+  // The lane state still holds its reset values in that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      ready_q <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++) begin
+        ready_q[l] <= source[l][1] == FROM_NONE && config_pending_next == 3'd0 && config_taken_now == '0;
       end
     end
   end
@@ -304,6 +325,7 @@ module tsc_op_xbar
     tsc_op_queue u_queue (
       .clk            (clk),
       .rst_sync_n     (rst_sync_n),
+      .rst_local_n    (rst_queue_n[s]),
       .write_valid    (write_valid[s]),
       .write_select   (write_select[s]),
       .lane_word      (head_word),

@@ -4,6 +4,7 @@ module tsc_refill_rob
 (
   input  logic                        clk,
   input  logic                        rst_sync_n,
+  input  logic                        rst_local_n,
   input  logic                        test_enable,
 
   // allocation in request order
@@ -55,7 +56,7 @@ module tsc_refill_rob
 
   // allocate at the tail, deliver from the head once filled
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       entry_filled <= '0;
       entry_slice <= '0;
       head <= 3'd0;

@@ -2,10 +2,12 @@
 module tsc_rsp_buffer (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        rst_local_n,
 
   // slice boundary
   input  logic        in_valid,
   output logic        in_ready,
+  output logic        in_take,
   input  logic [1:0]  in_lane,
   input  logic [39:0] in_data,
 
@@ -26,13 +28,14 @@ module tsc_rsp_buffer (
 
   assign in_ready = ready_q & rst_sync_n;
   assign transfer = in_valid & ready_q;
+  assign in_take = transfer;
 
   // head from the skid slot or the boundary, else fill the skid slot
   assign load_head = transfer & (pop ? !skid_valid : !head_valid);
   assign load_skid = transfer & !load_head;
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
       ready_q <= 1'b0;

@@ -6,6 +6,7 @@ module tsc_rsp_lane
 ) (
   input  logic                       clk,
   input  logic                       rst_sync_n,
+  input  logic                       rst_local_n,
 
   // answers that head their source after this edge, config decoder last
   input  logic [SOURCES-1:0]         request,
@@ -27,6 +28,9 @@ module tsc_rsp_lane
   logic [DEPTH-1:0]            entry_valid;
   logic [DEPTH-1:0][39:0]      entry_data;
   logic [DEPTH-1:0]            entry_config;
+  logic [1:0]                  read_pointer;
+  logic [1:0]                  write_pointer;
+  logic                        head_valid;
 
   logic [SOURCES-1:0]          masked_request;
   logic [SOURCES-1:0]          pick_from;
@@ -35,11 +39,16 @@ module tsc_rsp_lane
   logic                        in_valid;
   logic [39:0]                 in_data;
   logic                        transfer;
-  logic [1:0]                  count_after_pop;
+  logic [1:0]                  read_next;
+  logic [DEPTH-1:0]            valid_next;
+  logic                        head_valid_next;
+  logic                        head_config;
   logic [SOURCES-1:0]          granted_and_below;
-  logic [DEPTH:0]              shifted_valid;
-  logic [DEPTH:0]              shifted_config;
-  logic [DEPTH:0][39:0]        shifted_data;
+
+  // step a pointer through 0, 1, 2
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    return (slot == 2'(DEPTH - 1)) ? 2'd0 : slot + 2'd1;
+  endfunction
 
   // Round robin from the source after the last one granted. The grant is
   // registered a cycle ahead of the move, and a credit per free entry keeps
@@ -63,7 +72,7 @@ module tsc_rsp_lane
   assign granted_and_below = (grant_next - 1'b1) | grant_next;
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       grant <= '0;
       pointer_mask <= '1;
       credit <= 2'(DEPTH);
@@ -87,31 +96,44 @@ module tsc_rsp_lane
     end
   end
 
-  // port FIFO, head drives the pins
-  assign rsp_valid = entry_valid[0] & rst_sync_n;
-  assign rsp_data = entry_data[0];
-  assign transfer = entry_valid[0] & rsp_ready;
-  assign count_after_pop = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(entry_valid[2]) - 2'(transfer);
-  assign shifted_valid = {1'b0, entry_valid};
-  assign shifted_config = {1'b0, entry_config};
-  assign shifted_data = {40'd0, entry_data};
+  // Port FIFO in place, read by pointer. rsp_ready moves only the pointer and
+  // the valid flags, so the port input reaches a few flops, not the data.
+  assign transfer = head_valid & rsp_ready;
+  assign read_next = transfer ? next_slot(read_pointer) : read_pointer;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      valid_next[e] = (in_valid && write_pointer == 2'(e)) || (entry_valid[e] && !(transfer && read_pointer == 2'(e)));
+    end
+    head_valid_next = valid_next[DEPTH-1];
+    for (int e = 0; e < DEPTH - 1; e++) begin
+      if (read_next == 2'(e)) begin
+        head_valid_next = valid_next[e];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!rst_local_n) begin
       entry_valid <= '0;
       entry_config <= '0;
+      read_pointer <= 2'd0;
+      write_pointer <= 2'd0;
+      head_valid <= 1'b0;
       credit_return <= 1'b0;
       config_sent <= 1'b0;
     end else begin
+      entry_valid <= valid_next;
+      read_pointer <= read_next;
+      head_valid <= head_valid_next;
       credit_return <= transfer;
-      config_sent <= transfer & entry_config[0];
+      config_sent <= transfer & head_config;
+      if (in_valid) begin
+        write_pointer <= next_slot(write_pointer);
+      end
       for (int e = 0; e < DEPTH; e++) begin
-        if (in_valid && count_after_pop == 2'(e)) begin
-          entry_valid[e] <= 1'b1;
+        if (in_valid && write_pointer == 2'(e)) begin
           entry_config[e] <= grant[SOURCES-1];
-        end else if (transfer) begin
-          entry_valid[e] <= shifted_valid[e+1];
-          entry_config[e] <= shifted_config[e+1];
         end
       end
     end
@@ -119,12 +141,24 @@ module tsc_rsp_lane
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (in_valid && count_after_pop == 2'(e)) begin
+      if (in_valid && write_pointer == 2'(e)) begin
         entry_data[e] <= in_data;
-      end else if (transfer) begin
-        entry_data[e] <= shifted_data[e+1];
       end
     end
   end
+
+  // read the head, the last entry unless the pointer names another
+  always_comb begin
+    rsp_data = entry_data[DEPTH-1];
+    head_config = entry_config[DEPTH-1];
+    for (int e = 0; e < DEPTH - 1; e++) begin
+      if (read_pointer == 2'(e)) begin
+        rsp_data = entry_data[e];
+        head_config = entry_config[e];
+      end
+    end
+  end
+
+  assign rsp_valid = head_valid & rst_sync_n;
 
 endmodule

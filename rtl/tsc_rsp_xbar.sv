@@ -4,6 +4,8 @@ module tsc_rsp_xbar
 (
   input  logic                              clk,
   input  logic                              rst_sync_n,
+  input  logic                              rst_lanes_n,
+  input  logic [NUM_SLICES-1:0]             rst_buffer_n,
 
   // slice answers
   input  logic [NUM_SLICES-1:0]             slice_rsp_valid,
@@ -44,18 +46,20 @@ module tsc_rsp_xbar
   // receive buffers
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_buffer
     tsc_rsp_buffer u_buffer (
-      .clk        (clk),
-      .rst_sync_n (rst_sync_n),
-      .in_valid   (slice_rsp_valid[s]),
-      .in_ready   (slice_rsp_ready[s]),
-      .in_lane    (slice_rsp_lane[s]),
-      .in_data    (slice_rsp_data[s]),
-      .pop        (pop[s]),
-      .head_valid (head_valid[s]),
-      .head_lane  (head_lane[s]),
-      .head_data  (head_data[s]),
-      .skid_valid (skid_valid[s]),
-      .skid_lane  (skid_lane[s])
+      .clk         (clk),
+      .rst_sync_n  (rst_sync_n),
+      .rst_local_n (rst_buffer_n[s]),
+      .in_valid    (slice_rsp_valid[s]),
+      .in_ready    (slice_rsp_ready[s]),
+      .in_take     (incoming[s]),
+      .in_lane     (slice_rsp_lane[s]),
+      .in_data     (slice_rsp_data[s]),
+      .pop         (pop[s]),
+      .head_valid  (head_valid[s]),
+      .head_lane   (head_lane[s]),
+      .head_data   (head_data[s]),
+      .skid_valid  (skid_valid[s]),
+      .skid_lane   (skid_lane[s])
     );
   end
 
@@ -74,7 +78,6 @@ module tsc_rsp_xbar
   // the same cycle in which the answer enters the buffer.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      incoming[s] = slice_rsp_valid[s] & slice_rsp_ready[s];
       if (pop[s]) begin
         next_valid[s] = skid_valid[s] | incoming[s];
         next_lane[s] = skid_valid[s] ? skid_lane[s] : slice_rsp_lane[s];
@@ -102,6 +105,7 @@ module tsc_rsp_xbar
     tsc_rsp_lane u_lane (
       .clk         (clk),
       .rst_sync_n  (rst_sync_n),
+      .rst_local_n (rst_lanes_n),
       .request     (request[l]),
       .source_data (source_data),
       .grant       (grant[l]),

@@ -64,6 +64,10 @@ module tsc_top
   localparam int SLICE_CHAIN_BITS = NUM_SLICES * SLICE_SCAN_CHAINS;
 
   logic rst_sync_n;
+  logic rst_lanes_n;
+  logic rst_response_n;
+  logic rst_l1_n;
+  logic [NUM_SLICES-1:0] rst_slice_path_n;
   logic bus_rst_sync_n;
   logic test_enable;
 
@@ -163,12 +167,26 @@ module tsc_top
     .rst_sync_n (bus_rst_sync_n)
   );
 
+  // Copy the synchronized reset once per region, so no reset net spans the
+  // die. The copies clear the registers one cycle after the synchronizer
+  // output. The handshake outputs, the ready registers behind them and the L1
+  // count follow the synchronizer output itself, so no port transfers in
+  // reset and the ports open on the edges that the interface gives.
+  always_ff @(posedge clk) begin
+    rst_lanes_n <= rst_sync_n;
+    rst_response_n <= rst_sync_n;
+    rst_l1_n <= rst_sync_n;
+    rst_slice_path_n <= {NUM_SLICES{rst_sync_n}};
+  end
+
   assign test_enable = scan_en | test_mode;
 
   // request crossbar
   tsc_op_xbar u_op_xbar (
     .clk            (clk),
     .rst_sync_n     (rst_sync_n),
+    .rst_lanes_n    (rst_lanes_n),
+    .rst_queue_n    (rst_slice_path_n),
     .op_valid       (op_valid),
     .op_ready       (op_ready),
     .op_data        (op_data),
@@ -196,7 +214,7 @@ module tsc_top
   // config decoder
   tsc_cfg_decode u_cfg_decode (
     .clk           (clk),
-    .rst_sync_n    (rst_sync_n),
+    .rst_local_n   (rst_response_n),
     .op_valid      (cfg_op_valid),
     .op_target     (cfg_op_target),
     .op_value      (cfg_op_value),
@@ -218,6 +236,8 @@ module tsc_top
   tsc_rsp_xbar u_rsp_xbar (
     .clk              (clk),
     .rst_sync_n       (rst_sync_n),
+    .rst_lanes_n      (rst_response_n),
+    .rst_buffer_n     (rst_slice_path_n),
     .slice_rsp_valid  (slice_rsp_valid),
     .slice_rsp_ready  (slice_rsp_ready),
     .slice_rsp_lane   (slice_rsp_lane),
@@ -236,6 +256,7 @@ module tsc_top
   tsc_l1_arb u_l1_arb (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
+    .rst_local_n     (rst_l1_n),
     .spill_valid     (spill_valid),
     .spill_ready     (spill_ready),
     .spill_write     (spill_write),
@@ -267,6 +288,7 @@ module tsc_top
   tsc_refill_rob u_refill_rob (
     .clk          (clk),
     .rst_sync_n   (rst_sync_n),
+    .rst_local_n  (rst_l1_n),
     .test_enable  (test_enable),
     .alloc        (rob_alloc),
     .alloc_slice  (rob_alloc_slice),
