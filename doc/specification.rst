@@ -133,13 +133,26 @@ when no older op of the same slice waits in another lane, no older config
 waits anywhere, and the queue has room. This keeps slice-number compares off
 the dispatch path. A blocked head blocks its own lane.
 
-The L1 arbiter grants one slice a cycle, never the same slice twice in a
-row, one cycle ahead of the transfer, so the write slot or reorder-queue
-entry is reserved with the grant. The granted request travels flop to flop
-along its half of the spine into a two-entry merge buffer at the centre, and
-then to a two-entry skid register at the north pins, where the spill base is
-added. ``l1_rsp_ready`` is 1 whenever the top is out of reset, and answers
-are captured at the pins and decoded in the next cycle.
+The L1 arbiter sits at the centre of the spine and works on a copy of the
+slices' requests registered beside it, one cycle old, so it skips a slice
+that it granted in either of the last two cycles. The write slot or
+reorder-queue entry is reserved with the grant, and the spill base is added
+in the same cycle in two parts, the carry of the low part selecting the
+high one. The granted request then moves through a register for its half
+of the spine (slices 0, 1, 6 and 7 west, 2 to 5 east), which is zero when
+idle, so the centre ORs the two halves into a two-entry merge buffer. A
+two-entry skid register at the north pins drives the port. No stage spans
+more than about a quarter of the die. ``l1_rsp_ready`` is 1 whenever the
+top is out of reset, and answers are captured at the pins and decoded in
+the next cycle.
+
+The synchronizer output of ``rst_n`` drives the handshakes and the L1
+arbiter's count, epoch and drain directly. Every other register of the top
+is cleared by one of eleven registered copies of it, one for the lanes, one
+for the answer path, one for the L1 side and one for each slice's path,
+placed among their loads. They clear the top's registers one cycle after the
+synchronizer output falls, which no port can see, since every handshake is
+already 0 from the synchronizer's edge.
 
 .. list-table::
    :header-rows: 1
