@@ -1,0 +1,35 @@
+# Top floorplan hook
+
+# The swap script takes every sequential load of a reset port for a
+# synchronizer flop, and a slice counts as sequential. Lift the slices' reset
+# pins off the net during the swap, and join them again after it.
+set slice_resets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm rst_n]
+    lappend slice_resets $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# swap in the scan flops
+source [file dirname [info script]]/../common/scan_swap.tcl
+
+foreach {iterm net} $slice_resets { $iterm connect $net }
+
+# fence the bus stages
+source [file dirname [info script]]/bus_stages.tcl
+
+# Thin out the cells along both edges of the spine, where the slices' pins
+# and the port wires over the slices turn into the spine's horizontal
+# wiring, so that those wires find tracks.
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+lassign $::env(SPINE_AREA) spine_x0 spine_y0 spine_x1 spine_y1
+set edge_band 5.4
+foreach {y0 y1} [list $spine_y0 [expr {$spine_y0 + $edge_band}] [expr {$spine_y1 - $edge_band}] $spine_y1] {
+  set blockage [odb::dbBlockage_create $block [expr {round($spine_x0 * $unit)}] [expr {round($y0 * $unit)}] \
+    [expr {round($spine_x1 * $unit)}] [expr {round($y1 * $unit)}]]
+  $blockage setMaxDensity 30
+  $blockage setSoft
+}

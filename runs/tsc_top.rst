@@ -1,0 +1,138 @@
+Top runs
+========
+
+Every run below stopped after placement and was timed in functional mode on
+placement estimates, setup at the slow corner and hold at the fast corner,
+both with ideal clocks. Overflow counts the global-route gcell edges over the
+adjusted capacity on M2 to M7, with the platform's 25% reserve. No run was
+routed, so there is no DRC count. Area is the placed standard-cell area with
+taps and port buffers, without the slices. Runs T1 to T14 used the
+placeholder slice (no timing arcs), so their paths into and out of the slices
+were not timed. Figures that rest on the placeholder are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist and slice view
+     - Change
+     - clk WNS (ps)
+     - clk TNS (ps)
+     - bus_clk WNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - T1
+     - first, 33,867 cells; placeholder 109.08 x 72.09 um
+     - first floorplan, die 472.5 x 236.25 um
+     - -57.5
+     - -1,147.7
+     - +350.9
+     - not measured
+     - 322
+     - not routed
+     - not measured
+   * - T2
+     - first
+     - handshake pins to the middle of each edge, narrower supply stacks
+     - -43.2
+     - -313.3
+     - +378.4
+     - not measured
+     - 165
+     - not routed
+     - not measured
+   * - T3
+     - first
+     - placement density 0.40 (failed)
+     - -124.3
+     - -771.0
+     - +390.6
+     - not measured
+     - 139
+     - not routed
+     - not measured
+   * - T5
+     - first
+     - fences beside each slice for its request queue and answer buffer (failed)
+     - -631.6
+     - -90,132.4
+     - +191.8
+     - not measured
+     - 606
+     - not routed
+     - not measured
+   * - T9
+     - second, 34,226 cells
+     - M3 straps for the rails in place of M5
+     - -114.9
+     - -212.3
+     - +375.2
+     - not measured
+     - 39
+     - not routed
+     - not measured
+   * - T12
+     - second
+     - soft 40% bands along the spine edges
+     - -21.8
+     - -96.1
+     - +351.0
+     - not measured
+     - 30
+     - not routed
+     - not measured
+   * - T13
+     - second
+     - placeholder pins in the slice's own pin plan
+     - -84.5
+     - -248.8
+     - +334.5
+     - not measured
+     - 46
+     - not routed
+     - not measured
+   * - T14
+     - second
+     - port pin rows packed to 4 tracks, bands 5.4 um at 30%
+     - -40.3
+     - -302.2
+     - +373.0
+     - not measured
+     - 18
+     - not routed
+     - not measured
+   * - P1
+     - third, 35,839 cells; the slice's own LEF and Liberty, 120.69 x 80.46 um
+     - die 518.94 x 259.47 um, density 0.55, draw 4
+     - -32.4
+     - -299.4
+     - +325.8
+     - not measured
+     - 9
+     - not routed
+     - 10,984.8
+   * - P2
+     - fourth, 34,695 cells; slice views as P1
+     - draw 3
+     - -7.5
+     - -92.7
+     - +347.5
+     - +14.8
+     - 27
+     - not routed
+     - 10,946.7
+   * - P3
+     - fourth
+     - draw 9
+     - -11.0
+     - -81.3
+     - +339.2
+     - +15.0
+     - 4
+     - not routed
+     - 10,968.2
+
+The records *First placement of the top* (runs T1 to T14) and *Placement on
+the slice's views* (runs P1 to P3) give the causes and the fixes.
