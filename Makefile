@@ -35,8 +35,13 @@ ci-signoff:
 	signoff run signoff/tsc_slice.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/tsc_slice
 	signoff run signoff/tsc_top.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/tsc_top
 
-# the slice through global placement, its equivalence, early sign-off and floorplan check
-ci-flow: slice-place slice-equiv-placed slice-early slice-check-floorplan top-synth top-early
+# the slice through global placement, its equivalence, early sign-off and
+# floorplan check, and the top's constraints on its synthesized netlist
+ci-flow: slice-place slice-equiv-placed slice-early slice-check-floorplan top-early-synth
+
+.PHONY: top-early-synth
+top-early-synth: build/tsc_top/synth/tsc_top.v
+	signoff run signoff/tsc_top.toml --early $< --out build/signoff-early/tsc_top
 
 ci: test ci-signoff ci-flow
 

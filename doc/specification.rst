@@ -365,6 +365,53 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
 5 fF. LVT is the main threshold flavour (flops, clock tree and bulk logic),
 RVT and SLVT are allowed, and SLVT stays at or under 25% of the cells.
 
+Floorplan
+---------
+
+The slice is a 1.5:1 rectangle sized for 53% utilization of the routed
+slice, counted as standard cells with taps (fill and decap left out) and
+macros over the core, and held between 52 and 54%. It is sized from the
+placed area, with scan flops, taps and the growth that the first trial
+layout showed, not from the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice area
+     - um2
+   * - standard cells, synthesized
+     - 2,193
+   * - scan flops, taps, port buffers, and buffers and sizing for the 70 ps
+       slew limit, at placement
+     - 3,120 with taps
+   * - clock tree and hold repair
+     - 114
+   * - macros (four banks and the context macro)
+     - 1,679
+   * - routed total
+     - 4,913
+   * - core, 118.53 x 77.22 um
+     - 9,153
+
+The routed slice fills 53.68% of its core. The die is 120.69 x 80.46 um
+(2,235 sites by 298 rows), with the core inset 1.08 um and 2.16 um at the
+north edge, where the pins are. The plan's estimate of 109 x 72 um held the
+synthesized cells only. Only about 30 um2 of cells separate the routed slice
+from 54%, so any growth of the slice's logic needs the next size up (about
+121.5 x 81.0 um).
+
+All pins lie on the north edge, in pairs on M5 and M3, grouped by
+interface from west to east: refill, acknowledgement, spill, clock, reset
+and scan, config and status, answers, ops. The banks stand along the south
+edge and the short edges with their pin edges facing the middle: one on the
+west edge mirrored (MY), two on the south edge (MY and R0), and one on the
+east edge (R0). The context macro stands on the east edge above the east
+bank, under the op pins. In the middle of the slice it blocked M2 to M4 and
+overflowed M6 above it. Each macro has a 2 um halo, and no row piece beside
+a macro is shorter than 14 um, so every row gets its taps. The grid has M1
+and M2 rails and M5 and M6 straps every 5.4 um, and M6 pins for the top.
+The slice routes on M1 to M6.
+
 Clocks, power and layers
 ------------------------
 
