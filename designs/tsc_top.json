@@ -78,7 +78,8 @@
       "+test=reset_both",
       "+test=backpressure",
       "+test=same_ray",
-      "+test=review"
+      "+test=review",
+      "+test=codec"
     ]
   },
   "spec": "doc/specification.rst",

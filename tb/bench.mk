@@ -27,7 +27,8 @@ BENCH_RUNS := \
   test=reset_both \
   test=backpressure \
   test=same_ray \
-  test=review
+  test=review \
+  test=codec
 
 BENCH_BINARY := $(BENCH_DIR)/verilator/Vtsc_tb
 

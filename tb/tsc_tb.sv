@@ -359,6 +359,7 @@ module tsc_tb;
       "backpressure": test_backpressure();
       "same_ray": test_same_ray();
       "review": test_review();
+      "codec": test_codec();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

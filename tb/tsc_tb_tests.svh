@@ -996,3 +996,345 @@
     wait_quiet();
     if (model.enables != '1) fail("test setup: slice was disabled");
   endtask
+
+  // deltas at the edges of every code of the current width table
+  function automatic void edge_deltas(ref logic [28:0] deltas [$]);
+    logic [28:0] half;
+    deltas.delete();
+    for (int code = 0; code < 3; code++) begin
+      half = 29'd1 << (model.width[code] - 1);
+      deltas.push_back(half - 29'd1);
+      deltas.push_back(-half);
+      deltas.push_back(half);
+      deltas.push_back(-half - 29'd1);
+      deltas.push_back(model.sign_extend(29'h0AAA_AAAA, model.width[code]));
+      deltas.push_back(model.sign_extend(29'h1555_5555, model.width[code]));
+      deltas.push_back(model.sign_extend(29'h1FFF_FFFE, model.width[code]) & ~(half >> 1));
+      deltas.push_back(bench.delta_for_code(code));
+    end
+    deltas.push_back(29'h0FFF_FFFF);
+    deltas.push_back(29'h1000_0000);
+    deltas.push_back(29'h1FFF_FFFF);
+    deltas.push_back('0);
+    deltas.push_back(bench.delta_for_code(3));
+  endfunction
+
+  // one ray a slice pushes every edge delta alone and in both places of a push2
+  task automatic codec_table(int w0, int w1, int w2, int round);
+    logic [28:0] deltas [$];
+    logic [28:0] base;
+    int id;
+    int lane;
+    int partner;
+    set_widths(w0, w1, w2);
+    edge_deltas(deltas);
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      id = ray_of(slice, (round + 5 * slice) % RAYS_PER_SLICE);
+      lane = (slice + round) % 4;
+      base = random.offset();
+      send(lane, op_resume(id, base));
+      foreach (deltas[i]) begin
+        partner = (i + 1 + slice) % deltas.size();
+        send(lane, op_push1(id, base + deltas[i]));
+        send(lane, op_push2(id, base + deltas[i], base + deltas[partner]));
+        send(lane, op_push2(id, base + deltas[partner], base + deltas[i]));
+        if (i % 5 == 4) send(lane, op_pop(id));
+      end
+      for (int i = 0; i <= 5 * deltas.size(); i++) send(lane, op_pop(id));
+    end
+    wait_quiet();
+    if (!model.all_idle()) fail($sformatf("test setup: rays busy after width table %0d %0d %0d", w0, w1, w2));
+  endtask
+
+  // choose the entry that opens a new line above a line at the position, so
+  // that the new line can be brought to the fill with entries of 3 to 5 bits
+  function automatic int opener_size(int position, int fill);
+    int options [4] = '{31, 5, 4, 3};
+    int rest;
+    foreach (options[i]) begin
+      rest = fill - options[i];
+      if (position + options[i] > 63 && (rest == 0 || rest >= 3)) return options[i];
+    end
+    return -1;
+  endfunction
+
+  // queue pushes that close the top line at the position and fill the next to the fill
+  task automatic push_line(int lane, int id, logic [28:0] base, ref int position, input int fill,
+                           input bit first, ref int entries);
+    int rest;
+    int size;
+    int next;
+    rest = fill;
+    if (!first) begin
+      size = opener_size(position, fill);
+      if (size < 0) begin
+        fail($sformatf("test setup: no entry opens a line of %0d bits above %0d", fill, position));
+        return;
+      end
+      send(lane, op_push1(id, base + sized_delta(size)));
+      entries++;
+      rest -= size;
+    end
+    while (rest > 0) begin
+      do size = random.range(3, 5); while (!(rest - size == 0 || rest - size >= 3));
+      // two entries that both fit the line go as one push2
+      next = random.range(3, 5);
+      if (rest - size - next == 0 || rest - size - next >= 3) begin
+        if (random.chance(40)) begin
+          send(lane, op_push2(id, base + sized_delta(size), base + sized_delta(next)));
+          entries += 2;
+          rest -= size + next;
+          continue;
+        end
+      end
+      send(lane, op_push1(id, base + sized_delta(size)));
+      entries++;
+      rest -= size;
+    end
+    position = fill;
+  endtask
+
+  // lines below the top at every fill from 33 to 63, popped back to back and with gaps
+  task automatic codec_leading_one();
+    int fills [31][6];
+    int ids [31];
+    int lane;
+    int slice;
+    int position;
+    int entries [31];
+    int count;
+    logic [28:0] base;
+    set_widths(1, 2, 3);
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int fill = 33; fill <= 63; fill++) begin
+        lane = fill % 4;
+        slice = (lane + 4 * ((fill / 4) % 2)) % NUM_SLICES;
+        ids[fill - 33] = ray_of(slice, (fill + 7 * pass) % RAYS_PER_SLICE);
+        base = random.offset();
+        fills[fill - 33] = '{62, fill, 63, fill, 62, 3 + random.range(0, 2)};
+        if (pass == 2) fills[fill - 33] = '{fill, 61, fill, 60, fill, 40 + random.range(0, 23)};
+        send(lane, op_resume(ids[fill - 33], base));
+        count = 0;
+        position = 0;
+        for (int i = 0; i < 6; i++) push_line(lane, ids[fill - 33], base, position, fills[fill - 33][i], i == 0, count);
+        entries[fill - 33] = count;
+      end
+      wait_quiet();
+
+      // check the lines against the fills they were built to
+      for (int k = 0; k < 31; k++)
+        for (int i = 0; i < 6; i++)
+          if (model.top_line(ids[k]) != 5 || model.leading_one(model.lines[ids[k]][i]) != fills[k][i])
+            fail($sformatf("test setup: ray %0d line %0d does not hold %0d bits", ids[k], i, fills[k][i]));
+
+      for (int k = 0; k < 31; k++)
+        for (int i = 0; i <= entries[k]; i++) send((k + 33) % 4, op_pop(ids[k]), pass == 1 ? random.range(0, 3) : 0);
+      wait_quiet();
+    end
+    if (!model.all_idle()) fail("test setup: rays busy after the leading-one sweep");
+  endtask
+
+  // a resume followed closely by pushes and pops on the same ray
+  task automatic codec_resume_bypass();
+    int id;
+    int lane;
+    int slice;
+    logic [28:0] base;
+    logic [28:0] other;
+    for (int variant = 0; variant < 5; variant++) begin
+      for (int first = 0; first <= 3; first++) begin
+        for (int second = 0; second <= 3; second++) begin
+          slice = (4 * first + second + variant) % NUM_SLICES;
+          lane = (first + second + variant) % 4;
+          id = ray_of(slice, 16 + 4 * variant + first);
+          base = random.offset();
+          other = base + bench.delta_for_code(3);
+          case (variant)
+            0: begin
+              send(lane, op_resume(id, base));
+              send(lane, op_push2(id, base + bench.delta_for_code(first), base + bench.delta_for_code(second)), first);
+              send(lane, op_push1(id, base + bench.delta_for_code(3 - first)), second);
+            end
+            1: begin
+              send(lane, op_resume(id, base));
+              send(lane, op_push2(id, base + bench.delta_for_code(second), other), first);
+              send(lane, op_pop(id), second);
+              send(lane, op_push1(id, base + bench.delta_for_code(first)));
+            end
+            2: begin
+              // a suspended stack resumed and pushed at once
+              send(lane, op_resume(id, base));
+              send(lane, op_push1(id, other));
+              send(lane, op_push1(id, base + bench.delta_for_code(1)));
+              send(lane, op_suspend(id));
+              send(lane, op_resume(id, random.offset()), first);
+              send(lane, op_push2(id, base + bench.delta_for_code(0), other), first);
+              send(lane, op_push1(id, base + bench.delta_for_code(2)), second);
+              send(lane, op_pop(id), second);
+            end
+            3: begin
+              // a pop that empties the ray, then a new stack at once
+              send(lane, op_resume(id, base));
+              send(lane, op_push1(id, other));
+              send(lane, op_pop(id));
+              send(lane, op_pop(id));
+              send(lane, op_resume(id, other), first);
+              send(lane, op_push2(id, other + bench.delta_for_code(1), other + bench.delta_for_code(first)), second);
+              send(lane, op_push1(id, other + bench.delta_for_code(second)));
+            end
+            default: begin
+              // other rays of the slice in place of the idle cycles
+              send(lane, op_resume(id, base));
+              for (int i = 0; i < first; i++) send(lane, op_pop(ray_of(slice, 60 + i)));
+              send(lane, op_push2(id, base + bench.delta_for_code(first), other));
+              for (int i = 0; i < second; i++) send(lane, op_push1(ray_of(slice, 60 + i), random.offset()));
+              send(lane, op_push1(id, base + bench.delta_for_code(second)));
+              send(lane, op_pop(id));
+            end
+          endcase
+          for (int i = 0; i < 5; i++) send(lane, op_pop(id));
+        end
+      end
+      wait_quiet();
+    end
+    if (!model.all_idle()) fail("test setup: rays busy after the resume cases");
+  endtask
+
+  // warm resets with ops in flight on the rays that are used at once after release
+  task automatic codec_reset_in_flight();
+    int ids [4];
+    for (int round = 0; round < 6; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        ids[k] = ray_of((k + 2 * round) % NUM_SLICES, 3 + round);
+        send(k, op_resume(ids[k], random.offset()));
+        for (int i = 0; i < 12; i++) begin
+          send(k, op_push2(ids[k], random.offset(), random.offset()));
+          send(k, op_pop(ids[k]));
+        end
+      end
+      wait_cycles(6 + 3 * round);
+      fork
+        core_reset_pulse(0);
+        begin
+          while (!bench.flushed) @(cycle_done);
+          for (int k = 0; k < 4; k++) begin
+            bench.lane_queue[k].delete();
+            if (round % 2 == 0) send(k, op_pop(ids[k]));
+            send(k, op_resume(ids[k], random.offset()));
+            send(k, op_push2(ids[k], random.offset(), random.offset()), round % 3);
+            send(k, op_pop(ids[k]));
+            send(k, op_push1(ids[k], random.offset()));
+            for (int i = 0; i < 4; i++) send(k, op_pop(ids[k]));
+          end
+        end
+      join
+      wait_quiet();
+    end
+  endtask
+
+  // codec edges, leading ones of lines below, resume bypasses, configs behind held ops
+  task automatic test_codec();
+    bench.set_l1(4, 16, 100, 100);
+    bench.set_rsp_ready(100);
+
+    $display("codec: edge deltas under width tables of every first width");
+    for (int w0 = 1; w0 <= 26; w0++) begin
+      codec_table(w0, w0 + 1, w0 + 2, 2 * w0);
+      if (w0 <= 25) codec_table(w0, (w0 + 29) / 2, 28, 2 * w0 + 1);
+    end
+    set_widths(6, 12, 20);
+
+    $display("codec: lines below the top at every fill");
+    codec_leading_one();
+
+    $display("codec: resume followed by pushes and pops at distances 0 to 3");
+    codec_resume_bypass();
+    set_widths(6, 12, 20);
+    codec_resume_bypass();
+
+    $display("codec: warm resets with ops in flight");
+    codec_reset_in_flight();
+    empty_all_rays();
+
+    config_behind_held_ops();
+  endtask
+
+  // config ops right behind ops that wait inside one slice
+  task automatic config_behind_held_ops();
+    int slice;
+    int held;
+    int waiting;
+    int id;
+    int lane;
+    logic [28:0] base;
+    bench.set_l1(4, 16, 100, 100);
+    bench.set_rsp_ready(100);
+
+    $display("codec: configs behind ops held by a full answer path");
+    for (int pops = 4; pops <= 12; pops += 4) begin
+      for (int gap = 0; gap <= 2; gap += 2) begin
+        for (int distance = 0; distance <= 3; distance++) begin
+          for (int hold = 8; hold <= 24; hold += 16) begin
+            slice = (pops + gap + distance) % NUM_SLICES;
+            held = ray_of(slice, 40);
+            waiting = ray_of(slice, 41);
+            bench.rsp_ready_percent[0] = 0;
+            for (int i = 0; i < pops; i++) send(0, op_pop(held));
+            send(1, op_resume(waiting, random.offset()), gap);
+            send(2, make_config(CFG_WIDTHS, width_value(6, 12, 20)), gap + distance);
+            wait_cycles(hold);
+            bench.rsp_ready_percent[0] = 100;
+            wait_quiet();
+            send(3, op_suspend(waiting));
+            send(3, make_config(CFG_SPILL_BASE, 35'h0_0000_0000), distance);
+            wait_quiet();
+            bench.rsp_ready_percent[0] = 0;
+            for (int i = 0; i < pops; i++) send(0, op_pop(held));
+            send(1, op_resume(waiting, '0), gap);
+            send(1, op_pop(waiting));
+            send(2, make_config(CFG_ENABLES, enables_without(slice)), gap + distance);
+            wait_cycles(hold);
+            bench.rsp_ready_percent[0] = 100;
+            wait_quiet();
+            write_config(3, CFG_ENABLES, all_enables(), 1);
+          end
+        end
+      end
+    end
+
+    $display("codec: configs behind ops flushed by a refill");
+    for (int latency = 4; latency <= 24; latency += 10) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        for (int distance = 0; distance <= 2; distance++) begin
+          slice = (variant + distance + latency) % NUM_SLICES;
+          lane = (variant + distance) % 4;
+          id = ray_of(slice, 50);
+          waiting = ray_of(slice, 51);
+          base = random.offset();
+          bench.set_l1(latency, latency, 100, 100);
+          send(lane, op_resume(id, base));
+          for (int i = 0; i < 40; i++) send(lane, op_push1(id, base + bench.delta_for_code(3)));
+          wait_quiet();
+          // pop down to the lowest resident line, then the pop that refills
+          while (!(model.top_line(id) == 4 * model.spilled[id] && model.bit_offset[id] == 31)) begin
+            send(lane, op_pop(id));
+            wait_quiet();
+          end
+          send(lane, op_pop(id));
+          case (variant)
+            0: send(lane, op_resume(waiting, random.offset()));
+            1: begin
+              send(lane, op_pop(id));
+              send(lane, op_resume(waiting, random.offset()));
+            end
+            2: for (int i = 0; i <= model.depth(id) - 1; i++) send(lane, op_pop(id));
+            default: send((lane + 1) % 4, op_resume(waiting, random.offset()));
+          endcase
+          send((lane + 2) % 4, make_config(CFG_WIDTHS, width_value(6, 12, 20)), distance);
+          wait_quiet();
+          bench.set_l1(4, 16, 100, 100);
+          empty_all_rays();
+        end
+      end
+    end
+  endtask
