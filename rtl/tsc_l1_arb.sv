@@ -66,6 +66,8 @@ module tsc_l1_arb
   logic                         epoch;
   logic [4:0]                   outstanding;
   logic                         stale;
+  logic                         request_fire_q;
+  logic                         answer_fire_q;
 
   // registered view of the slice requests, one cycle old
   logic [NUM_SLICES-1:0]        view_valid;
@@ -137,9 +139,13 @@ module tsc_l1_arb
   logic [NUM_SLICES-1:0]        grant_next;
   logic                         grant_write_next;
   logic [SLICE_BITS-1:0]        grant_index_next;
-  logic                         port_pop;
-  logic                         port_load_head;
-  logic                         port_load_skid;
+  logic                         head_valid_taken;
+  logic                         head_valid_kept;
+  logic                         skid_valid_taken;
+  logic                         skid_valid_kept;
+  logic [PORT_BITS-1:0]         head_taken;
+  logic [PORT_BITS-1:0]         head_kept;
+  logic                         port_skid_valid_next;
   logic                         answer_write;
   logic                         answer_read;
 
@@ -165,10 +171,19 @@ module tsc_l1_arb
     end
   end
 
-  // count outstanding L1 requests through a warm reset
+  // Count outstanding L1 requests through a warm reset, from registered
+  // copies of the port transfers, so no port input reaches the count. The
+  // count lags the ports by a cycle, which only delays the end of the drain:
+  // nothing is sent while it runs, so no answer can come in that cycle.
   assign request_fire = l1_req_valid & l1_req_ready;
   assign answer_fire = l1_rsp_valid & l1_rsp_ready;
-  assign outstanding_next = outstanding + 5'(request_fire) - 5'(answer_fire);
+
+  always_ff @(posedge clk) begin
+    request_fire_q <= request_fire;
+    answer_fire_q <= answer_fire;
+  end
+
+  assign outstanding_next = outstanding + 5'(request_fire_q) - 5'(answer_fire_q);
 
   always_ff @(posedge clk) begin
     if (cold_clear) begin
@@ -433,10 +448,28 @@ module tsc_l1_arb
     end
   end
 
-  // port skid register, head drives the pins
-  assign port_pop = port_head_valid & l1_req_ready;
-  assign port_load_head = merge_move & (port_pop ? !port_skid_valid : !port_head_valid);
-  assign port_load_skid = merge_move & !port_load_head;
+  // Port skid register, head drives the pins. Both next states are formed
+  // from registers, and l1_req_ready picks one at the last mux.
+  always_comb begin
+    head_valid_taken = (port_head_valid & port_skid_valid) | merge_move;
+    skid_valid_taken = port_skid_valid & (merge_move | !port_head_valid);
+    head_valid_kept = port_head_valid | merge_move;
+    skid_valid_kept = port_skid_valid | (merge_move & port_head_valid);
+    if (port_head_valid && port_skid_valid) begin
+      head_taken = port_skid;
+    end else if (merge_move) begin
+      head_taken = merge_entry[0];
+    end else begin
+      head_taken = port_head;
+    end
+    if (merge_move && !port_head_valid) begin
+      head_kept = merge_entry[0];
+    end else begin
+      head_kept = port_head;
+    end
+  end
+
+  assign port_skid_valid_next = l1_req_ready ? skid_valid_taken : skid_valid_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
@@ -444,29 +477,15 @@ module tsc_l1_arb
       port_skid_valid <= 1'b0;
       port_ready <= 1'b0;
     end else begin
-      if (port_pop && port_skid_valid) begin
-        port_head_valid <= 1'b1;
-      end else if (port_load_head) begin
-        port_head_valid <= 1'b1;
-      end else if (port_pop) begin
-        port_head_valid <= 1'b0;
-      end
-      if (port_load_skid) begin
-        port_skid_valid <= 1'b1;
-      end else if (port_pop) begin
-        port_skid_valid <= 1'b0;
-      end
-      port_ready <= !(port_load_skid || (port_skid_valid && !port_pop));
+      port_head_valid <= l1_req_ready ? head_valid_taken : head_valid_kept;
+      port_skid_valid <= port_skid_valid_next;
+      port_ready <= !port_skid_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_pop && port_skid_valid) begin
-      port_head <= port_skid;
-    end else if (port_load_head) begin
-      port_head <= merge_entry[0];
-    end
-    if (port_load_skid) begin
+    port_head <= l1_req_ready ? head_taken : head_kept;
+    if (merge_move && port_head_valid) begin
       port_skid <= merge_entry[0];
     end
   end
@@ -494,11 +513,11 @@ module tsc_l1_arb
     end
   end
 
+  // Capture tag and data in every cycle, so the port valid reaches only
+  // answer_valid, which qualifies them.
   always_ff @(posedge clk) begin
-    if (answer_fire) begin
-      answer_tag <= l1_rsp_tag[L1_TAG_BITS-2:0];
-      answer_data <= l1_rsp_data;
-    end
+    answer_tag <= l1_rsp_tag[L1_TAG_BITS-2:0];
+    answer_data <= l1_rsp_data;
   end
 
   assign l1_rsp_ready = rsp_ready_q & rst_sync_n;

@@ -54,12 +54,10 @@ module tsc_op_xbar
   logic [NUM_LANES-1:0][1:0][NUM_SLICES-1:0]      slot_slice;
   logic [NUM_LANES-1:0][1:0]                      slot_config;
 
-  // Relations between ops of different lanes, [a][p][b][q] for the op in
-  // place q of lane b seen from the op in place p of lane a: older, and
-  // older with the same slice or a config. They are set when an op is taken
-  // and move with the ops, so dispatch needs no comparison.
+  // Age relations between ops of different lanes, [a][p][b][q] for the op
+  // in place q of lane b seen from the op in place p of lane a. They are set
+  // when an op is taken and move with the ops.
   logic [NUM_LANES-1:0][1:0][NUM_LANES-1:0][1:0]  older;
-  logic [NUM_LANES-1:0][1:0][NUM_LANES-1:0][1:0]  blocks;
 
   logic [NUM_LANES-1:0]                           ready_q;
   logic [2:0]                                     config_pending;
@@ -75,8 +73,9 @@ module tsc_op_xbar
   logic [NUM_LANES-1:0][1:0][1:0]                 source;
   logic [NUM_LANES-1:0][1:0][NUM_SLICES-1:0]      next_slice;
   logic [NUM_LANES-1:0][1:0]                      next_config;
+  logic [NUM_LANES-1:0][1:0][1:0][1:0]           source_if;
   logic [NUM_LANES-1:0][1:0][NUM_LANES-1:0][1:0]  older_next;
-  logic [NUM_LANES-1:0][1:0][NUM_LANES-1:0][1:0]  blocks_next;
+  logic [NUM_LANES-1:0][NUM_LANES-1:0][1:0]       blocks;
   logic [NUM_LANES-1:0]                           dispatch_op;
   logic [NUM_LANES-1:0]                           dispatch_config;
   logic [NUM_LANES-1:0]                           dispatch_second;
@@ -102,6 +101,18 @@ module tsc_op_xbar
     end
   end
 
+  // Compare each head with the older ops of the other lanes, from the lane
+  // registers only, so no op input reaches the dispatch.
+  always_comb begin
+    for (int a = 0; a < NUM_LANES; a++) begin
+      for (int b = 0; b < NUM_LANES; b++) begin
+        for (int q = 0; q < 2; q++) begin
+          blocks[a][b][q] = older[a][0][b][q] & ((|(slot_slice[a][0] & slot_slice[b][q])) | slot_config[b][q]);
+        end
+      end
+    end
+  end
+
   // Dispatch a head when no older op of its slice waits in a skid slot,
   // no older config waits anywhere, and the queue has room for it behind
   // the older heads of its slice that go in the same cycle.
@@ -117,9 +128,9 @@ module tsc_op_xbar
       older_heads = 2'd0;
       for (int b = 0; b < NUM_LANES; b++) begin
         if (b != a) begin
-          hard_block = hard_block | blocks[a][0][b][1] | (blocks[a][0][b][0] & slot_config[b][0]);
+          hard_block = hard_block | blocks[a][b][1] | (blocks[a][b][0] & slot_config[b][0]);
           any_older = any_older | older[a][0][b][0] | older[a][0][b][1];
-          if (blocks[a][0][b][0] && !slot_config[b][0]) begin
+          if (blocks[a][b][0] && !slot_config[b][0]) begin
             older_heads = (older_heads == 2'd0) ? 2'd1 : 2'd2;
           end
         end
@@ -193,25 +204,30 @@ module tsc_op_xbar
     config_pending_next = config_pending + configs_accepted - 3'(cfg_done);
   end
 
-  // choose where each lane register's next op comes from
+  // Choose where each lane register's next op comes from, for a lane that
+  // takes an op at this edge and for one that does not, so the handshake
+  // only picks between them.
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
-      if (pop[l] && slot_valid[l][1]) begin
-        source[l][0] = FROM_SKID;
-      end else if (accept[l] && (pop[l] || !slot_valid[l][0])) begin
-        source[l][0] = FROM_INPUT;
-      end else if (slot_valid[l][0] && !pop[l]) begin
-        source[l][0] = FROM_HEAD;
-      end else begin
-        source[l][0] = FROM_NONE;
+      for (int v = 0; v < 2; v++) begin
+        if (pop[l] && slot_valid[l][1]) begin
+          source_if[l][v][0] = FROM_SKID;
+        end else if (v == 1 && (pop[l] || !slot_valid[l][0])) begin
+          source_if[l][v][0] = FROM_INPUT;
+        end else if (slot_valid[l][0] && !pop[l]) begin
+          source_if[l][v][0] = FROM_HEAD;
+        end else begin
+          source_if[l][v][0] = FROM_NONE;
+        end
+        if (v == 1 && slot_valid[l][0] && !pop[l]) begin
+          source_if[l][v][1] = FROM_INPUT;
+        end else if (slot_valid[l][1] && !pop[l]) begin
+          source_if[l][v][1] = FROM_SKID;
+        end else begin
+          source_if[l][v][1] = FROM_NONE;
+        end
       end
-      if (accept[l] && slot_valid[l][0] && !pop[l]) begin
-        source[l][1] = FROM_INPUT;
-      end else if (slot_valid[l][1] && !pop[l]) begin
-        source[l][1] = FROM_SKID;
-      end else begin
-        source[l][1] = FROM_NONE;
-      end
+      source[l] = source_if[l][accept[l]];
       for (int p = 0; p < 2; p++) begin
         case (source[l][p])
           FROM_HEAD: begin
@@ -235,25 +251,32 @@ module tsc_op_xbar
     end
   end
 
-  // carry the relations with the ops, or set them for ops taken now
+  // Carry the age relations with the ops, or set them for ops taken now.
+  // Each is formed for the four cases of the two lanes' handshakes, which
+  // pick one at the last mux.
   always_comb begin
     for (int a = 0; a < NUM_LANES; a++) begin
       for (int p = 0; p < 2; p++) begin
         for (int b = 0; b < NUM_LANES; b++) begin
           for (int q = 0; q < 2; q++) begin
-            older_next[a][p][b][q] = 1'b0;
-            blocks_next[a][p][b][q] = 1'b0;
-            if (a != b && source[a][p] != FROM_NONE && source[b][q] != FROM_NONE) begin
-              if (source[a][p] == FROM_INPUT) begin
-                if (source[b][q] != FROM_INPUT || b < a) begin
-                  older_next[a][p][b][q] = 1'b1;
-                  blocks_next[a][p][b][q] = (|(in_slice[a] & next_slice[b][q])) | next_config[b][q];
+            logic [1:0][1:0] relation;
+            for (int va = 0; va < 2; va++) begin
+              for (int vb = 0; vb < 2; vb++) begin
+                logic [1:0] source_a;
+                logic [1:0] source_b;
+                source_a = source_if[a][va][p];
+                source_b = source_if[b][vb][q];
+                relation[va][vb] = 1'b0;
+                if (a != b && source_a != FROM_NONE && source_b != FROM_NONE) begin
+                  if (source_a == FROM_INPUT) begin
+                    relation[va][vb] = source_b != FROM_INPUT || b < a;
+                  end else if (source_b != FROM_INPUT) begin
+                    relation[va][vb] = older[a][source_a == FROM_SKID][b][source_b == FROM_SKID];
+                  end
                 end
-              end else if (source[b][q] != FROM_INPUT) begin
-                older_next[a][p][b][q] = older[a][source[a][p] == FROM_SKID][b][source[b][q] == FROM_SKID];
-                blocks_next[a][p][b][q] = blocks[a][source[a][p] == FROM_SKID][b][source[b][q] == FROM_SKID];
               end
             end
+            older_next[a][p][b][q] = relation[accept[a]][accept[b]];
           end
         end
       end
@@ -267,14 +290,12 @@ module tsc_op_xbar
       slot_slice <= '0;
       slot_config <= '0;
       older <= '0;
-      blocks <= '0;
       config_pending <= 3'd0;
       config_taken <= '0;
     end else begin
       config_pending <= config_pending_next;
       config_taken <= config_taken_now;
       older <= older_next;
-      blocks <= blocks_next;
       for (int l = 0; l < NUM_LANES; l++) begin
         for (int p = 0; p < 2; p++) begin
           slot_valid[l][p] <= source[l][p] != FROM_NONE;

@@ -7,7 +7,6 @@ module tsc_rsp_buffer (
   // slice boundary
   input  logic        in_valid,
   output logic        in_ready,
-  output logic        in_take,
   input  logic [1:0]  in_lane,
   input  logic [39:0] in_data,
 
@@ -15,12 +14,12 @@ module tsc_rsp_buffer (
   input  logic        pop,
   output logic        head_valid,
   output logic [1:0]  head_lane,
-  output logic [39:0] head_data,
-  output logic        skid_valid,
-  output logic [1:0]  skid_lane
+  output logic [39:0] head_data
 );
 
   logic        ready_q;
+  logic        skid_valid;
+  logic [1:0]  skid_lane;
   logic [39:0] skid_data;
   logic        transfer;
   logic        load_head;
@@ -28,7 +27,6 @@ module tsc_rsp_buffer (
 
   assign in_ready = ready_q & rst_sync_n;
   assign transfer = in_valid & ready_q;
-  assign in_take = transfer;
 
   // head from the skid slot or the boundary, else fill the skid slot
   assign load_head = transfer & (pop ? !skid_valid : !head_valid);

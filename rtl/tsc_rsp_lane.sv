@@ -8,7 +8,7 @@ module tsc_rsp_lane
   input  logic                       rst_sync_n,
   input  logic                       rst_local_n,
 
-  // answers that head their source after this edge, config decoder last
+  // answers at the head of their source, config decoder last
   input  logic [SOURCES-1:0]         request,
   input  logic [SOURCES-1:0][39:0]   source_data,
   output logic [SOURCES-1:0]         grant,
@@ -34,7 +34,6 @@ module tsc_rsp_lane
 
   logic [SOURCES-1:0]          masked_request;
   logic [SOURCES-1:0]          pick_from;
-  logic [SOURCES-1:0]          grant_next;
   logic [2:0]                  credit_available;
   logic                        in_valid;
   logic [39:0]                 in_data;
@@ -50,36 +49,34 @@ module tsc_rsp_lane
     return (slot == 2'(DEPTH - 1)) ? 2'd0 : slot + 2'd1;
   endfunction
 
-  // Round robin from the source after the last one granted. The grant is
-  // registered a cycle ahead of the move, and a credit per free entry keeps
-  // the port register's state out of that decision.
+  // Round robin from the source after the last one granted. The granted
+  // answer moves at this edge, and a credit per free entry keeps the port
+  // register's state out of that decision.
   assign credit_available = 3'(credit) + 3'(credit_return);
   assign masked_request = request & pointer_mask;
   assign pick_from = (masked_request != '0) ? masked_request : request;
 
   always_comb begin
-    grant_next = '0;
+    grant = '0;
     if (credit_available != 3'd0) begin
       for (int i = SOURCES - 1; i >= 0; i--) begin
         if (pick_from[i]) begin
-          grant_next = '0;
-          grant_next[i] = 1'b1;
+          grant = '0;
+          grant[i] = 1'b1;
         end
       end
     end
   end
 
-  assign granted_and_below = (grant_next - 1'b1) | grant_next;
+  assign granted_and_below = (grant - 1'b1) | grant;
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
-      grant <= '0;
       pointer_mask <= '1;
       credit <= 2'(DEPTH);
     end else begin
-      grant <= grant_next;
-      credit <= 2'(credit_available - 3'(grant_next != '0));
-      if (grant_next != '0) begin
+      credit <= 2'(credit_available - 3'(grant != '0));
+      if (grant != '0) begin
         pointer_mask <= ~granted_and_below;
       end
     end
@@ -96,7 +93,9 @@ module tsc_rsp_lane
     end
   end
 
-  // Port FIFO in place, read by pointer. rsp_ready moves only the pointer and
+  // Port FIFO in place, read by pointer. The free entry at the write
+  // pointer takes the selected data in every cycle, so the grant reaches the
+  // data only through the select. rsp_ready moves only the pointer and
   // the valid flags, so the port input reaches a few flops, not the data.
   assign transfer = head_valid & rsp_ready;
   assign read_next = transfer ? next_slot(read_pointer) : read_pointer;
@@ -141,7 +140,7 @@ module tsc_rsp_lane
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (in_valid && write_pointer == 2'(e)) begin
+      if (write_pointer == 2'(e) && !entry_valid[e]) begin
         entry_data[e] <= in_data;
       end
     end

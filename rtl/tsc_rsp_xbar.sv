@@ -31,13 +31,7 @@ module tsc_rsp_xbar
   logic [NUM_SLICES-1:0]                  head_valid;
   logic [NUM_SLICES-1:0][1:0]             head_lane;
   logic [NUM_SLICES-1:0][39:0]            head_data;
-  logic [NUM_SLICES-1:0]                  skid_valid;
-  logic [NUM_SLICES-1:0][1:0]             skid_lane;
   logic [NUM_SLICES-1:0]                  pop;
-  logic [NUM_SLICES-1:0]                  incoming;
-  logic [NUM_SLICES-1:0]                  next_valid;
-  logic [NUM_SLICES-1:0][1:0]             next_lane;
-  logic                                   cfg_next_valid;
   logic [NUM_LANES-1:0][SOURCES-1:0]      request;
   logic [NUM_LANES-1:0][SOURCES-1:0]      grant;
   logic [SOURCES-1:0][39:0]               source_data;
@@ -51,15 +45,12 @@ module tsc_rsp_xbar
       .rst_local_n (rst_buffer_n[s]),
       .in_valid    (slice_rsp_valid[s]),
       .in_ready    (slice_rsp_ready[s]),
-      .in_take     (incoming[s]),
       .in_lane     (slice_rsp_lane[s]),
       .in_data     (slice_rsp_data[s]),
       .pop         (pop[s]),
       .head_valid  (head_valid[s]),
       .head_lane   (head_lane[s]),
-      .head_data   (head_data[s]),
-      .skid_valid  (skid_valid[s]),
-      .skid_lane   (skid_lane[s])
+      .head_data   (head_data[s])
     );
   end
 
@@ -73,28 +64,14 @@ module tsc_rsp_xbar
     end
   end
 
-  // Work out each buffer's head after this edge, from registered state and
-  // the slice's registered valid, so the lane grant can be registered in
-  // the same cycle in which the answer enters the buffer.
-  always_comb begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      if (pop[s]) begin
-        next_valid[s] = skid_valid[s] | incoming[s];
-        next_lane[s] = skid_valid[s] ? skid_lane[s] : slice_rsp_lane[s];
-      end else begin
-        next_valid[s] = head_valid[s] | incoming[s];
-        next_lane[s] = head_valid[s] ? head_lane[s] : slice_rsp_lane[s];
-      end
-    end
-    cfg_next_valid = cfg_answer_valid & !cfg_answer_taken;
-  end
-
+  // Request with the buffer heads, which are registers beside the
+  // arbiters, so no slice output reaches a grant in the cycle it arrives.
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
       for (int s = 0; s < NUM_SLICES; s++) begin
-        request[l][s] = next_valid[s] && next_lane[s] == 2'(l);
+        request[l][s] = head_valid[s] && head_lane[s] == 2'(l);
       end
-      request[l][NUM_SLICES] = cfg_next_valid && cfg_answer_lane == 2'(l);
+      request[l][NUM_SLICES] = cfg_answer_valid && cfg_answer_lane == 2'(l);
     end
   end
 
