@@ -130,8 +130,14 @@ carry registered relation bits against every slot of the other lanes
 ("older than me" and "older and for the same slice, or a config"), set when
 an op is accepted and moved with it. A lane's head goes to its slice's queue
 when no older op of the same slice waits in another lane, no older config
-waits anywhere, and the queue has room. This keeps slice-number compares off
-the dispatch path. A blocked head blocks its own lane.
+waits anywhere, and the queue has room. The same-slice check compares the
+lane registers in the dispatch cycle, so no op input reaches a dispatch. A
+blocked head blocks its own lane.
+
+The response lane arbiters grant from the heads of the receive buffers,
+which are registers placed beside them near the response pins, and the
+answer moves into the lane's output queue at the same edge. A slice's
+``rsp_valid`` reaches only its own receive buffer.
 
 The L1 arbiter sits at the centre of the spine and works on a copy of the
 slices' requests registered beside it, one cycle old, so it skips a slice
@@ -472,7 +478,10 @@ counterexample is kept as a directed case for the testbench.
 The models settled these rules:
 
 - The count of outstanding L1 requests rises when the L1 accepts a request
-  and falls at every answer, dropped or not. During the drain after a warm
+  and falls at every answer, dropped or not. In the RTL it counts on
+  registered copies of the two port transfers, so it lags the ports by one
+  cycle and the drain after a reset ends one cycle later. Nothing is sent
+  during the drain, so no answer can fall into that cycle. During the drain after a warm
   reset every answer is dropped, whatever its epoch. The epoch alone fails
   after two warm resets, and a count cleared by every reset lets an old
   write land on new data after one.
