@@ -20,6 +20,9 @@ SIM = $(SIM_EXE) sim
 # one four-state run: $(call sim_run,FILE_LIST,TOP,SEED)
 sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
 
+# the same on at most N threads: $(call sim_run_threads,FILE_LIST,TOP,SEED,THREADS)
+sim_run_threads = $(call sim_run,$(1),$(2),$(3)) --threads $(4)
+
 # equivalence: eqcheck, against a reference that gatesyn writes from the RTL
 EQUIV_EXE := eqcheck
 EQUIV = $(TOOLS_DIR)/equiv.sh
