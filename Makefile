@@ -5,12 +5,13 @@
 include flow/flow.mk
 include flow/top.mk
 include tb/bench.mk
+include scripts/checks.mk
 -include model/model.mk
 
 LINT_FILES := rtl/tsc_pkg.sv $(sort $(filter-out rtl/tsc_pkg.sv,$(wildcard rtl/*.sv))) \
   macros/fakeram7_128x64.sv macros/fakeregfile_64x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv
 
-.PHONY: help lint test ci ci-signoff ci-flow
+.PHONY: help lint test ci ci-signoff ci-flow signoff signoff-slice signoff-top
 
 help:
 	@echo "make test        lint, and every testbench run in both simulators"
@@ -44,6 +45,16 @@ top-early-synth: build/tsc_top/synth/tsc_top.v
 	signoff run signoff/tsc_top.toml --early $< --out build/signoff-early/tsc_top
 
 ci: test ci-signoff ci-flow
+
+# every level from a clean checkout to GDS, sign-off whole at each level,
+# slice first, then the project's own checks
+signoff-slice: slice-final slice-views
+	signoff run signoff/tsc_slice.toml -j 8
+
+signoff-top: signoff-slice top-final
+	signoff run signoff/tsc_top.toml -j 8
+
+signoff: signoff-slice signoff-top signoff-checks-tests signoff-checks
 
 # layout pictures for the README and the run records
 PICTURE_LEFS := $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(MACRO_LEFS)

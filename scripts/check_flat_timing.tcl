@@ -1,0 +1,152 @@
+# Insertion delay, skew and slack across the hierarchy
+
+source [file join [file dirname [info script]] check_common.tcl]
+
+set label "[check_env CHECK_MODE] [check_env CHECK_CORNER]"
+set insertion_limit [check_env CHECK_INSERTION_PS]
+set skew_limit [check_env CHECK_SKEW_PS]
+set report_path [check_env CHECK_REPORT]
+set top [check_env CHECK_TOP]
+puts "check: flat timing of $top, $label"
+
+# Link both levels' netlists from Liberty alone, so that each block copy
+# stays an instance that its own parasitics can be read into.
+foreach library [check_files [check_env CHECK_LIBS]] {
+  read_liberty $library
+}
+foreach netlist [check_files [check_env CHECK_NETLISTS]] {
+  read_verilog $netlist
+}
+link_design $top
+set ::clock_tree_built 1
+read_sdc [check_files [check_env CHECK_SDC]]
+set_propagated_clock [all_clocks]
+
+# read the top's parasitics, then each block copy's under its instance
+read_spef [check_files [check_env CHECK_SPEF]]
+set copies {}
+if {[info exists ::env(CHECK_BLOCK)] && $::env(CHECK_BLOCK) ne ""} {
+  set block_spef [check_files [check_env CHECK_BLOCK_SPEF]]
+  foreach inst [get_cells -quiet -filter "ref_name == $::env(CHECK_BLOCK)" *] {
+    lappend copies [get_full_name $inst]
+    read_spef -path [get_full_name $inst] $block_spef
+  }
+  if {[llength $copies] != [check_env CHECK_BLOCK_COPIES]} {
+    check_abort "[llength $copies] copies of $::env(CHECK_BLOCK) found, $::env(CHECK_BLOCK_COPIES) expected"
+  }
+  check_info "[llength $copies] copies of $::env(CHECK_BLOCK) with [file tail $block_spef]"
+}
+
+# Every driver with loads must be annotated, and no net only in part.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  check_abort "the parasitic annotation report could not be read"
+}
+set bare 0
+foreach driver [check_unannotated_drivers] {
+  set pin [get_pins -quiet $driver]
+  if {$pin eq ""} { set pin [get_ports -quiet $driver] }
+  if {$pin eq ""} continue
+  foreach net [get_nets -quiet -of_objects $pin] {
+    if {$net eq "NULL"} continue
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr bare
+      if {$bare <= 5} { check_info "no parasitics: net driven by $driver" }
+    }
+  }
+}
+if {$bare || $partial} {
+  check_fail "$bare loaded nets without parasitics, $partial nets annotated in part"
+} else {
+  check_pass "every loaded net annotated"
+}
+
+# Take the late arrival of the rising edge at every flop's clock pin, with the
+# constraints' derates, and group it by clock and by level.
+set report [open $report_path w]
+puts $report "# flat insertion delay, $label: clock pin, clock, level, late and early arrival in ps"
+set arrivals {}
+set unread 0
+set macros 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+  if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+    incr macros
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    incr unread
+    if {$unread <= 5} { check_info "[llength $clocks] clocks at $name" }
+    continue
+  }
+  set clock [get_name [lindex $clocks 0]]
+  set level $top
+  foreach copy $copies {
+    if {[string first "$copy/" $name] == 0} { set level $copy }
+  }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+    incr unread
+    if {$unread <= 5} { check_info "no arrival at $name" }
+    continue
+  }
+  puts $report [format "%s\t%s\t%s\t%.2f\t%.2f" $name $clock $level $late $early]
+  dict lappend arrivals $clock $late
+  dict lappend arrivals "$clock $level" $late
+}
+close $report
+check_info "$macros macro clock pins left out"
+if {$unread} {
+  check_fail "$unread flop clock pins without one clock and an arrival"
+}
+if {[dict size $arrivals] == 0} {
+  check_abort "no flop clock pins found"
+}
+
+# Judge insertion and skew per clock, and show each level's share. The skew
+# is the spread of the late arrivals over the clock's flops.
+set domains [lsort -unique [lmap key [dict keys $arrivals] { lindex $key 0 }]]
+foreach clock $domains {
+  foreach key [lsort [dict keys $arrivals "$clock *"]] {
+    set values [dict get $arrivals $key]
+    check_info [format "%-24s %6d flops, arrival %6.1f to %6.1f ps" [lindex $key 1] [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  set values [dict get $arrivals $clock]
+  set latest [tcl::mathfunc::max {*}$values]
+  set skew [expr {$latest - [tcl::mathfunc::min {*}$values]}]
+  set line [format "%s %s: %d flops, insertion at most %.1f ps (limit %s), skew %.1f ps (limit %s)" \
+    $clock $label [llength $values] $latest $insertion_limit $skew $skew_limit]
+  if {$latest > $insertion_limit || $skew > $skew_limit} {
+    check_fail $line
+  } else {
+    check_pass $line
+  }
+}
+
+# flat setup and hold slack
+foreach {kind delay} {setup max hold min} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1]
+  if {[llength $paths] == 0} {
+    check_fail "$label: no $kind path found"
+    continue
+  }
+  set path [lindex $paths 0]
+  foreach candidate $paths {
+    if {[get_property $candidate slack] < [get_property $path slack]} { set path $candidate }
+  }
+  set slack [get_property $path slack]
+  set line [format "%s %s slack %.1f ps, %s to %s" $label $kind $slack \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {$slack < 0} {
+    check_fail $line
+  } else {
+    check_pass $line
+  }
+}
+check_done
