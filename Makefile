@@ -41,8 +41,8 @@ ci-signoff:
 ci-flow: slice-place slice-equiv-placed slice-early slice-check-floorplan top-early-synth
 
 .PHONY: top-early-synth
-top-early-synth: build/tsc_top/synth/tsc_top.v
-	signoff run signoff/tsc_top.toml --early $< --out build/signoff-early/tsc_top
+top-early-synth: top-synth
+	signoff run signoff/tsc_top.toml --early build/tsc_top/synth/tsc_top.v --out build/signoff-early/tsc_top
 
 ci: test ci-signoff ci-flow
 
