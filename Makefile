@@ -33,8 +33,8 @@ test: lint bench bench-sim
 # sign-off's source checks, each group in a folder of its own
 CI_SIGNOFF := build/signoff-ci
 ci-signoff:
-	signoff run signoff/tsc_slice.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/tsc_slice
-	signoff run signoff/tsc_top.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/tsc_top
+	signoff run signoff/tsc_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/tsc_slice
+	signoff run signoff/tsc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/tsc_top
 
 # the slice through global placement, its equivalence, early sign-off and
 # floorplan check, and the top's constraints on its synthesized netlist
