@@ -166,9 +166,18 @@ macros, and the utilization counts both over the core.
      - 0
      - 0
      - 3,234.2, 53.68%
+   * - R5
+     - seventh
+     - as R4, M5 macro grid over the context macro (IR drop 0.45%)
+     - +14.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,230.8, 53.64%
 
 The records *First placement of the slice* (runs 1, 2, S1 and S2), *Context
 macro and threshold flavours* (S2 to S5), *Outline of the slice* (runs 6
-to 11) and *Clock tree and routing of the slice* (R1 to R4) give the causes
-and fixes. R3 and R4 are timed by the sign-off check on extracted wires, R1
-and R2 on estimated ones.
+to 11), *Clock tree and routing of the slice* (R1 to R4) and *Static IR
+drop of the slice* (R5) give the causes and fixes. R3 to R5 are timed by
+the sign-off check on extracted wires, R1 and R2 on estimated ones.

@@ -55,15 +55,16 @@ namespace eval stitch {
     return $ordered
   }
 
-  # Order one chain's flops as a U: down the west half of its strip from the
-  # north edge, and back up the east half, so that both ends lie near the
-  # scan ports.
-  proc u_path {insts band} {
+  # Order one chain's flops as a U: away from the scan ports' edge along the
+  # west half of its strip, and back along the east half, so that both ends
+  # lie near the scan ports.
+  proc u_path {insts band port_edge} {
     set by_x [lsort -integer -index 0 [lmap inst $insts { list [lindex [centre $inst] 0] $inst }]]
     set half [expr {[llength $by_x] / 2}]
     set west [lmap item [lrange $by_x 0 [expr {$half - 1}]] { lindex $item 1 }]
     set east [lmap item [lrange $by_x $half end] { lindex $item 1 }]
-    concat [serpentine $west $band 1] [serpentine $east $band 0]
+    set from_north [expr {$port_edge eq "north"}]
+    concat [serpentine $west $band $from_north] [serpentine $east $band [expr {!$from_north}]]
   }
 
   proc port_net {port} {
@@ -126,6 +127,12 @@ foreach inst [$stitch::block getInsts] {
 # in the order of their scan input pins.
 set stitch_band [expr {2 * [$stitch::block getDbUnitsPerMicron]}]
 set stitch_limit $::env(SCAN_MAX_LENGTH)
+set stitch_edge north
+if {[info exists ::env(SCAN_PORT_EDGE)]} { set stitch_edge $::env(SCAN_PORT_EDGE) }
+if {$stitch_edge ni {north south}} {
+  utl::error FLW 116 "stitch: SCAN_PORT_EDGE is $stitch_edge, not north or south"
+}
+puts "stitch: chains start and end at the $stitch_edge edge"
 set stitch_report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach group $::env(SCAN_CHAINS) {
   lassign [split $group :] clock range
@@ -156,7 +163,7 @@ foreach group $::env(SCAN_CHAINS) {
   foreach chain $chains {
     set end [expr {($index + 1) * $flop_count / $chain_count}]
     set members [lmap item [lrange $by_x $start [expr {$end - 1}]] { lindex $item 1 }]
-    set ordered [stitch::u_path $members $stitch_band]
+    set ordered [stitch::u_path $members $stitch_band $stitch_edge]
     set start $end
     incr index
 

@@ -25,6 +25,13 @@ namespace eval scan {
     return $found
   }
 
+  # Return whether an instance is a flop. Macros and hardened blocks count as
+  # sequential too, but they have no QN and are never swapped.
+  proc is_flop {inst} {
+    set master [$inst getMaster]
+    expr {[$master isSequential] && ![$master isBlock]}
+  }
+
   # Return the two flops of each reset synchronizer: the flops behind each raw
   # reset port, then the flops behind those.
   proc synchronizer_flops {reset_ports} {
@@ -36,10 +43,10 @@ namespace eval scan {
         utl::error FLW 101 "scan: reset port $port not found"
       }
       foreach first [loads_through_buffers [$bterm getNet]] {
-        if {![[$first getMaster] isSequential]} continue
+        if {![is_flop $first]} continue
         lappend found $first
         foreach second [loads_through_buffers [[$first findITerm QN] getNet]] {
-          if {[[$second getMaster] isSequential]} { lappend found $second }
+          if {[is_flop $second]} { lappend found $second }
         }
       }
     }
@@ -77,8 +84,8 @@ set scan_unswapped {}
 foreach inst [$scan::block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
-    if {[[$inst getMaster] isSequential] && ![string match {ICG*} $master_name]
-        && ![[$inst getMaster] isBlock] && [lsearch -exact $scan_excluded $inst] < 0} {
+    if {[scan::is_flop $inst] && ![string match {ICG*} $master_name]
+        && [lsearch -exact $scan_excluded $inst] < 0} {
       lappend scan_unswapped "[$inst getName] ($master_name)"
     }
     continue

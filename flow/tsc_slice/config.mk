@@ -54,6 +54,7 @@ export SCAN_OUT = scan_out
 export SCAN_RESET_PORTS = rst_n
 export SCAN_CHAINS = clk:0-7
 export SCAN_MAX_LENGTH = 500
+export SCAN_PORT_EDGE = north
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
