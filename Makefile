@@ -66,3 +66,13 @@ pictures: runs/tsc_slice_routed.png
 
 runs/tsc_slice_routed.png: build/tsc_slice/final/tsc_slice.def scripts/layout_picture.tcl
 	$(call picture,$(PICTURE_LEFS),$<,$@,600)
+
+# worst paths into the slice's macro pins and around its stage E loop
+.PHONY: slice-report-macro-paths
+slice-report-macro-paths: build/tsc_slice/final/tsc_slice.def
+	@mkdir -p build/reports
+	REPORT_LIBS="$(LAYOUT_SLOW_LIBS) $(MACRO_LIBS)" REPORT_ODB=build/tsc_slice/final/tsc_slice.odb \
+	REPORT_SPEF=build/tsc_slice/final/tsc_slice.spef REPORT_SDC=constraints/tsc_slice_func.sdc \
+	REPORT_OUT=build/reports/slice_macro_paths.txt $(PNR) scripts/report_macro_paths.tcl > build/reports/slice_macro_paths.log 2>&1 \
+	  || { tail -20 build/reports/slice_macro_paths.log; exit 1; }
+	@cat build/reports/slice_macro_paths.txt

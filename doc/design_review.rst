@@ -37,8 +37,10 @@ First review
      - serious
      - Bypasses take only registered values; distance 1 stays inside the
        E-to-E loop.
-     - Placed slice timing: worst path into the bank and context pins and
-       the E-to-E loop (runs/ record of the first slice placement)
+     - ``make slice-report-macro-paths`` on the routed slice of run R5,
+       slow corner: worst slack into the bank pins +80.9 ps, into the
+       context macro +151.9 ps (write) and +508.5 ps (read), stage E loop
+       +101.0 ps
    * - DR-3
      - A same-ray push stream stalls on every op because the write buffer
        never drains; every fresh stack starts in bank 0.
@@ -113,8 +115,8 @@ First review
        near 60% routed.
      - serious
      - The slice is sized from the placed area, held to 52 to 54% routed.
-     - The floorplan check in CI (placed); the routed figure comes with the
-       first routed slice
+     - The floorplan check in CI (52.34% placed) and the area check on the
+       routed slice (53.64% in run R5)
    * - DR-13
      - An insertion of 350 + 200 ps reads over 595 ps with the cell derate,
        and balancing the top to the slice pins gives 200 ps of skew.
