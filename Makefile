@@ -5,6 +5,7 @@
 include flow/flow.mk
 include flow/top.mk
 include tb/bench.mk
+include tb/slice_bench.mk
 include scripts/checks.mk
 -include model/model.mk
 
@@ -28,7 +29,7 @@ lint:
 	@echo "lint: tsc_top"
 	@verilator --lint-only -Wno-fatal --top-module tsc_top $(LINT_FILES)
 
-test: lint bench bench-sim
+test: lint bench bench-sim slice-bench slice-bench-sim
 
 # sign-off's source checks, each group in a folder of its own
 CI_SIGNOFF := build/signoff-ci

@@ -249,8 +249,9 @@ Slice pipeline
        context is written and kept one more cycle as W+1; a pop that
        stepped down reads the next lower line (the window read)
 
-The answer is registered at the end of E, so ``rsp_valid`` of the slice
-rises four cycles after the op crossed the slice boundary.
+The answer is registered at the end of E, so the slice's ``rsp_valid``
+rises at the fourth rising edge after the edge at which the op crossed the
+slice boundary, when no stall intervenes.
 
 The same-ray loop runs from E to E: the working register, the bit offset
 and the overflow check close in one cycle, and nothing else is in that

@@ -41,6 +41,13 @@ model = ["macros/fakeram7_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
+# The slice's own bench drives its ports directly, where the top's bench
+# reaches the slice only through the crossbars.
+[[extra_bench]]
+top = "tsc_slice_tb"
+files = ["tb/tsc_tb_pkg.sv", "tb/tsc_ref_model.sv", "tb/tsc_slice_tb.sv"]
+plusargs = ["+test=reset", "+test=throughput", "+test=codec", "+test=spill", "+test=limit", "+test=config", "+test=backpressure", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
