@@ -31,6 +31,11 @@ EQUIV = $(TOOLS_DIR)/equiv.sh
 # unless -max_skew bounds it.
 CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
 
+# Layers of single nets: the router's clock layer range binds only nets that
+# reach no register or macro clock pin, so the route hook holds the other
+# trunks to their layers net by net.
+export NET_LAYERS_TCL = $(TOOLS_DIR)/net_layers.tcl
+
 # Hold repair on a routed database: laypnr pads every end that meets hold
 # narrowly, for crosstalk that no limit asks for (500 buffers on the slice),
 # unless -hold_missed_only keeps it to the ends under the margin.
