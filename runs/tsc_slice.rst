@@ -175,9 +175,19 @@ macros, and the utilization counts both over the core.
      - 0
      - 0
      - 3,230.8, 53.64%
+   * - R6
+     - seventh
+     - as R5, every clock trunk held to M5 and M6, tree buffers sized up for clock slew (34.3 ps)
+     - +15.0
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 3,233.3, 53.67%
 
 The records *First placement of the slice* (runs 1, 2, S1 and S2), *Context
 macro and threshold flavours* (S2 to S5), *Outline of the slice* (runs 6
-to 11), *Clock tree and routing of the slice* (R1 to R4) and *Static IR
-drop of the slice* (R5) give the causes and fixes. R3 to R5 are timed by
-the sign-off check on extracted wires, R1 and R2 on estimated ones.
+to 11), *Clock tree and routing of the slice* (R1 to R4), *Static IR drop
+of the slice* (R5) and *Clock trunks and clock slew of the slice* (R6) give
+the causes and fixes. R3 to R6 are timed by the sign-off check on extracted
+wires, R1 and R2 on estimated ones.

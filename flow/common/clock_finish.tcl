@@ -125,6 +125,39 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
+# Size up the tree buffers whose nets come near the clock slew limit, one
+# step of CLOCK_BUFFER_LADDER a round. The routed tree reads up to 2 ps more
+# than this estimate, so the target stays below the limit by more than that.
+# Each round looks again, since a larger buffer loads the net above it more.
+set ladder $::env(CLOCK_BUFFER_LADDER)
+set target $::env(CLOCK_SLEW_TARGET)
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+    }
+    if {$worst <= $target} continue
+    set master [[$driver getMaster] getName]
+    set step [lsearch -exact $ladder [lindex [split $master _] 0]]
+    if {$step < 0 || $step == [llength $ladder] - 1} {
+      puts [format "clock: %s (%s) reads %.1f ps, and no larger buffer is on the ladder" [$net getName] $master $worst]
+      continue
+    }
+    set larger [regsub {^[^_]+} $master [lindex $ladder [expr {$step + 1}]]]
+    replace_cell [$driver getName] $larger
+    puts [format "clock: %s resized to %s, %s read %.1f ps" [$driver getName] $larger [$net getName] $worst]
+    incr resized
+  }
+  if {$resized == 0} break
+}
+
 # report the tree
 estimate_parasitics -placement
 report_clock_skew

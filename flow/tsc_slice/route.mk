@@ -10,6 +10,12 @@ export CLOCK_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 # of the 100 ps skew limit through the hierarchy.
 export CTS_MAX_SKEW = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
+# Tree buffers whose nets read over 33 ps on estimated wires are sized up
+# along the ladder, which keeps the routed tree some 5 ps under the 40 ps
+# clock slew limit. The steps from BUFx12f up keep the input capacitance,
+# which matters behind the weak clock gates.
+export CLOCK_SLEW_TARGET = 33
+export CLOCK_BUFFER_LADDER = BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
 
 # Repair margins, in ps. Hold keeps 5 ps for the top's flat timing, where
 # hold inside a block reads 4 to 6 ps worse than alone. Setup keeps none,
