@@ -419,6 +419,52 @@ a macro is shorter than 14 um, so every row gets its taps. The grid has M1
 and M2 rails and M5 and M6 straps every 5.4 um, and M6 pins for the top.
 The slice routes on M1 to M6.
 
+The top is a 2:1 rectangle of 518.94 x 259.47 um, derived from the slice's
+outline by ``flow/tsc_top/outline.tcl``, which fails if a channel would
+exceed 12 um. The slices stand in two rows of four: the south row in R0
+with its pins on the north edge, the north row mirrored (MX) with its pins
+on the south edge, so every slice faces the central spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top floorplan
+     - um
+   * - die
+     - 518.94 x 259.47
+   * - core inset
+     - 0.54
+   * - slice x origins, both rows
+     - 6.048, 134.784, 263.520, 392.256
+   * - south row y, north row y
+     - 6.210, 172.800
+   * - spine
+     - y 86.67 to 172.80, 86.13 high
+   * - channels: west, east, north and south, between slices
+     - 6.05, 5.99, 6.21, 8.05
+   * - bus stages (fenced columns)
+     - x 123.7 to 135.7 and 383.2 to 395.2
+
+About 1,408 wires cross the middle of the spine in the plan's count: the
+bus 288, the op lane words 280 and about 50 queue writes, the answers 168,
+the L1 request chain 300, the refill data 272, and about 50 of config,
+status and grants. The spine holds 1,794 M4 and 1,345 M6 tracks, so half
+of them is 1,570, and 319 rows of M2 add to that. Power takes one M1 and
+one M2 rail a row, and its straps run on M3 (vertical) and M8 and M9, off
+the horizontal signal layers. In the placed top 2,579 nets cross the
+middle, about 1,200 of them gate-driven nets of the bus behind its reset
+gates and of the spill merge, so the spine is fuller than planned, and
+global routing keeps 4 to 17 gcell edges over the adjusted capacity, each
+with free tracks.
+
+Op and response ports are on the south edge, on M7 with the handshakes
+and ray IDs in the middle, the L1 port on the north edge on M7, the bus on
+M4 at the west and east ends of the spine, and the scan ports on M5 on the
+south edge under the strip that each chain serves. The grid rises from the
+M1 and M2 rails on wide M3 pairs every 10.8 um to M8 pairs in the edge
+channels and along the spine, and M9 pairs every 21.6 um cross the die and
+join the slices' M6 straps.
+
 Clocks, power and layers
 ------------------------
 
