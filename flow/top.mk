@@ -113,3 +113,138 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.odb $(PROJECT_DIR)/flow/common/write
 
 top-early: $(TOP_BUILD)/placed.def
 	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/tsc_top.toml --early $<
+
+# ---------------------------------------------------------------------------
+# top: clock tree, routing, finishing
+
+TOP_ROUTE_CONFIG := $(PROJECT_DIR)/flow/tsc_top/route.mk
+TOP_LOGS := $(TOP_ORFS_HOME)/logs/asap7/tsc_top/base
+TOP_FINAL := $(TOP_BUILD)/final
+TOP_SLICE_GDS := $(PROJECT_DIR)/build/tsc_slice/final/tsc_slice.gds
+TOP_ROUTE_INPUTS := $(TOP_ROUTE_CONFIG) $(TOP_CONFIG) $(TOOLS_DIR)/tools.mk $(PROJECT_DIR)/flow/common/kit.mk
+TOP_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_ROUTE_CONFIG) WORK_HOME=$(TOP_ORFS_HOME) TOP_BUILD=$(TOP_BUILD) \
+  DONT_USE_CELLS="$(DONT_USE_PATTERNS)" SLICE_LEF=$(TOP_SLICE_LEF) \
+  SLICE_LIB_SLOW="$(TOP_SLICE_LIB_SLOW)" SLICE_LIB_FAST="$(TOP_SLICE_LIB_FAST)" SLICE_GDS=$(TOP_SLICE_GDS)
+TOP_LAYOUT_SLOW_LIBS = $(LAYOUT_SLOW_LIBS) $(TOP_SLICE_LIB_SLOW)
+TOP_LAYOUT_FAST_LIBS = $(LAYOUT_FAST_LIBS) $(TOP_SLICE_LIB_FAST)
+TOP_FILL_CELLS := $(foreach vt,$(LAYOUT_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
+.PHONY: top-cts top-grt top-route top-eco top-final top-stage-report top-clock-layers top-route-check
+
+# Copy a stage's input database and constraints into the flow's folder.
+define top_restore
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/$(1).odb $(TOP_RESULTS)/$(2).odb
+	cp $(TOP_BUILD)/$(1).sdc $(TOP_RESULTS)/$(2).sdc
+endef
+
+# The placement stage keeps its constraints in the flow's folder only.
+$(TOP_BUILD)/place.sdc: $(TOP_BUILD)/place.odb
+	cp $(TOP_RESULTS)/3_place.sdc $@
+
+# trunk and H-tree, the trees below them, the balance and repair
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.sdc $(TOP_ROUTE_INPUTS) \
+    $(PROJECT_DIR)/flow/tsc_top/clock_tree.tcl $(PROJECT_DIR)/flow/tsc_top/clock_balance.tcl
+	@echo "flow: clock tree of tsc_top"
+	$(call top_restore,place,3_place)
+	$(TOP_ROUTE_ORFS) do-cts
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_BUILD)/cts.sdc
+	cp $(TOP_RESULTS)/4_cts.odb $@
+	@grep -E '^(clock|balance):' $(TOP_LOGS)/4_1_cts.log
+
+top-cts: $(TOP_BUILD)/cts.odb
+
+# global route, with repair on its parasitics
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_ROUTE_INPUTS) $(PROJECT_DIR)/flow/common/route_prepare.tcl
+	@echo "flow: global route of tsc_top"
+	$(call top_restore,cts,4_cts)
+	$(TOP_ROUTE_ORFS) do-grt
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_BUILD)/grt.sdc
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+	@grep -E 'Total|^M[0-9]' $(TOP_LOGS)/5_1_grt.log | tail -9
+
+top-grt: $(TOP_BUILD)/grt.odb
+
+# detailed route, antenna repair and filler cells
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb $(TOP_ROUTE_INPUTS) $(PROJECT_DIR)/flow/tsc_top/route_finish.tcl
+	@echo "flow: detailed route of tsc_top"
+	$(call top_restore,grt,5_1_grt)
+	$(TOP_ROUTE_ORFS) do-route
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+top-route: $(TOP_BUILD)/route.odb
+
+# Repair of the last misses on the extracted wires of the routed top:
+# clock nets whose edges come near the limit, setup, hold, and router
+# violations.
+TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_CLOCK_SLEW ?= 38
+# Sign-off's timer read the edge at the far end of the nets that cross a
+# slice up to 1.4 times slower than the flow's own, so the routed repair
+# aims at 45 ps of the 70 ps limit.
+TOP_ECO_SLEW_MARGIN ?= 36
+TOP_ECO_SCRIPTS := $(PROJECT_DIR)/flow/tsc_top/eco.tcl $(PROJECT_DIR)/flow/tsc_top/route_finish.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_ROUTE_INPUTS) $(TOP_ECO_SCRIPTS)
+	@echo "flow: repair of the routed tsc_top"
+	@mkdir -p $(TOP_BUILD)/reports_eco
+	ECO_SLOW_LIBS="$(TOP_LAYOUT_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_LAYOUT_FAST_LIBS)" \
+	ECO_ODB=$(TOP_BUILD)/route.odb ECO_SDC=$(TOP_BUILD)/route.sdc ECO_OUT=$@ \
+	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_HOLD_ARGS="$(ECO_HOLD_TOOL_ARGS)" \
+	ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_TRUNK_LAYERS=M6-M7 \
+	ECO_ROUTE_FINISH=$(PROJECT_DIR)/flow/tsc_top/route_finish.tcl ECO_RULES=$(PLATFORM_DIR_ASAP7)/rcx_patterns.rules \
+	ECO_REPORTS=$(TOP_BUILD)/reports_eco PLATFORM_DIR=$(PLATFORM_DIR_ASAP7) \
+	DONT_USE_CELLS="$(DONT_USE_PATTERNS)" FILL_CELLS="$(TOP_FILL_CELLS)" \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	$(PNR) $(PROJECT_DIR)/flow/tsc_top/eco.tcl > $(TOP_BUILD)/reports_eco/eco.log 2>&1 \
+	  || (tail -30 $(TOP_BUILD)/reports_eco/eco.log; exit 1)
+	cp $(TOP_BUILD)/route.sdc $(TOP_BUILD)/eco.sdc
+	@grep -E '^(eco|route|worst|tns)' $(TOP_BUILD)/reports_eco/eco.log
+
+top-eco: $(TOP_BUILD)/eco.odb
+
+# final database, DEF, netlist, parasitics and GDS with the slices merged in
+$(TOP_FINAL)/tsc_top.def: $(TOP_BUILD)/eco.odb $(TOP_ROUTE_INPUTS) $(TOP_SLICE_GDS) $(PROJECT_DIR)/flow/tsc_top/final_report.tcl
+	@echo "flow: final views of tsc_top"
+	$(call top_restore,eco,5_route)
+	$(TOP_ROUTE_ORFS) do-finish
+	$(TOP_ROUTE_ORFS) do-gds
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/tsc_top.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/tsc_top.sdc
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/tsc_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/tsc_top.spef
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/tsc_top.gds
+	cp $(TOP_RESULTS)/6_final.def $@
+
+top-final: $(TOP_FINAL)/tsc_top.def
+
+# Timing at both corners, clock arrivals, slew and area of one stage's
+# database: make top-stage-report STAGE=cts (grt, route, eco)
+STAGE ?= route
+TOP_STAGE_PARASITICS = $(if $(filter cts,$(STAGE)),placement,$(if $(filter grt,$(STAGE)),global_routing,extract))
+TOP_REPORTS_ROUTED := $(TOP_BUILD)/reports_routed
+
+top-stage-report: $(TOP_BUILD)/$(STAGE).odb $(PROJECT_DIR)/flow/tsc_top/stage_report.tcl
+	@mkdir -p $(TOP_REPORTS_ROUTED)
+	REPORT_SLOW_LIBS="$(TOP_LAYOUT_SLOW_LIBS)" REPORT_FAST_LIBS="$(TOP_LAYOUT_FAST_LIBS)" \
+	REPORT_SLICE_SLOW=$(TOP_SLICE_LIB_SLOW) REPORT_SLICE_FAST=$(TOP_SLICE_LIB_FAST) \
+	REPORT_ODB=$< REPORT_SDC=$(TOP_BUILD)/$(STAGE).sdc REPORT_LABEL=$(STAGE) REPORT_PARASITICS=$(TOP_STAGE_PARASITICS) \
+	REPORT_RULES=$(PLATFORM_DIR_ASAP7)/rcx_patterns.rules REPORT_DIR=$(TOP_REPORTS_ROUTED) PLATFORM_DIR=$(PLATFORM_DIR_ASAP7) \
+	$(PNR) $(PROJECT_DIR)/flow/tsc_top/stage_report.tcl > $(TOP_REPORTS_ROUTED)/$(STAGE).log 2>&1 \
+	  || (tail -20 $(TOP_REPORTS_ROUTED)/$(STAGE).log; exit 1)
+	@grep '^report:' $(TOP_REPORTS_ROUTED)/$(STAGE).log
+
+# wire of the clock trunks by layer, with every piece off M6 and M7
+top-clock-layers: $(TOP_FINAL)/tsc_top.def $(PROJECT_DIR)/flow/common/report_clock_layers.tcl
+	@mkdir -p $(TOP_REPORTS_ROUTED)
+	REPORT_ODB=$(TOP_FINAL)/tsc_top.odb TRUNK_LAYERS="M6 M7" \
+	$(PNR) $(PROJECT_DIR)/flow/common/report_clock_layers.tcl > $(TOP_REPORTS_ROUTED)/clock_layers.log 2>&1 \
+	  || (tail -20 $(TOP_REPORTS_ROUTED)/clock_layers.log; exit 1)
+	@grep '^clock layers' $(TOP_REPORTS_ROUTED)/clock_layers.log | head -10
+
+# sign-off's layout and timing checks on the routed top, short of a whole run
+top-route-check: $(TOP_FINAL)/tsc_top.def
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/tsc_top.toml -j $(TOOL_THREADS) \
+	  --only slack,electrical,clocks,placement,routing,grid --out build/signoff-top-check

@@ -1,12 +1,15 @@
 Top runs
 ========
 
-Every run below stopped after placement and was timed in functional mode on
+Runs T1 to P3 stopped after placement and were timed in functional mode on
 placement estimates, setup at the slow corner and hold at the fast corner,
-both with ideal clocks. Overflow counts the global-route gcell edges over the
-adjusted capacity on M2 to M7, with the platform's 25% reserve. No run was
-routed, so there is no DRC count. Area is the placed standard-cell area with
-taps and port buffers, without the slices. Runs T1 to T14 used the
+both with ideal clocks. Runs R1 to R4 went on through the clock tree and
+routing, and were timed on the flow's own extraction, setup at the slow
+corner and hold at the worst of both corners, with the tree built.
+Overflow counts the global-route gcell edges over the adjusted capacity on
+M2 to M7, with the platform's 25% reserve. DRC counts the router's
+violations at the end of the routing stage. Area is the standard-cell area
+with taps and port buffers, without the slices, placed or routed. Runs T1 to T14 used the
 placeholder slice (no timing arcs), so their paths into and out of the slices
 were not timed. Figures that rest on the placeholder are estimates.
 
@@ -134,5 +137,47 @@ were not timed. Figures that rest on the placeholder are estimates.
      - not routed
      - 10,968.2
 
-The records *First placement of the top* (runs T1 to T14) and *Placement on
-the slice's views* (runs P1 to P3) give the causes and the fixes.
+   * - R1
+     - fifth, 33,679 cells; the slice's views with its context macro grid
+     - own trunk and H-tree, balance against the slices' registers, router noise cures off for this run
+     - +38.9 (global routes)
+     - 0.0
+     - +337.7
+     - +5.7 (global routes)
+     - 30
+     - 1
+     - 11,172.4
+   * - R2
+     - fifth
+     - scan ports' edge south, cells at router violations moved, clock nets split
+     - +69.5
+     - 0.0
+     - +397.9
+     - +1.2
+     - 28
+     - 0
+     - 11,263.7
+   * - R3
+     - fifth
+     - trunk nets renamed, fences dropped after placement, slew margins 15% and 36%
+     - +69.1
+     - 0.0
+     - +416.9
+     - +3.0
+     - 10
+     - 0
+     - 11,255.6
+   * - R4
+     - fifth
+     - wide or spaced M7 wires for 28 slow nets over the slices (failed, taken back)
+     - +68.8
+     - 0.0
+     - +416.9
+     - +2.8
+     - 10
+     - 0
+     - not measured
+
+The records *First placement of the top* (runs T1 to T14), *Placement on
+the slice's views* (runs P1 to P3) and *Clock tree and routing of the top*
+(runs R1 to R4) give the causes and the fixes.

@@ -62,6 +62,9 @@ SCAN_CHAINS := $(shell awk -F'[ =;]+' '/localparam int [A-Z_]*SCAN_CHAINS =/ { n
   printf "clk:%d-%d bus_clk:%d-%d", s, s + c - 1, s + c, s + c + b - 1 }' $(PROJECT_DIR)/rtl/tsc_pkg.sv)
 export SCAN_CHAINS
 export SCAN_MAX_LENGTH = 500
+# The top's scan ports are on the south edge, so its chains start and end
+# there.
+export SCAN_PORT_EDGE = south
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl

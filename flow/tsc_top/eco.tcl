@@ -1,0 +1,165 @@
+# Top repair on the routed database
+
+# load both corners and the routed design
+define_corners slow fast
+foreach library $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $library
+}
+read_db $::env(ECO_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Return the slowest edge at the load pins of each clock net over a limit,
+# as a dict of driver instance and slew.
+proc slow_clock_drivers {limit} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver "NULL"
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+    if {$driver ne "NULL" && $worst > $limit} { dict set found [$driver getName] $worst }
+  }
+  return $found
+}
+
+# Extract the routed wires and report both kinds of slack and the clock
+# slew.
+proc eco_slack {label} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(ECO_RULES)
+  write_spef $::env(ECO_REPORTS)/eco.spef
+  read_spef $::env(ECO_REPORTS)/eco.spef
+  puts "eco: $label"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  set slow [slow_clock_drivers $::env(ECO_CLOCK_SLEW)]
+  puts "eco: [dict size $slow] clock drivers with an edge over $::env(ECO_CLOCK_SLEW) ps: $slow"
+  set target [expr {70.0 * (100 - $::env(ECO_SLEW_MARGIN)) / 100}]
+  set ::slow_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max] > $target} {
+        lappend ::slow_nets $net
+        break
+      }
+    }
+  }
+  puts [format "eco: %d signal nets with an edge over %.1f ps" [llength $::slow_nets] $target]
+  return $slow
+}
+set slow_drivers [eco_slack "routed"]
+
+# Free the HB delay cells for hold, as after the tree, and take the filler
+# cells out so that the new and larger cells find room.
+unset_dont_use [get_lib_cells HB*]
+remove_fillers
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
+
+global_route -start_incremental
+
+# Split each clock net whose loads see an edge near the clock slew limit:
+# a copy of its driver, fed from the same net, takes the eastern half of the
+# loads and stands at their centre, so that each driver has half the wire.
+set split_nets {}
+dict for {name slew} $slow_drivers {
+  set driver [$block findInst $name]
+  set input [[$driver findITerm A] getNet]
+  set output [[$driver findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
+  }
+  if {$input eq "NULL" || [llength $loads] < 2} continue
+  set loads [lsort -integer -index 0 $loads]
+  set east [lrange $loads [expr {[llength $loads] / 2}] end]
+  set copy [odb::dbInst_create $block [$driver getMaster] "${name}_split"]
+  set net [odb::dbNet_create $block "clock_net_${name}_split"]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach item $east {
+    set iterm [lindex $item 1]
+    $iterm disconnect
+    $iterm connect $net
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x [expr {$load_x / [llength $east]}]
+    incr y [expr {$load_y / [llength $east]}]
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  puts [format "eco: %s split for an edge of %.1f ps, %d of %d loads to %s" $name $slew [llength $east] [llength $loads] [$copy getName]]
+  lappend split_nets $net
+}
+
+# hold each new net that feeds only buffers to the trunk layers
+source $::env(NET_LAYERS_TCL)
+foreach net $split_nets {
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set trunk 0 }
+  }
+  if {$trunk} { hold_net_layers [get_nets [$net getName]] $::env(ECO_TRUNK_LAYERS) }
+}
+
+# repair slew with its margin, setup where it misses, and hold to its
+# margin, then place
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}$::env(ECO_HOLD_ARGS)
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+check_placement -verbose
+
+# take the wires off every net of a cell that is new, moved or resized
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+puts "eco: [dict size $touched] nets routed again"
+
+# route the changed nets, mend the last violations, and fill the rows again
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set ::env(REPORTS_DIR) $::env(ECO_REPORTS)
+detailed_route -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -verbose 1
+source $::env(ECO_ROUTE_FINISH)
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+check_antennas
+eco_slack "after repair"
+
+write_db $::env(ECO_OUT)
+puts "eco: wrote $::env(ECO_OUT)"
