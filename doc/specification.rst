@@ -573,3 +573,37 @@ about 1,400, answer path about 1,170, bus 576) and the inverters that
 sit on the inverted outputs of the ASAP7 flops, since each register keeps
 its polarity. It stays under 1.5 times the sign-off configuration's planned
 30,000.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1630f83, the last change to ``rtl/``. It came
+from the placed top's worst paths, as did the commit before it, and the
+slice's last change (commit 8394321) came from a four-state bench failure.
+Coverage of lines and branches passes at both levels and runs in CI from
+the freeze on. A later RTL change needs a reason from a report, a review or
+a failing test, named in its commit.
+
+The outlines at the freeze, as measured on the routed layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Die area (um2)
+     - Core area (um2)
+     - Utilization
+   * - slice
+     - 120.69 x 80.46
+     - 118.53 x 77.22
+     - 9,710.7
+     - 9,152.9
+     - 53.67% routed (run R6)
+   * - top
+     - 518.94 x 259.47
+     - 517.86 x 258.39
+     - 134,650
+     - 133,810
+     - see the top's sign-off record
