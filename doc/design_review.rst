@@ -123,14 +123,20 @@ First review
      - serious
      - Trees built to about 320 + 190 ps; the top balances to the slices'
        flop arrival; skew split 40 ps and 60 ps.
-     - Not yet run: the flat-timing script comes with the first clock
-       trees
+     - ``make top-check-flat-timing`` on the routed top with the routed
+       slices (both netlists and parasitics, every corner and mode): at
+       most 425.9 ps of insertion and 27.2 ps of skew on ``clk`` at the
+       slow corner, 245.0 ps and 9.6 ps on ``bus_clk``
    * - DR-14
      - The spine's wire count had no margin.
      - minor
      - Every spine signal and strap is counted in the floorplan document;
        M2 is used in the spine.
-     - Global-route overflow and congestion of the first top placement
+     - Global-route overflow of the top: 322 gcell edges over the
+       adjusted capacity at the first placement (run T1), 4 at run P3 and
+       10 on the routed top (run R3), each with free tracks; the spine
+       carries 2,579 nets against 1,408 planned (open, see the
+       specification, section Floorplan)
 
 Second review
 -------------
