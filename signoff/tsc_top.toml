@@ -36,6 +36,15 @@ what = "unread_input"
 names = ["op0_data[58]", "op0_data[59]", "op0_data[60]", "op0_data[61]", "op0_data[62]", "op0_data[63]", "op0_data[64]", "op0_data[65]", "op0_data[66]", "op0_data[67]", "op1_data[58]", "op1_data[59]", "op1_data[60]", "op1_data[61]", "op1_data[62]", "op1_data[63]", "op1_data[64]", "op1_data[65]", "op1_data[66]", "op1_data[67]", "op2_data[58]", "op2_data[59]", "op2_data[60]", "op2_data[61]", "op2_data[62]", "op2_data[63]", "op2_data[64]", "op2_data[65]", "op2_data[66]", "op2_data[67]", "op3_data[58]", "op3_data[59]", "op3_data[60]", "op3_data[61]", "op3_data[62]", "op3_data[63]", "op3_data[64]", "op3_data[65]", "op3_data[66]", "op3_data[67]"]
 reason = "reserved bits 67:58 of every op lane, ignored by the block"
 
+# The raw core reset also enters each hardened slice, whose own two-flop
+# synchronizer takes it; the slice's own sign-off run checks that chain.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["g_slice*.u_slice.rst_n"]
+modes = ["func"]
+reason = "each slice synchronizes the raw core reset itself, checked by the slice's own crossings check"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "bus_rst_n"]
