@@ -1,0 +1,107 @@
+Runs
+====
+
+This table gives the runs that decided something at each level, with the
+stage they reached. Setup is at the slow corner and hold at the fast corner,
+in functional mode. Overflow counts the global-route gcell edges over the
+adjusted capacity, and DRC counts the router's violations. Area is the
+standard-cell area with taps, without macros or slices. The tables in
+``tsc_slice.rst`` and ``tsc_top.rst`` give every run, and the records named
+there give the causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - slice 1
+     - placed
+     - -196.2
+     - -14,414.8
+     - +8.1
+     - 92
+     - not routed
+     - 3,154.5
+     - tsc_slice_first_placement.rst
+   * - slice S4
+     - placed
+     - +45.9
+     - 0
+     - +8.4
+     - 0
+     - not routed
+     - 3,091.0
+     - tsc_slice_context_macro.rst
+   * - slice 11
+     - placed
+     - +37.5
+     - 0
+     - +7.8
+     - 0
+     - not routed
+     - 3,120.4
+     - tsc_slice_outline.rst
+   * - slice R4
+     - routed
+     - +19.4
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 3,234.2
+     - tsc_slice_route.rst
+   * - slice R5
+     - routed
+     - +14.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,230.8
+     - tsc_slice_ir.rst
+   * - slice R6
+     - routed, SIGNOFF PASS
+     - +15.0
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 3,233.3
+     - tsc_slice_clock.rst, tsc_slice_signoff_2.rst
+   * - top T1
+     - placed
+     - -57.5
+     - -1,147.7
+     - not measured
+     - 322
+     - not routed
+     - not measured
+     - tsc_top_first_placement.rst
+   * - top P3
+     - placed
+     - -11.0
+     - -81.3
+     - +15.0
+     - 4
+     - not routed
+     - 10,968
+     - tsc_top_slice_views.rst
+   * - top R3
+     - routed
+     - +73.6 (sign-off)
+     - 0
+     - +0.4 (sign-off)
+     - 10
+     - 0
+     - 11,255.6
+     - tsc_top_route.rst, tsc_top_signoff_1.rst
+
+``signoff.csv`` holds the figures that sign-off's record check compares,
+written by ``signoff run --record``.
