@@ -606,4 +606,5 @@ The outlines at the freeze, as measured on the routed layouts:
      - 517.86 x 258.39
      - 134,650
      - 133,810
-     - see the top's sign-off record
+     - 66.5% routed, slices included (run R3: cells and taps
+       11,255.6 um2, slices 77,686 um2)
