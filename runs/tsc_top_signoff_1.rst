@@ -20,6 +20,16 @@ own passing run. These groups failed:
            fail drop/VDD: 3.6344 % (at most 2), 25.4 mV at g_slice[3].u_slice (452.601, 45.987)
            fail drop/VSS: 3.411 % (at most 2), 23.9 mV at g_slice[3].u_slice (452.601, 45.603)
            note: static, with ideal supplies: VDD over its 26 pin shapes on M9; VSS over its 26 pin shapes on M9
+   FAIL  drc          3 of 4 items passed, 2782 s
+           fail rule/V6.S.1-2-3: 309 of 'Min. spacing between V6 : 45nm' at (308.34, 7.87) in tsc_top, ... and 306 more
+           note: the deck ran on 271 of the die's 1352 windows; --seed draws others
+           note: 72857 markers lie in 19 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   figures: bench_ops_per_cycle=3.772 synth_cells=33671 die_area_um2=1.3465e+05 core_area_um2=1.3381e+05
+            cell_area_um2=11130 power_mw=246.43 setup_slack_ns=0.073634
+   SIGNOFF FAIL tsc_top (not signed off): 24 passed; failed: structure, crossings, ir, drc, electrical, record
 
 Lock, size, placement, design, grid, parasitics, equiv, slack (36 items,
 both modes and all three corners), corners, bench, macros, rtl, coverage,
@@ -27,6 +37,17 @@ power, gatesim (24 runs), lvs, routing, clocks (16 items), exceptions,
 constrained, sdc and mutants passed. Setup is +73.6 ps for ``clk`` and
 +444.6 ps for ``bus_clk`` at the slow corner, and hold +0.4 ps at the fast
 corner.
+
+The run took about 47 minutes, most of it in clocks (about 26 minutes)
+and drc (8 minutes on 271 of 1,352 windows). Power (246 mW with each slice
+at its own run's 27.6 mW) and the drop rest on typical-only SRAM views and
+are estimates.
+
+The DRC markers lie in the via arrays that join the top's M6 and M7 grid
+straps, where the cuts stand 34 nm apart against the 45 nm rule. The top's
+grid script needs a wider cut pitch on that connection, as the slice's has.
+The record fails only because the top's figures are not yet in
+``runs/signoff.csv``, which needs a run with ``--record``.
 
 Structure and crossings were configuration faults, and both pass on the
 same layout after the fix (``--only structure,crossings``, 7 of 7 and 4 of
