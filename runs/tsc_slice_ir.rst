@@ -99,7 +99,7 @@ Sign-off (``--only ir,grid,routing,slack,electrical,placement``) on R5:
      - 7 x 384 + 385, same order
 
 The floorplan check passes (and still fails on the south-edge clock pin),
-and eqcheck proves the placed and the final netlists equal to the RTL.
+and the equivalence check proves the placed and the final netlists equal to the RTL.
 
 Not run on R5: the rest of the whole sign-off (bench, gate simulation,
 clocks, DRC, LVS and the rest), so the power that the IR check used is the
