@@ -28,3 +28,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram7_128x64 = 1.5
 fakeregfile_64x64 = 0.4
+
+# outline at RTL freeze: 120.69 x 80.46 um, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9711

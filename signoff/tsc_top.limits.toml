@@ -79,3 +79,8 @@ min = 3.0
 [[goal]]
 figure = "bench_pop_latency_cycles"
 max = 10
+
+# outline at RTL freeze: 518.94 x 259.47 um, 2:1, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 134650
