@@ -24,7 +24,7 @@ SCAN_LONGEST := 500
 # The timing repair names each buffer that it inserts for hold hold<N>.
 HOLD_NAMES := hold[0-9]+
 
-# A trunk segment off its layers passes as a drop to a pin when it lies
+# A trunk segment or via off its layers passes as pin access when it lies
 # wholly within this distance of one of the net's pins.
 DROP_UM := 2
 
@@ -173,17 +173,26 @@ check-area-test: $(CHECKS)/bad/all_slvt.def
 	  CHECK_UTILIZATION="$(SLICE_UTILIZATION)",check_area.tcl,FAIL SLVT)
 
 # ---------------------------------------------------------------------------
-# clock trunk layers: M5 and M6 in the slice, M6 and M7 at the top
+# clock trunk layers: M5 and M6 in the slice, M6 and M7 at the top, with a
+# report of every trunk segment and via in build/reports
 
+TRUNK_REPORTS := $(BUILD)/reports
 trunk_settings = CHECK_LIBS="$(1)" CHECK_SDC=$(PROJECT_DIR)/constraints/$(2)_func.sdc CHECK_TRUNK_LAYERS="$(3)" \
-  CHECK_DROP_UM=$(DROP_UM) CHECK_REPORT=$(CHECKS)/$(2)/clock_trunks.txt
+  CHECK_DROP_UM=$(DROP_UM) CHECK_REPORT=$(TRUNK_REPORTS)/$(2)_clock_trunks.txt
 
-slice-check-clock-trunks:
+.PHONY: clock-trunk-reports
+clock-trunk-reports: slice-check-clock-trunks top-check-clock-trunks
+
+# Under make -j signoff each report waits for its level's sign-off run,
+# which builds the layout that it must read.
+slice-check-clock-trunks: | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-slice)
+	@mkdir -p $(TRUNK_REPORTS)
 	$(call run_check,$(CHECKS)/tsc_slice/clock_trunks.log,$(call trunk_settings,$(call corner_libs,slow),tsc_slice,M5 M6) \
 	  CHECK_ODB=$(SLICE_ODB),check_clock_trunks.tcl)
 	$(call check_verdict,$(CHECKS)/tsc_slice/clock_trunks.log)
 
-top-check-clock-trunks:
+top-check-clock-trunks: | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-top)
+	@mkdir -p $(TRUNK_REPORTS)
 	$(call run_check,$(CHECKS)/tsc_top/clock_trunks.log,$(call trunk_settings,$(call top_corner_libs,slow),tsc_top,M6 M7) \
 	  CHECK_ODB=$(TOP_ODB) CHECK_BLOCK=tsc_slice,check_clock_trunks.tcl)
 	$(call check_verdict,$(CHECKS)/tsc_top/clock_trunks.log)
