@@ -7,6 +7,7 @@ include flow/top.mk
 include tb/bench.mk
 include tb/slice_bench.mk
 include scripts/checks.mk
+include flow/handoff.mk
 -include model/model.mk
 
 LINT_FILES := rtl/tsc_pkg.sv $(sort $(filter-out rtl/tsc_pkg.sv,$(wildcard rtl/*.sv))) \
@@ -20,6 +21,7 @@ help:
 	@echo "make model       the protocol and pipeline models (outside CI)"
 	@echo "make slice-place the slice through placement; see flow/flow.mk"
 	@echo "make top-place   the top through placement; see flow/top.mk"
+	@echo "make handoff     the hand-off views of both levels from their final databases, in build/handoff"
 
 # lint both levels
 lint:

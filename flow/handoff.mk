@@ -1,0 +1,227 @@
+# Hand-off views of both levels
+
+ifndef TOP_FINAL
+$(error include flow/flow.mk and flow/top.mk ahead of flow/handoff.mk)
+endif
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/h_handoff
+HANDOFF_SCRIPTS := $(PROJECT_DIR)/scripts
+HANDOFF_THREADS ?= 3
+HANDOFF_PNR = $(patsubst $(TOOL_THREADS),$(HANDOFF_THREADS),$(PNR))
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+
+# names of the layouts' runs for the manifests, such as R6 and R3
+SLICE_RUN ?=
+TOP_RUN ?=
+
+# Keep a value in a file that changes only with it, so that a manifest is
+# written again when its run's name changes.
+# $(call handoff_value,FILE,VALUE)
+define handoff_value
+	@mkdir -p $(@D)
+	@echo "$(2)" > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# the GDS that sign-off checked, [files] gds of the level's configuration
+signed_gds = $(PROJECT_DIR)/$(shell $(PYTHON) -c 'import sys, tomllib; \
+  print(tomllib.load(open(sys.argv[1], "rb"))["files"]["gds"])' $(PROJECT_DIR)/signoff/$(1).toml)
+
+SLICE_LAYOUT := $(SLICE_FINAL)/tsc_slice.odb
+SLICE_SIGNED_GDS := $(call signed_gds,tsc_slice)
+TOP_LAYOUT := $(TOP_FINAL)/tsc_top.odb
+TOP_SIGNED_GDS := $(call signed_gds,tsc_top)
+
+.PHONY: handoff handoff-slice handoff-top
+
+handoff: handoff-slice handoff-top
+
+# The hand-off reads the final databases as they stand and never builds
+# them, so that a hand-off of one layout does not start the flow.
+$(SLICE_LAYOUT) $(SLICE_FINAL)/tsc_slice.spef $(SLICE_SIGNED_GDS) $(TOP_LAYOUT) $(TOP_FINAL)/tsc_top.spef $(TOP_SIGNED_GDS):
+	@echo "handoff: $@ is missing; build it with make slice-final or make top-final"
+	@exit 1
+
+# Check that a LEF holds both supplies as pins with shapes on a layer.
+# $(call lef_supplies,LEF,LAYER)
+define lef_supplies
+	@awk -v layer=$(2) '/^  PIN / {pin = $$2} /USE (POWER|GROUND)/ {supply[pin] = 1} \
+	  /^ *LAYER / {current = $$2} /RECT/ && (pin in supply) && current == layer {shapes[pin]++} \
+	  /^  END / {pin = ""} \
+	  END {for (name in supply) {printf "handoff: supply pin %s has %d shapes on %s\n", name, shapes[name], layer; \
+	    if (!shapes[name]) bad = 1; count++} exit (bad || count < 2)}' $(1) \
+	  || { echo "handoff: FAIL, $(notdir $(1)) lacks supply pins on $(2)"; exit 1; }
+endef
+
+# Write both netlists of a level from its final database.
+# $(call handoff_netlists,LEVEL,LAYOUT,LIBS)
+define handoff_netlists
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	NETLIST_LIBS="$(3)" NETLIST_ODB=$(2) NETLIST_OUT=$(HANDOFF)/$(1)/$(1).v \
+	NETLIST_PHYSICAL_OUT=$(HANDOFF)/$(1)/$(1)_physical.v \
+	$(HANDOFF_PNR) $(COMMON)/handoff_netlists.tcl > $(HANDOFF_WORK)/$(1)/netlists.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/netlists.log; exit 1; }
+	@grep '^netlists: wrote' $(HANDOFF_WORK)/$(1)/netlists.log
+endef
+
+# Write each mode's constraints as the timer holds them and the pin places,
+# then the port budgets from them and the sign-off configuration.
+# $(call handoff_budgets,LEVEL,LAYOUT,LIBS)
+define handoff_budgets
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	$(foreach mode,$(HANDOFF_MODES),PORTS_LIBS="$(3)" PORTS_ODB=$(2) PORTS_SDC=$(PROJECT_DIR)/constraints/$(1)_$(mode).sdc \
+	  PORTS_SDC_OUT=$(HANDOFF_WORK)/$(1)/ports_$(mode).sdc PORTS_PLACES_OUT=$(HANDOFF_WORK)/$(1)/places.txt \
+	  $(HANDOFF_PNR) $(COMMON)/handoff_ports.tcl > $(HANDOFF_WORK)/$(1)/ports_$(mode).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/ports_$(mode).log; exit 1; }; )
+	$(PYTHON) $(HANDOFF_SCRIPTS)/handoff_budgets.py --level $(1) --config $(PROJECT_DIR)/signoff/$(1).toml \
+	  --places $(HANDOFF_WORK)/$(1)/places.txt $(foreach mode,$(HANDOFF_MODES),--mode $(mode)=$(HANDOFF_WORK)/$(1)/ports_$(mode).sdc) \
+	  --out $@
+endef
+
+# ---------------------------------------------------------------------------
+# slice
+
+H_SLICE := $(HANDOFF)/tsc_slice
+W_SLICE := $(HANDOFF_WORK)/tsc_slice
+H_SLICE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(H_SLICE)/tsc_slice_$(corner).lib)
+H_SLICE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(H_SLICE)/tsc_slice_$(mode).sdc)
+
+$(H_SLICE)/tsc_slice.gds: $(SLICE_SIGNED_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# abstract and Liberty by the slice's own views step, into the scratch folder
+$(W_SLICE)/tsc_slice_views.sdc: $(SLICE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(W_SLICE)/tsc_slice.lef: TOOL_THREADS = $(HANDOFF_THREADS)
+$(W_SLICE)/tsc_slice.lef: $(SLICE_LAYOUT) $(W_SLICE)/tsc_slice_views.sdc $(COMMON)/write_timing_views.tcl
+	$(foreach corner,$(HANDOFF_CORNERS),$(call write_view,$(corner),$(SLICE_LAYOUT),$(W_SLICE),extract,$(if $(filter slow,$(corner)),$@)))
+	rm -f $(W_SLICE)/tsc_slice_*.spef
+
+$(H_SLICE)/tsc_slice.lef $(H_SLICE_LIBS) &: $(W_SLICE)/tsc_slice.lef
+	@mkdir -p $(H_SLICE)
+	$(call lef_supplies,$<,M6)
+	cp $< $(foreach corner,$(HANDOFF_CORNERS),$(W_SLICE)/tsc_slice_$(corner).lib) $(H_SLICE)/
+
+$(H_SLICE)/tsc_slice.v $(H_SLICE)/tsc_slice_physical.v &: $(SLICE_LAYOUT) $(COMMON)/handoff_netlists.tcl
+	$(call handoff_netlists,tsc_slice,$(SLICE_LAYOUT),$(call view_libs,slow))
+
+$(H_SLICE)/tsc_slice.spef: $(SLICE_FINAL)/tsc_slice.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(H_SLICE)/tsc_slice_%.sdc: $(PROJECT_DIR)/constraints/tsc_slice_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(H_SLICE)/tsc_slice_budgets.txt: $(SLICE_LAYOUT) $(foreach mode,$(HANDOFF_MODES),$(PROJECT_DIR)/constraints/tsc_slice_$(mode).sdc) \
+    $(PROJECT_DIR)/signoff/tsc_slice.toml $(PROJECT_DIR)/signoff/tsc_slice.limits.toml \
+    $(COMMON)/handoff_ports.tcl $(HANDOFF_SCRIPTS)/handoff_budgets.py
+	$(call handoff_budgets,tsc_slice,$(SLICE_LAYOUT),$(call view_libs,slow))
+
+# every file with the step that made it
+H_SLICE_FILES = \
+  $(H_SLICE)/tsc_slice.gds "copy of $(patsubst $(PROJECT_DIR)/%,%,$(SLICE_SIGNED_GDS)), the GDS that sign-off checked ([files] gds of signoff/tsc_slice.toml)" \
+  $(H_SLICE)/tsc_slice.lef "write_abstract_lef -bloat_occupied_layers on the final database, in the slow corner's session of the views step (flow/common/write_timing_views.tcl)" \
+  $(foreach corner,$(HANDOFF_CORNERS),$(H_SLICE)/tsc_slice_$(corner).lib "write_timing_model in a session with the $(corner) corner alone (flow/common/write_timing_views.tcl), constraints/tsc_slice_func.sdc without set_driving_cell, propagated clocks, parasitics extracted afresh with rcx_patterns.rules") \
+  $(H_SLICE)/tsc_slice.v "write_verilog -remove_cells on the final database, without supplies, taps, fill and decap (flow/common/handoff_netlists.tcl)" \
+  $(H_SLICE)/tsc_slice_physical.v "write_verilog -include_pwr_gnd on the final database, with supplies and every physical cell (flow/common/handoff_netlists.tcl)" \
+  $(H_SLICE)/tsc_slice.spef "copy of the flow's final extraction, build/tsc_slice/final/tsc_slice.spef (extract_parasitics with rcx_patterns.rules)" \
+  $(foreach mode,$(HANDOFF_MODES),$(H_SLICE)/tsc_slice_$(mode).sdc "copy of constraints/tsc_slice_$(mode).sdc, the $(mode) mode") \
+  $(H_SLICE)/tsc_slice_budgets.txt "scripts/handoff_budgets.py from the written constraints of both modes (flow/common/handoff_ports.tcl) and the [[timing.port]] entries of signoff/tsc_slice.toml"
+
+HANDOFF_SPEF_NOTE := The kit has one extraction rules file (rcx_patterns.rules in the ASAP7 platform), so there is one SPEF, and it serves every timing corner.
+HANDOFF_SDC_NOTE := The constraints source the sign-off installation's sdc.tcl for at_mean_arrival, so the port budgets count from the mean clock arrival at the registers.
+HANDOFF_SRAM_NOTE := The SRAM macros have a typical Liberty view only, derated by 1.155 late and 0.90 early at every corner, so every figure through them is an estimate.
+
+$(W_SLICE)/run.txt: FORCE
+	$(call handoff_value,$@,$(SLICE_RUN))
+
+$(H_SLICE)/tsc_slice_manifest.txt: $(filter $(H_SLICE)/%,$(H_SLICE_FILES)) $(W_SLICE)/run.txt $(HANDOFF_SCRIPTS)/handoff_manifest.py
+	$(PYTHON) $(HANDOFF_SCRIPTS)/handoff_manifest.py --level tsc_slice --root $(PROJECT_DIR) --layout $(SLICE_LAYOUT) \
+	  --run "$(SLICE_RUN)" --note "$(HANDOFF_SPEF_NOTE)" --note "$(HANDOFF_SDC_NOTE)" --note "$(HANDOFF_SRAM_NOTE)" \
+	  --note "The slice holds its own reset synchronizer and eight scan chains; every port lies on the north edge." \
+	  --out $@ $(H_SLICE_FILES)
+
+handoff-slice: $(H_SLICE)/tsc_slice_manifest.txt
+	@sed -n '1,/^Files/p' $<
+
+# ---------------------------------------------------------------------------
+# top, with the slices as hard blocks read through the slice's own views
+
+H_TOP := $(HANDOFF)/tsc_top
+W_TOP := $(HANDOFF_WORK)/tsc_top
+H_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(H_TOP)/tsc_top_$(corner).lib)
+handoff_top_libs = $(call view_libs,$(1)) $(H_SLICE)/tsc_slice_$(1).lib
+
+$(H_TOP)/tsc_top.gds: $(TOP_SIGNED_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(W_TOP)/tsc_top_views.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# Each corner in a session of its own, the abstract with the slow one.
+define write_top_view
+	VIEW_LIBS="$(call handoff_top_libs,$(1))" VIEW_ODB=$(TOP_LAYOUT) VIEW_SDC=$(W_TOP)/tsc_top_views.sdc VIEW_TREE=1 \
+	VIEW_PARASITICS=extract VIEW_RULES=$(PLATFORM_DIR_ASAP7)/rcx_patterns.rules VIEW_CORNER=$(1) \
+	VIEW_LIB_OUT=$(W_TOP)/tsc_top_$(1).lib VIEW_LEF_OUT=$(2) PLATFORM_DIR=$(PLATFORM_DIR_ASAP7) \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	$(HANDOFF_PNR) $(COMMON)/write_timing_views.tcl > $(W_TOP)/$(1).log 2>&1 || (tail -20 $(W_TOP)/$(1).log; exit 1)
+	@grep -E '^(views|worst)' $(W_TOP)/$(1).log
+
+endef
+
+$(W_TOP)/tsc_top.lef: $(TOP_LAYOUT) $(W_TOP)/tsc_top_views.sdc $(COMMON)/write_timing_views.tcl $(H_SLICE_LIBS)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call write_top_view,$(corner),$(if $(filter slow,$(corner)),$@)))
+	rm -f $(W_TOP)/tsc_top_*.spef
+
+$(H_TOP)/tsc_top.lef $(H_TOP_LIBS) &: $(W_TOP)/tsc_top.lef
+	@mkdir -p $(H_TOP)
+	$(call lef_supplies,$<,M9)
+	cp $< $(foreach corner,$(HANDOFF_CORNERS),$(W_TOP)/tsc_top_$(corner).lib) $(H_TOP)/
+
+$(H_TOP)/tsc_top.v $(H_TOP)/tsc_top_physical.v &: $(TOP_LAYOUT) $(COMMON)/handoff_netlists.tcl $(H_SLICE_LIBS)
+	$(call handoff_netlists,tsc_top,$(TOP_LAYOUT),$(call handoff_top_libs,slow))
+
+$(H_TOP)/tsc_top.spef: $(TOP_FINAL)/tsc_top.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(H_TOP)/tsc_top_%.sdc: $(PROJECT_DIR)/constraints/tsc_top_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(H_TOP)/tsc_top_budgets.txt: $(TOP_LAYOUT) $(foreach mode,$(HANDOFF_MODES),$(PROJECT_DIR)/constraints/tsc_top_$(mode).sdc) \
+    $(PROJECT_DIR)/signoff/tsc_top.toml $(PROJECT_DIR)/signoff/tsc_top.limits.toml \
+    $(COMMON)/handoff_ports.tcl $(HANDOFF_SCRIPTS)/handoff_budgets.py $(H_SLICE_LIBS)
+	$(call handoff_budgets,tsc_top,$(TOP_LAYOUT),$(call handoff_top_libs,slow))
+
+H_TOP_FILES = \
+  $(H_TOP)/tsc_top.gds "copy of $(patsubst $(PROJECT_DIR)/%,%,$(TOP_SIGNED_GDS)), the GDS that sign-off checked ([files] gds of signoff/tsc_top.toml), with the slice's GDS merged in" \
+  $(H_TOP)/tsc_top.lef "write_abstract_lef -bloat_occupied_layers on the final database, in the slow corner's session (flow/common/write_timing_views.tcl)" \
+  $(foreach corner,$(HANDOFF_CORNERS),$(H_TOP)/tsc_top_$(corner).lib "write_timing_model in a session with the $(corner) corner alone (flow/common/write_timing_views.tcl), the slices read through ../tsc_slice/tsc_slice_$(corner).lib, constraints/tsc_top_func.sdc without set_driving_cell, propagated clocks, parasitics extracted afresh with rcx_patterns.rules") \
+  $(H_TOP)/tsc_top.v "write_verilog -remove_cells on the final database, without supplies, taps, fill and decap; the slices are instances of tsc_slice, whose netlist is ../tsc_slice/tsc_slice.v (flow/common/handoff_netlists.tcl)" \
+  $(H_TOP)/tsc_top_physical.v "write_verilog -include_pwr_gnd on the final database, with supplies and every physical cell (flow/common/handoff_netlists.tcl)" \
+  $(H_TOP)/tsc_top.spef "copy of the flow's final extraction, build/tsc_top/final/tsc_top.spef (extract_parasitics with rcx_patterns.rules); the slices' wires are in ../tsc_slice/tsc_slice.spef, one copy for each instance" \
+  $(foreach mode,$(HANDOFF_MODES),$(H_TOP)/tsc_top_$(mode).sdc "copy of constraints/tsc_top_$(mode).sdc, the $(mode) mode") \
+  $(H_TOP)/tsc_top_budgets.txt "scripts/handoff_budgets.py from the written constraints of both modes (flow/common/handoff_ports.tcl) and the [[timing.port]] entries of signoff/tsc_top.toml and its limits"
+
+$(W_TOP)/run.txt: FORCE
+	$(call handoff_value,$@,$(TOP_RUN))
+
+$(H_TOP)/tsc_top_manifest.txt: $(filter $(H_TOP)/%,$(H_TOP_FILES)) $(H_SLICE)/tsc_slice_manifest.txt $(W_TOP)/run.txt \
+    $(HANDOFF_SCRIPTS)/handoff_manifest.py
+	$(PYTHON) $(HANDOFF_SCRIPTS)/handoff_manifest.py --level tsc_top --root $(PROJECT_DIR) --layout $(TOP_LAYOUT) \
+	  --run "$(TOP_RUN)" \
+	  --note "The eight slices are hard blocks in every view of the top: the top's Liberty times them through the slice's Liberty, its netlist instantiates tsc_slice, and its LEF and GDS hold them placed. Their own views are in ../tsc_slice, listed in tsc_slice_manifest.txt (sha256 $$(sha256sum $(H_SLICE)/tsc_slice_manifest.txt | cut -c1-16))." \
+	  --note "$(HANDOFF_SPEF_NOTE)" --note "$(HANDOFF_SDC_NOTE)" --note "$(HANDOFF_SRAM_NOTE)" \
+	  --out $@ $(H_TOP_FILES)
+
+handoff-top: $(H_TOP)/tsc_top_manifest.txt
+	@sed -n '1,/^Files/p' $<
