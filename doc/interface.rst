@@ -40,21 +40,29 @@ of the reset pin. A reset therefore needs its clock running.
    :header-rows: 1
 
    * - Reset
-     - Minimum length
+     - Length at the pin
      - Effect
    * - warm core reset
-     - ``rst_n`` low for 4 cycles of ``clk``
+     - ``rst_n`` low for 4 to 30 cycles of ``clk``
      - every ray becomes idle; queues, pipelines and the refill reorder
        queue are emptied; configuration registers return to their reset
        values; the count of outstanding L1 requests and the tag epoch are
        kept (see `Core reset and the L1`_)
    * - cold core reset
-     - ``rst_n`` low for 32 cycles of ``clk`` (``COLD_RESET_CYCLES``)
+     - ``rst_n`` low for 33 cycles of ``clk`` or more
      - as a warm reset, and the count of outstanding L1 requests is cleared
        and the epoch set to 0
    * - bus reset
-     - ``bus_rst_n`` low for 4 cycles of ``bus_clk``
+     - ``bus_rst_n`` low for 4 cycles of ``bus_clk`` or more
      - both bus pipeline stages are cleared, so ``bus_out`` is 0
+
+The block takes a core reset as cold when its synchronized reset lasts
+``COLD_RESET_CYCLES`` (32) cycles. A pin edge that arrives close to a clock
+edge can be taken by the synchronizer at that clock edge or at the next, so
+a pulse of N cycles at the pin lasts N - 1 to N + 1 cycles inside. The
+lengths in the table keep a warm reset at 31 synchronized cycles or fewer
+and a cold one at 32 or more. A pulse of 31 or 32 cycles can be taken as
+either kind, and you must not apply one.
 
 The context macro of each slice is not cleared by any reset. Its contents
 are rewritten before they are read again, because a ray's context is written
@@ -161,9 +169,12 @@ Top ports
 
 Every handshake is the usual one: a transfer takes place on a rising edge of
 ``clk`` at which valid and ready are both 1. A sender never withdraws valid
-or changes data while valid is 1 and ready is 0. ``op<n>_ready`` and
-``l1_rsp_ready`` do not depend on the valid of the same port in the same
-cycle.
+or changes data while valid is 1 and ready is 0, with two exceptions at a
+core reset. The block withdraws ``rsp<n>_valid`` and ``l1_req_valid`` when
+it enters reset, also where they have not been taken, and an L1 that is
+reset with the block in a cold reset may withdraw ``l1_rsp_valid``.
+``op<n>_ready`` and ``l1_rsp_ready`` do not depend on the valid of the same
+port in the same cycle.
 
 Op format
 ---------
@@ -423,6 +434,16 @@ drops them, and it sends no new L1 request until the count is 0. So an old
 write can never land after a new write to the same group, and an old answer
 can never be taken for a new tag, however many warm resets come in a row.
 Ops are accepted meanwhile, and a push that must spill waits.
+
+A request is sent only at a ``clk`` edge at which ``l1_req_valid`` and
+``l1_req_ready`` are both 1, and only such requests are counted. A core
+reset can withdraw ``l1_req_valid`` from a request that is still waiting
+for ``l1_req_ready``, and that request is then never sent. The L1 must take
+a request only at such a handshake, and must not start or keep one that it
+saw while ``l1_req_ready`` was 0. An L1 that completes a withdrawn request
+answers a request that the block never counted, so the count ends one short
+and a later drain stops before the old requests are answered, or never
+stops.
 
 Bus pipeline
 ------------
