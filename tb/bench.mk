@@ -44,7 +44,15 @@ else \
 fi
 endef
 
-.PHONY: bench bench-build bench-seeds bench-sim
+# Runs that must fail, each with its plusargs joined by commas: core resets
+# of 31 and 32 cycles, which the interface does not allow, and an L1 model
+# that takes a request on valid alone.
+BENCH_MUST_FAIL := \
+  test=reset_length,warm_max=31 \
+  test=reset_length,cold_min=32 \
+  test=l1_withdraw,l1_capture_on_valid
+
+.PHONY: bench bench-build bench-seeds bench-sim bench-must-fail
 
 bench-build: $(BENCH_BINARY)
 
@@ -102,4 +110,19 @@ bench-sim: $(BENCH_DIR)/files.f
 	  $(bench_verdict); \
 	done; \
 	echo "bench: $$passed passed, $$missed failed"; \
+	exit $$failed
+
+# every run that must fail, failing on an error of its own
+bench-must-fail: $(BENCH_BINARY)
+	@failed=0; \
+	for run in $(BENCH_MUST_FAIL); do \
+	  log=$(BENCH_DIR)/must_fail_$$(echo $$run | tr '=,' '__').log; \
+	  $(BENCH_BINARY) +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  first=$$(grep -m 1 '^ERROR' $$log); \
+	  if grep -q '^BENCH FAIL' $$log && [ -n "$$first" ]; then \
+	    printf '%-40s fails as it must: %s\n' "$$run" "$$first"; \
+	  else \
+	    printf '%-40s FAIL, the run did not fail (%s)\n' "$$run" $$log; failed=1; \
+	  fi; \
+	done; \
 	exit $$failed

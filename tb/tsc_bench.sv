@@ -387,7 +387,7 @@ package tsc_bench_pkg;
       expected_answers = 0;
       expected_events = 0;
       config_waiting = 0;
-      l1.core_reset();
+      l1.core_reset(cycle);
       epoch = reset_cold ? 1'b0 : !epoch;
       resets_seen++;
       $display("cycle %0d: block in %s core reset, %0d L1 requests outstanding", cycle,
@@ -651,6 +651,8 @@ package tsc_bench_pkg;
       if (req_taken) begin
         take_l1_request(pin_req[297], pin_req[296:262], pin_req[261:256], pin_req[255:0]);
         any_transfer = 1;
+      end else if (pin_req_valid) begin
+        l1.offer(cycle, pin_req[297], pin_req[296:262], pin_req[261:256], pin_req[255:0]);
       end
       if (drive_rsp_valid && pin_l1_rsp_ready) begin
         l1.answered(cycle);
@@ -782,6 +784,9 @@ package tsc_bench_pkg;
                cycle, count_accepted, count_answers, count_l1_requests, l1.count_writes, l1.count_reads,
                l1.count_old_answers, l1.most_outstanding, model.count_spills, model.count_refills,
                model.count_drops, resets_seen);
+      if (l1.count_offers_dropped + l1.count_offers_kept > 0)
+        $display("summary: %0d L1 requests withdrawn by a reset, %0d of them completed by the L1",
+                 l1.count_offers_dropped + l1.count_offers_kept, l1.count_offers_kept);
     endfunction
 
   endclass

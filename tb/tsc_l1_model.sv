@@ -26,6 +26,7 @@ package tsc_l1_model_pkg;
     bit hold_requests;
     bit hold_answers;
     bit in_reset;
+    bit capture_on_valid;
     int stall_kind;
     int stall_left;
 
@@ -33,6 +34,10 @@ package tsc_l1_model_pkg;
     logic [255:0] memory [logic [34:0]];
     l1_request_t outstanding [$];
     int generation;
+
+    // the request on the port that was not taken yet
+    bit offered_valid;
+    l1_request_t offered;
 
     // port values chosen for this cycle
     bit req_ready;
@@ -46,6 +51,8 @@ package tsc_l1_model_pkg;
     int count_reads;
     int count_answers;
     int count_old_answers;
+    int count_offers_dropped;
+    int count_offers_kept;
     int most_outstanding;
     int errors;
 
@@ -58,9 +65,11 @@ package tsc_l1_model_pkg;
       hold_requests = 0;
       hold_answers = 0;
       in_reset = 0;
+      capture_on_valid = 0;
       stall_kind = -1;
       stall_left = 0;
       generation = 0;
+      offered_valid = 0;
       req_ready = 0;
       rsp_valid = 0;
       rsp_tag = '0;
@@ -70,6 +79,8 @@ package tsc_l1_model_pkg;
       count_reads = 0;
       count_answers = 0;
       count_old_answers = 0;
+      count_offers_dropped = 0;
+      count_offers_kept = 0;
       most_outstanding = 0;
       errors = 0;
     endfunction
@@ -82,14 +93,48 @@ package tsc_l1_model_pkg;
     // A reset of the L1 itself loses every request in flight.
     function void reset();
       outstanding.delete();
+      offered_valid = 0;
       presented = -1;
       rsp_valid = 0;
       req_ready = 0;
     endfunction
 
     // Called when the block enters a core reset: requests from before it are old.
-    function void core_reset();
+    // A request is sent only by a handshake, and a core reset withdraws the
+    // one on the port, so it is dropped here. With capture_on_valid the model
+    // acts as an L1 that took the request when valid rose and completes it.
+    function void core_reset(longint cycle);
+      string kind;
+      if (offered_valid) begin
+        kind = offered.write ? "write" : "read";
+        if (capture_on_valid) begin
+          offered.due = cycle + random.range(latency_min, latency_max);
+          outstanding.push_back(offered);
+          count_offers_kept++;
+          $display("cycle %0d: L1 completes the %s withdrawn by the reset, tag 0x%02h", cycle, kind,
+                   offered.tag);
+        end else begin
+          count_offers_dropped++;
+          $display("cycle %0d: L1 drops the %s withdrawn by the reset, tag 0x%02h", cycle, kind,
+                   offered.tag);
+        end
+        offered_valid = 0;
+      end
       generation++;
+    endfunction
+
+    // the request on the port at this cycle's edge, not taken
+    function void offer(longint cycle, bit write, logic [34:0] address, logic [5:0] tag,
+                        logic [255:0] data);
+      if (offered_valid || in_reset) return;
+      offered.tag = tag;
+      offered.write = write;
+      offered.address = address;
+      offered.data = data;
+      offered.due = 0;
+      offered.generation = generation;
+      offered.issued = cycle;
+      offered_valid = 1;
     endfunction
 
     function int old_count();
@@ -142,6 +187,7 @@ package tsc_l1_model_pkg;
     function void request(longint cycle, bit write, logic [34:0] address, logic [5:0] tag,
                           logic [255:0] data, bit epoch);
       l1_request_t item;
+      offered_valid = 0;
       if (address[4:0] != 5'd0)
         fail(cycle, $sformatf("address 0x%09h is not group aligned", address));
       if (tag[5] != epoch)

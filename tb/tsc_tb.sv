@@ -106,6 +106,8 @@ module tsc_tb;
   logic sync_first = 1'b0;
   logic sync_now = 1'b0;
   logic sync_prev = 1'b0;
+  int sync_low_cycles = 0;
+  int sync_low_last = 0;
 
   // bus pipeline reference
   logic bus_sync_first = 1'b0;
@@ -143,6 +145,12 @@ module tsc_tb;
     sync_prev = sync_now;
     sync_now = sync_first;
     sync_first = rst_n;
+    if (!sync_first) begin
+      sync_low_cycles++;
+    end else if (sync_low_cycles > 0) begin
+      sync_low_last = sync_low_cycles;
+      sync_low_cycles = 0;
+    end
   end
 
   // handshake outputs may change only at a rising edge of clk
@@ -266,23 +274,43 @@ module tsc_tb;
     write_config(0, CFG_WIDTHS, width_value(w0, w1, w2), 1);
   endtask
 
-  // rst_n low for a whole number of clk cycles, at a random phase
-  task automatic core_reset_pulse(bit cold, int cycles = 0);
-    real phase;
-    int length;
-    length = cycles > 0 ? cycles : (cold ? COLD_RESET_CYCLES : 4);
-    @(posedge clk);
-    phase = real'(random.range(60, int'(period_ps) - 60)) / 1000.0;
-    #(phase);
+  // rst_n low from phase_ps after the last rising edge of clk, for length_ps;
+  // the L1 is reset with the block in a cold reset
+  task automatic core_reset_pin(bit cold, longint phase_ps, longint length_ps);
+    #(real'(phase_ps) / 1000.0);
     bench.reset_cold = cold;
     rst_n = 1'b0;
     if (cold) begin
       l1.in_reset = 1;
       l1.reset();
     end
-    #(period_ns * real'(length));
+    #(real'(length_ps) / 1000.0);
     rst_n = 1'b1;
     l1.in_reset = 0;
+  endtask
+
+  // rst_n low for a whole number of clk cycles, at a random phase
+  task automatic core_reset_pulse(bit cold, int cycles = 0);
+    longint phase_ps;
+    int length;
+    length = cycles > 0 ? cycles : (cold ? RESET_COLD_MIN_CYCLES : RESET_WARM_MIN_CYCLES);
+    @(posedge clk);
+    phase_ps = longint'(random.range(60, int'(period_ps) - 60));
+    core_reset_pin(cold, phase_ps, longint'(length) * period_ps);
+  endtask
+
+  // A pulse of whole clk cycles with both pin edges 5 ps from a clock edge.
+  // The simulator takes an edge placed 5 ps before a clock edge at that edge.
+  // A first synchronizer flop that misses setup takes it at the next edge,
+  // as the simulator does with an edge placed 5 ps after, so a late edge is
+  // placed there. The four placements give every synchronized length.
+  task automatic core_reset_placed(bit cold, int cycles, bit fall_late, bit rise_late);
+    longint fall_ps;
+    longint rise_ps;
+    fall_ps = fall_late ? 5 : -5;
+    rise_ps = rise_late ? 5 : -5;
+    @(posedge clk);
+    core_reset_pin(cold, period_ps + fall_ps, longint'(cycles) * period_ps + rise_ps - fall_ps);
   endtask
 
   task automatic bus_reset_pulse(int cycles = 4);
@@ -334,6 +362,7 @@ module tsc_tb;
     model = bench.model;
     l1 = bench.l1;
     random = bench.random;
+    l1.capture_on_valid = $test$plusargs("l1_capture_on_valid");
     bus_random = new(longint'(seed) + 77);
     $display("test %s, seed %0d, NUM_SLICES %0d, clk period %0.3f ns", test_name, seed, NUM_SLICES, period_ns);
 
@@ -360,6 +389,8 @@ module tsc_tb;
       "same_ray": test_same_ray();
       "review": test_review();
       "codec": test_codec();
+      "reset_length": test_reset_length();
+      "l1_withdraw": test_l1_withdraw();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -3,6 +3,13 @@ package tsc_tb_pkg;
 
   import tsc_pkg::*;
 
+  // Core reset lengths at the rst_n pin, in clk cycles. A pin edge can reach
+  // the synchronizer a clock edge late, so a pulse of 31 or 32 cycles can be
+  // taken as either kind.
+  localparam int RESET_WARM_MIN_CYCLES = 4;
+  localparam int RESET_WARM_MAX_CYCLES = 30;
+  localparam int RESET_COLD_MIN_CYCLES = 33;
+
   // answer as it leaves a response lane
   typedef struct packed {
     logic [1:0] status;

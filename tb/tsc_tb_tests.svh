@@ -995,6 +995,12 @@
     send(2, op_pop(id));
     wait_quiet();
     if (model.enables != '1) fail("test setup: slice was disabled");
+
+    $display("review: core resets at the stated lengths with every synchronizer outcome");
+    test_reset_length();
+
+    $display("review: warm resets that withdraw a waiting L1 request");
+    test_l1_withdraw();
   endtask
 
   // deltas at the edges of every code of the current width table
@@ -1337,4 +1343,171 @@
         end
       end
     end
+  endtask
+
+  // spill writes of two slices held unanswered in the L1, two a slice
+  task automatic hold_spill_writes(int round);
+    int id;
+    longint start;
+    l1.hold_answers = 1;
+    for (int k = 0; k < 2; k++) begin
+      id = ray_of((3 * round + k) % NUM_SLICES, 10 + round % 50);
+      send(k, op_resume(id, random.offset()));
+      for (int i = 0; i < 40; i++) send(k, op_push1(id, bench.offset_with_code(id, 3)));
+    end
+    start = bench.cycle;
+    while (l1.outstanding.size() < 4 && bench.cycle - start < 1000) @(cycle_done);
+    if (l1.outstanding.size() < 4) fail("test setup: spill writes did not go out");
+  endtask
+
+  // new stacks pushed past their spill point while the block is in reset
+  task automatic push_after_reset(int round);
+    int id;
+    while (!bench.flushed) @(cycle_done);
+    for (int k = 0; k < 4; k++) begin
+      bench.lane_queue[k].delete();
+      id = ray_of((3 * round + k + 4) % NUM_SLICES, 11 + round % 50);
+      send(k, op_resume(id, random.offset()));
+      for (int i = 0; i < 24; i++) send(k, op_push1(id, bench.offset_with_code(id, 3)));
+    end
+  endtask
+
+  // The drain must end once the L1 has answered every old request, which
+  // shows that the count closed: a spill that waits then goes out.
+  task automatic expect_drain_end(string what, longint requests_before);
+    longint start;
+    start = bench.cycle;
+    while (l1.old_count() > 0 && bench.cycle - start < 3000) @(cycle_done);
+    if (l1.old_count() > 0) begin
+      fail($sformatf("%s: %0d old L1 requests unanswered after 3000 cycles", what, l1.old_count()));
+      return;
+    end
+    start = bench.cycle;
+    while (bench.count_l1_requests == requests_before && bench.cycle - start < 200) @(cycle_done);
+    if (bench.count_l1_requests == requests_before)
+      fail($sformatf("%s: no L1 request within 200 cycles of the last old answer, so the drain did not end",
+                     what));
+  endtask
+
+  // a warm reset at a random phase with answers outstanding, then the drain
+  task automatic warm_reset_drains(int round);
+    longint requests;
+    hold_spill_writes(round + 7);
+    fork
+      core_reset_pulse(0);
+      push_after_reset(round + 7);
+    join
+    requests = bench.count_l1_requests;
+    wait_cycles(100);
+    l1.hold_answers = 0;
+    expect_drain_end("next warm reset", requests);
+    wait_quiet();
+    empty_all_rays();
+  endtask
+
+  // rst_n pulses at the stated lengths with every synchronized outcome of their edges
+  task automatic test_reset_length();
+    int lengths [3];
+    string names [3] = '{"shortest warm", "longest warm", "shortest cold"};
+    string timing [2] = '{"on time", "late"};
+    string side [2] = '{"outside", "inside"};
+    int round;
+    bit cold;
+    bit fall_late;
+    bit rise_late;
+    bit stated;
+    longint requests;
+    string what;
+    lengths[0] = plusarg_int("warm_min", RESET_WARM_MIN_CYCLES);
+    lengths[1] = plusarg_int("warm_max", RESET_WARM_MAX_CYCLES);
+    lengths[2] = plusarg_int("cold_min", RESET_COLD_MIN_CYCLES);
+    bench.set_l1(4, 20, 100, 100);
+    bench.set_rsp_ready(100);
+    round = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      cold = kind == 2;
+      stated = cold ? lengths[kind] >= RESET_COLD_MIN_CYCLES
+                    : lengths[kind] >= RESET_WARM_MIN_CYCLES && lengths[kind] <= RESET_WARM_MAX_CYCLES;
+      for (int placement = 0; placement < 4; placement++) begin
+        fall_late = placement[0];
+        rise_late = placement[1];
+        what = $sformatf("%s pulse of %0d cycles, fall %s, rise %s", names[kind], lengths[kind],
+                         timing[fall_late], timing[rise_late]);
+        hold_spill_writes(round);
+        fork
+          core_reset_placed(cold, lengths[kind], fall_late, rise_late);
+          push_after_reset(round);
+        join
+        requests = bench.count_l1_requests;
+        wait_cycles(2);
+        $display("reset_length: %s: %0d synchronized cycles, %s the stated lengths, %0d L1 requests outstanding",
+                 what, sync_low_last, side[stated], l1.old_count());
+        wait_cycles(100);
+        l1.hold_answers = 0;
+        expect_drain_end(what, requests);
+        wait_quiet();
+        empty_all_rays();
+        warm_reset_drains(round);
+        round++;
+      end
+    end
+  endtask
+
+  // warm resets that withdraw a request waiting on l1_req_ready = 0
+  task automatic test_l1_withdraw();
+    string kinds [2] = '{"read", "write"};
+    int id;
+    int offered_kind;
+    longint start;
+    longint requests;
+    bench.set_l1(4, 20, 100, 100);
+    bench.set_rsp_ready(100);
+    for (int round = 0; round < 6; round++) begin
+      offered_kind = round % 2;
+      id = ray_of((3 * round + 2) % NUM_SLICES, 30 + round);
+
+      // a stack whose groups are in the L1, for the read case
+      if (offered_kind == 0) begin
+        send(2, op_resume(id, random.offset()));
+        for (int i = 0; i < 40; i++) send(2, op_push1(id, bench.offset_with_code(id, 3)));
+        wait_quiet();
+      end
+
+      // answers held on two other slices, then the request port held
+      hold_spill_writes(round);
+      wait_cycles(20);
+      l1.hold_requests = 1;
+      if (offered_kind == 0) begin
+        for (int i = 0; i < 17; i++) send(2, op_pop(id));
+      end else begin
+        send(2, op_resume(id, random.offset()));
+        for (int i = 0; i < 40; i++) send(2, op_push1(id, bench.offset_with_code(id, 3)));
+      end
+      start = bench.cycle;
+      while (!(l1.offered_valid && l1.offered.write == offered_kind) && bench.cycle - start < 1000)
+        @(cycle_done);
+      if (!(l1.offered_valid && l1.offered.write == offered_kind)) begin
+        fail($sformatf("test setup: no L1 %s waited on l1_req_ready", kinds[offered_kind]));
+        l1.hold_requests = 0;
+        l1.hold_answers = 0;
+        wait_quiet();
+        empty_all_rays();
+        continue;
+      end
+      wait_cycles(3 + round);
+      $display("l1_withdraw: warm reset while an L1 %s waits on l1_req_ready, %0d requests outstanding",
+               kinds[offered_kind], l1.outstanding.size());
+      fork
+        core_reset_pulse(0, round < 3 ? RESET_WARM_MIN_CYCLES : RESET_WARM_MAX_CYCLES);
+        push_after_reset(round);
+      join
+      requests = bench.count_l1_requests;
+      l1.hold_requests = 0;
+      wait_cycles(100);
+      l1.hold_answers = 0;
+      expect_drain_end($sformatf("warm reset with a waiting %s", kinds[offered_kind]), requests);
+      wait_quiet();
+      empty_all_rays();
+    end
+    warm_reset_drains(6);
   endtask
