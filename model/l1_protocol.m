@@ -8,6 +8,16 @@ const
   -- 0 lets a refill read go out while spill writes of its slice are open
   REFILL_WAITS_FOR_ACKS : 1;
 
+  -- rst_n pulse lengths at the pin, in clk cycles: the longest warm and the
+  -- shortest cold reset that the interface allows, and the synchronized
+  -- length from which the block takes a reset as cold
+  WARM_MAX_CYCLES : 30;
+  COLD_MIN_CYCLES : 33;
+  COLD_SYNC_CYCLES : 32;
+
+  -- 1 lets the L1 take the request that a core reset withdraws from its port
+  L1_TAKES_WITHDRAWN : 0;
+
   SLICES : 2;
   SLOTS : 2;
   ROB_ENTRIES : 2;
@@ -21,6 +31,7 @@ type
   group_t : 0..GROUPS-1;
   spilled_t : 0..GROUPS;
   count_t : 0..L1_ENTRIES;
+  cycles_t : 0..COLD_MIN_CYCLES + 1;
   code_t : 0..31;
   l1_t : scalarset(L1_ENTRIES);
 
@@ -394,30 +405,64 @@ begin
   rob_count := rob_count - 1;
 end;
 
--- core resets
-rule "warm reset"
-  true
-==>
+-- An L1 that takes the request withdrawn from its port, uncounted
+procedure take_withdrawn();
 begin
-  epoch := !epoch;
-  if ORIGINAL_SCHEME = 1 then
-    outstanding := 0;
-  else
-    draining := outstanding > 0;
+  if L1_TAKES_WITHDRAWN = 1 & arbiter.valid then
+    for e : l1_t do
+      if !l1[e].valid & arbiter.valid then
+        l1[e].valid := true;
+        l1[e].request := arbiter.request;
+        l1[e].performed := false;
+        arbiter.valid := false;
+      end;
+    end;
   end;
-  clear_block();
-  new_life();
 end;
 
-rule "cold reset"
-  !l1_busy()
-==>
-begin
-  epoch := false;
-  outstanding := 0;
-  draining := false;
-  clear_block();
-  new_life();
+-- Core resets. A pulse of the longest warm or the shortest cold length
+-- reaches the block's synchronizer a cycle shorter, as long, or a cycle
+-- longer, and the block takes it as cold from COLD_SYNC_CYCLES on. The L1
+-- is reset with the block in a cold pulse and keeps its requests in a warm
+-- one. Shorter warm and longer cold pulses synchronize to fewer and more
+-- cycles, so these two lengths bound every legal one.
+ruleset cold_pulse : boolean; slip : 0..2 do
+  rule "core reset"
+    true
+  ==>
+  var pin : cycles_t;
+  var synchronized : cycles_t;
+  begin
+    if cold_pulse then
+      pin := COLD_MIN_CYCLES;
+    else
+      pin := WARM_MAX_CYCLES;
+    end;
+    synchronized := pin + slip - 1;
+    if cold_pulse then
+      for e : l1_t do
+        l1[e].valid := false;
+        undefine l1[e].request;
+        undefine l1[e].performed;
+      end;
+    else
+      take_withdrawn();
+    end;
+    if synchronized >= COLD_SYNC_CYCLES then
+      epoch := false;
+      outstanding := 0;
+      draining := false;
+    else
+      epoch := !epoch;
+      if ORIGINAL_SCHEME = 1 then
+        outstanding := 0;
+      else
+        draining := outstanding > 0;
+      end;
+    end;
+    clear_block();
+    new_life();
+  end;
 end;
 
 -- checks

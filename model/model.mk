@@ -35,7 +35,7 @@ define model_check
 	fi
 endef
 
-.PHONY: model model-tools
+.PHONY: model model-l1 model-tools
 
 model-tools:
 	@command -v rumur >/dev/null 2>&1 || { \
@@ -44,14 +44,33 @@ model-tools:
 	  DEBIAN_FRONTEND=noninteractive apt-get install -y -q rumur >/dev/null; }
 	@command -v rumur >/dev/null 2>&1 || { echo "model: FAIL, rumur is not available"; exit 1; }
 
-model: model-tools
-	@mkdir -p $(MODEL_BUILD)
-	@rm -f $(MODEL_BUILD)/failed
+# the L1 protocol model and its settings that must fail
+define model_l1_checks
 	$(call model_check,l1_protocol,model/l1_protocol.m,,pass)
 	$(call model_check,l1_original_scheme,model/l1_protocol.m,s/ORIGINAL_SCHEME : 0/ORIGINAL_SCHEME : 1/,acknowledgement matches no open write)
 	$(call model_check,l1_refill_before_ack,model/l1_protocol.m,s/REFILL_WAITS_FOR_ACKS : 1/REFILL_WAITS_FOR_ACKS : 0/,refill data is not the last written)
+	$(call model_check,l1_warm_reset_31,model/l1_protocol.m,s/WARM_MAX_CYCLES : 30/WARM_MAX_CYCLES : 31/,outstanding count matches the L1)
+	$(call model_check,l1_cold_reset_32,model/l1_protocol.m,s/COLD_MIN_CYCLES : 33/COLD_MIN_CYCLES : 32/,outstanding count matches the L1)
+	$(call model_check,l1_takes_withdrawn,model/l1_protocol.m,s/L1_TAKES_WITHDRAWN : 0/L1_TAKES_WITHDRAWN : 1/,outstanding count matches the L1)
+endef
+
+define model_verdict
+	@if [ -f $(MODEL_BUILD)/failed ]; then echo "model: FAIL: $$(tr '\n' ' ' < $(MODEL_BUILD)/failed)"; exit 1; fi
+	@echo "model: every model gives its expected result"
+endef
+
+model: model-tools
+	@mkdir -p $(MODEL_BUILD)
+	@rm -f $(MODEL_BUILD)/failed
+	$(model_l1_checks)
 	$(call model_check,slice_collide,model/slice_pipeline.m,,pass)
 	$(call model_check,slice_spill,model/slice_pipeline.m,s/DEPTH_0 : 6;/DEPTH_0 : 10;/;s/DEPTH_1 : 6;/DEPTH_1 : 2;/,pass)
 	$(call model_check,slice_plan_stall_1,model/slice_pipeline.m,s/FORCED_DRAIN : 1;/FORCED_DRAIN : 0;/,write buffer overwritten before it drained)
-	@if [ -f $(MODEL_BUILD)/failed ]; then echo "model: FAIL: $$(tr '\n' ' ' < $(MODEL_BUILD)/failed)"; exit 1; fi
-	@echo "model: every model gives its expected result"
+	$(model_verdict)
+
+# the L1 models alone, in seconds
+model-l1: model-tools
+	@mkdir -p $(MODEL_BUILD)
+	@rm -f $(MODEL_BUILD)/failed
+	$(model_l1_checks)
+	$(model_verdict)
