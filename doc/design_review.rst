@@ -3,9 +3,10 @@ Hogback-TSC design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time later from the same two
-documents. Each finding below comes with its failing case, its severity,
-the fix that the design carries or the reason for none, and the test or run
-that covers it. Bench runs are named by their plusargs (``test=...``), and
+documents. The places where the design departs from the plan were then
+reviewed from the requirements, the specification and the interface. Each
+finding below comes with its failing case, its severity, the fix that the
+design carries or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=...``), and
 a run counts only where it passes in the project's own runs. The status
 column names the run that showed the figure.
 
@@ -157,7 +158,8 @@ Second review
      - serious
      - The count of outstanding requests and the epoch survive a warm
        reset; after release every answer is dropped and nothing is sent
-       until the count is 0; only a cold reset (32 cycles) clears them.
+       until the count is 0; only a cold reset (33 cycles or more, see
+       DR-15) clears them.
      - ``test=reset_core`` and ``test=review``; the L1 protocol model
        (both failures of the old scheme reproduced)
    * - R2-2
@@ -187,3 +189,59 @@ Second review
        last transfer.
      - ``test=review`` (resume then an immediate disable of its slice,
        refused)
+
+Review of the changes
+---------------------
+
+The design departs from the plan in five places: an eight-op slice input
+buffer with flush and replay, a sixth stall, a merge chain for each half of
+the spine, both reset edges synchronized, and the outstanding count kept
+through warm resets with a cold reset told apart by its length. The first
+four gave no failing case. The last gave two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - A cold reset of exactly 32 cycles whose falling edge the synchronizer
+       takes a clock edge late lasts 31 synchronized cycles, so the block
+       takes it as warm while the L1 was reset with it. The count stays
+       above 0 and no L1 request is sent again. A warm reset of 31 cycles
+       with a late rising edge lasts 32 and clears the count while old
+       writes are still in the L1.
+     - serious
+     - The interface states a warm reset of 4 to 30 cycles and a cold one
+       of 33 or more, which leaves a cycle of slip at each edge on both
+       sides of the 32 synchronized cycles, and forbids 31 and 32. No RTL
+       change.
+     - ``test=review``: pulses of 4, 30 and 33 cycles, each edge taken on
+       time or a clock edge late (3 to 34 synchronized cycles), four
+       answers outstanding, the L1 reset with the block in the cold ones,
+       then a further warm reset that must drain; all pass. At 31 and 32
+       cycles the same run fails (``make bench-must-fail``): new requests
+       while four old ones are outstanding, and a drain that never ends.
+       The L1 protocol model with both lengths, whose runs at 31 and 32
+       fail as they must.
+   * - DR-16
+     - A warm reset withdraws ``l1_req_valid`` while ``l1_req_ready`` is 0,
+       which the handshake rule did not allow. An L1 that took the request
+       when valid rose completes it, and its answer, never counted, leaves
+       the count one short, so a later drain ends early or never.
+     - serious
+     - The interface states that a core reset withdraws ``l1_req_valid``,
+       that a request is sent only at a handshake, and that the L1 must not
+       take a request that it saw with ``l1_req_ready`` at 0. The bench's
+       L1 model drops the waiting request at each reset. No RTL change.
+     - ``test=review``: six warm resets of 4 and 30 cycles, each while a
+       read or a write waits on ``l1_req_ready`` = 0 with four answers
+       outstanding, each followed by the check that a waiting spill goes
+       out within 200 cycles of the last old answer; passes. With an L1
+       model that takes requests on valid alone the run fails
+       (``make bench-must-fail``). The L1 protocol model, whose run with
+       such an L1 fails as it must.
