@@ -57,12 +57,12 @@ of the reset pin. A reset therefore needs its clock running.
      - both bus pipeline stages are cleared, so ``bus_out`` is 0
 
 The block takes a core reset as cold when its synchronized reset lasts
-``COLD_RESET_CYCLES`` (32) cycles. A pin edge that arrives close to a clock
-edge can be taken by the synchronizer at that clock edge or at the next, so
-a pulse of N cycles at the pin lasts N - 1 to N + 1 cycles inside. The
-lengths in the table keep a warm reset at 31 synchronized cycles or fewer
-and a cold one at 32 or more. A pulse of 31 or 32 cycles can be taken as
-either kind, and you must not apply one.
+``COLD_RESET_CYCLES`` (32) cycles or more. A pin edge that arrives close to
+a clock edge can be taken by the synchronizer at that clock edge or at the
+next, so a pulse of N cycles at the pin lasts N - 1 to N + 1 cycles inside.
+The lengths in the table keep a warm reset at 31 synchronized cycles or
+fewer and a cold one at 32 or more. A pulse longer than 30 cycles and
+shorter than 33 can be taken as either kind, and you must not apply one.
 
 The context macro of each slice is not cleared by any reset. Its contents
 are rewritten before they are read again, because a ray's context is written
