@@ -225,3 +225,70 @@ $(H_TOP)/tsc_top_manifest.txt: $(filter $(H_TOP)/%,$(H_TOP_FILES)) $(H_SLICE)/ts
 
 handoff-top: $(H_TOP)/tsc_top_manifest.txt
 	@sed -n '1,/^Files/p' $<
+
+# ---------------------------------------------------------------------------
+# slice abstract against flat timing, at the slow and fast corners
+
+ABSTRACT_CORNERS := slow fast
+ABSTRACT_WORK ?= $(HANDOFF_WORK)/abstract
+ABSTRACT_SLICE_VIEWS ?= $(H_SLICE)
+ABSTRACT_REPORT ?= $(BUILD)/reports/tsc_slice_abstract.txt
+# The top's repair keeps this hold margin, and none for setup.
+ABSTRACT_MARGIN_PS ?= $(TOP_ECO_HOLD_MARGIN)
+
+compare_settings = COMPARE_CORNER=$(1) COMPARE_TOP=tsc_top COMPARE_BLOCK=tsc_slice COMPARE_BLOCK_COPIES=8 \
+  COMPARE_CLOCK_PIN=clk COMPARE_SDC=$(TOP_SDC) COMPARE_SPEF=$(H_TOP)/tsc_top.spef
+
+# $(call compare_run,LOG,SETTINGS)
+define compare_run
+	@mkdir -p $(ABSTRACT_WORK)
+	@echo "compare: $(notdir $(basename $(1)))"
+	@$(2) $(HANDOFF_PNR) $(HANDOFF_SCRIPTS)/compare_slice_abstract.tcl > $(1) 2>&1 \
+	  || { grep -E '^(check|compare|Error)' $(1) | tail -10; exit 1; }
+	@grep -E '^check: +(in|out) ' $(1)
+endef
+
+COMPARE_SCRIPTS := $(HANDOFF_SCRIPTS)/compare_slice_abstract.tcl $(HANDOFF_SCRIPTS)/check_common.tcl
+
+$(ABSTRACT_WORK)/abstract_%.txt: $(ABSTRACT_SLICE_VIEWS)/tsc_slice_%.lib $(H_TOP)/tsc_top.v $(H_TOP)/tsc_top.spef $(TOP_SDC) $(COMPARE_SCRIPTS)
+	$(call compare_run,$(@:.txt=.log),$(call compare_settings,$*) COMPARE_VIEW=abstract \
+	  COMPARE_LIBS="$(call view_libs,$*) $<" COMPARE_BLOCK_LIB=$< COMPARE_NETLISTS=$(H_TOP)/tsc_top.v COMPARE_OUT=$@)
+
+$(ABSTRACT_WORK)/flat_%.txt: $(H_SLICE)/tsc_slice.v $(H_SLICE)/tsc_slice.spef $(H_TOP)/tsc_top.v $(H_TOP)/tsc_top.spef \
+    $(TOP_SDC) $(COMPARE_SCRIPTS)
+	$(call compare_run,$(@:.txt=.log),$(call compare_settings,$*) COMPARE_VIEW=flat \
+	  COMPARE_LIBS="$(call view_libs,$*)" COMPARE_NETLISTS="$(H_SLICE)/tsc_slice.v $(H_TOP)/tsc_top.v" \
+	  COMPARE_BLOCK_SPEF=$(H_SLICE)/tsc_slice.spef COMPARE_OUT=$@)
+
+.PHONY: slice-abstract-compare slice-abstract-compare-test
+
+slice-abstract-compare: $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_WORK)/abstract_$(corner).txt $(ABSTRACT_WORK)/flat_$(corner).txt) \
+    $(HANDOFF_SCRIPTS)/judge_slice_abstract.tcl
+	@mkdir -p $(dir $(ABSTRACT_REPORT))
+	COMPARE_TABLES=$(ABSTRACT_WORK) COMPARE_CORNERS="$(ABSTRACT_CORNERS)" COMPARE_MARGIN_PS=$(ABSTRACT_MARGIN_PS) \
+	COMPARE_REPORT=$(ABSTRACT_REPORT) COMPARE_VIEWS="slice $(ABSTRACT_SLICE_VIEWS)" \
+	COMPARE_LAYOUTS="$(SLICE_LAYOUT) and $(TOP_LAYOUT)" tclsh $(HANDOFF_SCRIPTS)/judge_slice_abstract.tcl
+
+# The comparison must fail on a slice view whose hold checks were all
+# lowered by 20 ps, which makes the abstract optimistic on paths into it.
+ABSTRACT_BAD := $(HANDOFF_WORK)/abstract_bad
+$(ABSTRACT_BAD)/tsc_slice_fast.lib: $(H_SLICE)/tsc_slice_fast.lib
+	@mkdir -p $(@D)
+	awk '/timing_type/ {hold = ($$0 ~ /hold_rising/)} \
+	  hold && /"[-0-9.,]+"/ {match($$0, /"[-0-9.,]+"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), value, ","); \
+	    body = ""; for (index_ = 1; index_ <= count; index_++) body = body (index_ > 1 ? "," : "") (value[index_] - 20); \
+	    $$0 = substr($$0, 1, RSTART) body substr($$0, RSTART + RLENGTH - 1)} 1' $< > $@
+
+slice-abstract-compare-test: $(ABSTRACT_BAD)/tsc_slice_fast.lib $(ABSTRACT_WORK)/flat_fast.txt
+	@echo "compare: a slice view with its hold checks lowered must fail"
+	@cp $(ABSTRACT_WORK)/flat_fast.txt $(ABSTRACT_BAD)/flat_fast.txt
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ABSTRACT_BAD)/abstract_fast.txt \
+	  ABSTRACT_WORK=$(ABSTRACT_BAD) ABSTRACT_SLICE_VIEWS=$(ABSTRACT_BAD) > $(ABSTRACT_BAD)/make.log 2>&1 \
+	  || { tail -5 $(ABSTRACT_BAD)/make.log; echo "compare: FAIL, the abstract session did not run"; exit 1; }
+	@if COMPARE_TABLES=$(ABSTRACT_BAD) COMPARE_CORNERS=fast COMPARE_MARGIN_PS=$(ABSTRACT_MARGIN_PS) \
+	  COMPARE_REPORT=$(ABSTRACT_BAD)/report.txt tclsh $(HANDOFF_SCRIPTS)/judge_slice_abstract.tcl > $(ABSTRACT_BAD)/judge.log 2>&1; then \
+	  echo "compare: FAIL, the comparison passed lowered hold checks (see $(ABSTRACT_BAD)/judge.log)"; exit 1; \
+	fi
+	@grep -E 'FAIL fast in hold: .* optimistic beyond' $(ABSTRACT_BAD)/judge.log \
+	  || { echo "compare: FAIL, the comparison failed for another reason (see $(ABSTRACT_BAD)/judge.log)"; exit 1; }
+	@echo "compare: ok, the comparison failed on the lowered hold checks"
