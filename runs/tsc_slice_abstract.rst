@@ -1,0 +1,184 @@
+Slice timing abstract against flat timing
+=========================================
+
+The top reads each slice through the slice's Liberty view. ``make
+slice-abstract-compare`` times the slice boundary twice at the slow and
+the fast corner, one corner a session: once as the abstract (the top's
+netlist, the slice's Liberty, the top's SPEF) and once flat (the top's and
+the slice's netlists, with ``read_spef -path`` for each of the eight
+copies). In both it takes, for every boundary pin, the worst path from a
+top register into the slice's input registers (class in) or from the
+slice's output registers into a top register (class out), and it reads the
+clock arrival at the slices' registers. The report is
+``build/reports/tsc_slice_abstract.txt``.
+
+It ran on the views of ``make handoff`` (``make handoff SLICE_RUN=R6
+TOP_RUN=R3``), from the slice of run R6 (layout of commit 61fa9bb) and the
+top of run R3 (layout of commit 62c2a4b). Neither layout is final. The
+slice's views there are the same files as those of its views step in
+``build/tsc_slice/views``.
+
+Results
+-------
+
+A difference is the abstract's figure less the flat one, so a positive
+slack difference means that the abstract is optimistic. No worst path of
+either class starts or ends at an SRAM macro, so none of these figures
+rests on the macros' typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (ps)
+     - SS abstract
+     - SS flat
+     - SS difference
+     - FF abstract
+     - FF flat
+     - FF difference
+   * - in, setup
+     - 164.71
+     - 164.41
+     - +0.30
+     - 578.94
+     - 578.73
+     - +0.21
+   * - in, hold
+     - 89.82
+     - 90.25
+     - -0.43
+     - 42.60
+     - 42.90
+     - -0.30
+   * - out, setup
+     - 163.93
+     - 165.41
+     - -1.48
+     - 570.57
+     - 571.93
+     - -1.36
+   * - out, hold
+     - 35.34
+     - 35.11
+     - +0.23
+     - 11.86
+     - 11.79
+     - +0.07
+   * - latest register clock arrival
+     - 409.58
+     - 424.12
+     - -14.54
+     - 254.69
+     - 263.02
+     - -8.33
+   * - earliest register clock arrival
+     - 336.41
+     - 329.52
+     - +6.89
+     - 208.58
+     - 204.49
+     - +4.09
+
+At single pins the abstract is at most 0.73 ps optimistic (hold out of
+``g_slice[5].u_slice/spill_group[4]`` at SS). The boundary paths therefore
+agree within the top's hold margin, which is 5 ps at commit 8cf6f48 and is
+being raised to 10 ps. The clock arrival does not: the abstract puts the
+slices' latest register 14.5 ps early at SS and 8.3 ps at FF, and the
+earliest 6.9 and 4.1 ps late, so it reads the slice's insertion delay short
+and its spread narrow.
+
+.. code-block:: text
+
+   compare: FAIL slow clock arrival: latest 409.58 ps in the abstract, 424.12 ps flat; earliest 336.41 ps, 329.52 ps flat, optimistic beyond 5 ps
+   compare: FAIL fast clock arrival: latest 254.69 ps in the abstract, 263.02 ps flat; earliest 208.58 ps, 204.49 ps flat, optimistic beyond 5 ps
+
+The margin follows the top's ``TOP_ECO_HOLD_MARGIN``. At 10 ps the FF
+figure passes and the SS one still fails.
+
+Cause
+-----
+
+The abstract's register arrival is the arrival at the slice's clock pin
+plus the view's ``min_clock_tree_path`` or ``max_clock_tree_path`` at the
+pin's slew. The model writer gives these two tables without the derates.
+On the slice alone at SS, with the views' constraints, the registers'
+earliest and latest arrivals are 127.74 and 150.88 ps with the derates
+removed, which are exactly the tables' values at zero slew, and 121.35 and
+165.51 ps with them. The other arcs are consistent: the clock-to-output arcs
+are the same whether the view's constraints carry the derates or not, so
+the top derates them once, and the setup and hold checks carry the
+derates of the slice's own session. This is why the boundary paths match
+flat timing. The note in the record "Placement on the slice's views", that the
+boundary arcs count the derates twice, does not hold for these views.
+
+The top's clock balance (``flow/tsc_top/clock_balance.tcl``) reads
+``max_clock_tree_path`` as the slices' register arrival. Averaged over the
+eight copies at SS, pin arrival plus that table gives 405.4 ps, against a
+flat mean of 411.5 ps and a flat latest of 420.0 ps. The view's table is
+thus neither the latest arrival nor the mean, and the parent of the block
+reads a short insertion from it.
+
+Proposed fix
+------------
+
+``flow/common/clock_tree_paths.tcl`` measures, in the view's own session
+after the model is written, the earliest early and the latest late register
+arrival at each input slew of the tables, with the session's derates, and
+writes them into the view's tree path tables. Hardened blocks' clock pins
+are left out, as the model writer leaves them. The exact change is one line
+in ``flow/common/write_timing_views.tcl``, after ``write_timing_model``:
+
+.. code-block:: tcl
+
+   write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $design $::env(VIEW_LIB_OUT)
+   source [file join [file dirname [info script]] clock_tree_paths.tcl]
+
+and ``$(COMMON)/clock_tree_paths.tcl`` added to the prerequisites of
+``$(SLICE_VIEWS)/tsc_slice.lef`` and ``$(SLICE_EARLY_VIEWS)/tsc_slice.lef``
+in ``flow/flow.mk`` and of both view rules in ``flow/handoff.mk``.
+
+Views written so into a scratch folder change in the four tree path tables
+alone, and the comparison on them passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock arrival difference (ps)
+     - SS latest
+     - SS earliest
+     - FF latest
+     - FF earliest
+   * - views as written now
+     - -14.54
+     - +6.89
+     - -8.33
+     - +4.09
+   * - with the tree paths derated
+     - +0.45
+     - +0.33
+     - +0.33
+     - +0.23
+
+The same line serves the top's views, whose tables then cover the top's own
+registers with the derates (``clk`` 261.8 ps latest at FF, against 239.2 ps
+without). With the fix the balance would aim at the slices' latest register
+(420.4 ps at SS) instead of a point 6 ps under their mean, so the top's
+registers would come about 9 ps later than the slices' mean. The balance
+step should then take the slices' mean from the slice's own timing instead
+of the view; that change and a rebuild of the top are left to the top's
+flow.
+
+Checks
+------
+
+The comparison fails when the abstract is optimistic beyond the margin on
+any class. Its must-fail test (``make slice-abstract-compare-test``) lowers
+every hold check of the FF view by 20 ps, and it fails as it should:
+
+.. code-block:: text
+
+   compare: FAIL fast in hold: abstract 62.60 ps, flat 42.90 ps, difference +19.70 ps, largest at a pin +19.99 ps, optimistic beyond 5 ps
+
+Not compared: the shift mode, the typical corner, and paths between a
+slice's ports and the top's own ports, such as the scan chains and the
+raw reset.
