@@ -1,21 +1,7 @@
 # Top floorplan hook
 
-# The swap script takes every sequential load of a reset port for a
-# synchronizer flop, and a slice counts as sequential. Lift the slices' reset
-# pins off the net during the swap, and join them again after it.
-set slice_resets {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm rst_n]
-    lappend slice_resets $iterm [$iterm getNet]
-    $iterm disconnect
-  }
-}
-
 # swap in the scan flops
 source [file dirname [info script]]/../common/scan_swap.tcl
-
-foreach {iterm net} $slice_resets { $iterm connect $net }
 
 # fence the bus stages
 source [file dirname [info script]]/bus_stages.tcl
