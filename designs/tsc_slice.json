@@ -32,43 +32,27 @@
     "sync": false
   },
   "bench": {
-    "top": "tsc_tb",
+    "top": "tsc_slice_tb",
     "files": [
-      "rtl/tsc_bus_pipe.sv",
-      "rtl/tsc_cfg_decode.sv",
-      "rtl/tsc_l1_arb.sv",
-      "rtl/tsc_op_queue.sv",
-      "rtl/tsc_op_xbar.sv",
-      "rtl/tsc_refill_rob.sv",
-      "rtl/tsc_rsp_buffer.sv",
-      "rtl/tsc_rsp_lane.sv",
-      "rtl/tsc_rsp_xbar.sv",
-      "rtl/tsc_top.sv",
       "tb/tsc_tb_pkg.sv",
       "tb/tsc_ref_model.sv",
-      "tb/tsc_l1_model.sv",
-      "tb/tsc_bench.sv",
-      "tb/tsc_tb.sv"
+      "tb/tsc_slice_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 10,
-    "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=deep",
+      "+test=reset",
+      "+test=throughput",
+      "+test=codec",
+      "+test=spill",
+      "+test=limit",
       "+test=config",
-      "+test=invalid",
-      "+test=reset_core",
-      "+test=reset_bus",
-      "+test=reset_both",
       "+test=backpressure",
-      "+test=same_ray",
-      "+test=review",
-      "+test=codec"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

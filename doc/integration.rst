@@ -3,83 +3,349 @@ Hogback-TSC integration notes
 
 Hogback-TSC sits between the traversal unit of a shader core, which sends it
 stack ops and takes the popped offsets, and the core's L1, which holds the
-bottom of deep stacks. The L2 return bus passes straight through it. This
-page tells you how to connect and bring up the block. The port-level rules
-are in the Hogback-TSC interface document.
+bottom of deep stacks. The L2 return bus passes straight through it. You
+place it as one hard block, ``tsc_top``, of 518.94 x 259.47 um, which holds
+eight hardened slices (``tsc_slice``, 120.69 x 80.46 um each) in two rows
+facing a central spine. The rules at the ports (formats, handshakes,
+ordering, resets and the L1 protocol) are in the Hogback-TSC interface
+document.
 
-Connections
------------
+Instantiating the block
+-----------------------
+
+The block has no parameters. The layout is built for eight slices, the
+default of ``TSC_NUM_SLICES`` in ``rtl/tsc_pkg.sv``, and you must not
+change that define in the parent's build.
+
+.. code-block:: systemverilog
+
+   tsc_top u_stack_cache (
+     .clk       (core_clk),
+     .rst_n     (core_rst_n),
+     .bus_clk   (l2_bus_clk),
+     .bus_rst_n (l2_bus_rst_n),
+     .op0_valid (trav_op0_valid),
+     .op0_ready (trav_op0_ready),
+     .op0_data  (trav_op0_data),
+     // op1 to op3, rsp0 to rsp3, l1_req_*, l1_rsp_*, bus_in, bus_out
+     .scan_en   (dft_scan_en),
+     .test_mode (dft_test_mode),
+     .scan_in   (dft_scan_in),
+     .scan_out  (dft_scan_out)
+   );
+
+For RTL simulation, compile the files of ``designs/tsc_top.json`` with the
+SRAM models in ``macros/``. For gate-level simulation and timing, use the
+hand-off netlists, ``tsc_top.v`` with ``tsc_slice.v``, which ``make handoff``
+writes from the final layouts into ``build/handoff`` (see `Views`_).
+
+Ports and budgets
+-----------------
+
+Every time below is in ps and counts from the mean clock arrival at the
+block's registers, as the constraints' ``at_mean_arrival`` sets it. For an
+input, the maximum is the latest arrival at the pin that your path from
+your register may give after the clock edge, and the minimum the earliest.
+For an output, the maximum is the time that your path from the pin to your
+register may take, its setup included, and the minimum the least delay that
+path must have, its hold included.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Connect to
-     - Edge
-   * - ``op0`` to ``op3``
-     - the traversal unit's four op lanes
+     - Ports
+     - Edge, span
+     - Layer
+     - Clock
+     - ``func`` max, min
+     - ``shift`` max, min
+   * - op lanes
+     - ``op<n>_valid``, ``op<n>_ready``, ``op<n>_data[79:0]``
+     - south, x 188 to 321 um
+     - M7
+     - ``clk``
+     - 445, 0
+     - 2,500, 0
+   * - response lanes
+     - ``rsp<n>_valid``, ``rsp<n>_ready``, ``rsp<n>_data[39:0]``
+     - south, x 205 to 331 um
+     - M7
+     - ``clk``
+     - 445, 0
+     - 2,500, 0
+   * - L1 request
+     - ``l1_req_*``
+     - north, x 182 to 304 um
+     - M7
+     - ``clk``
+     - 555, 0
+     - 2,500, 0
+   * - L1 answer
+     - ``l1_rsp_*``
+     - north, x 215 to 337 um
+     - M7
+     - ``clk``
+     - 555, 0
+     - 2,500, 0
+   * - L2 return bus in
+     - ``bus_in[287:0]``
+     - west, y 95 to 164 um
+     - M4
+     - ``bus_clk``
+     - 500, 0
+     - 2,500, 0
+   * - L2 return bus out
+     - ``bus_out[287:0]``
+     - east, y 95 to 164 um
+     - M4
+     - ``bus_clk``
+     - 500, 0
+     - 2,500, 0
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     - south, x 259 um
+     - M7
+     - ``clk``
+     - ``rst_n`` asynchronous; the block bounds its wire to the
+       synchronizers at 555
+     - the same
+   * - bus clock and reset
+     - ``bus_clk``, ``bus_rst_n``
+     - west, y 130 um
+     - M4
+     - ``bus_clk``
+     - ``bus_rst_n`` asynchronous, at most 555
+     - the same
+   * - test controls
+     - ``scan_en``, ``test_mode``
+     - south, x 260 um
+     - M7
+     - ``clk``
+     - held at 0
+     - held at 1
+   * - scan chains
+     - ``scan_in[87:0]``, ``scan_out[87:0]``
+     - south, x 12 to 510 um
+     - M5
+     - ``clk``
+     - 555, 0
+     - 2,500, 0
+   * - scan chains
+     - ``scan_in[89:88]``, ``scan_out[89:88]``
      - south
-   * - ``rsp0`` to ``rsp3``
-     - the traversal unit's four response lanes; lane n answers the pops
-       and config ops of op lane n
-     - south
-   * - ``l1_req_*``, ``l1_rsp_*``
-     - one L1 port that takes 256-bit reads and writes of 32-byte groups
-     - north
-   * - ``bus_in``, ``bus_out``
-     - the texture unit's L2 return bus, from the west neighbour to the east
-       one
-     - west, east
-   * - ``clk``, ``rst_n``, ``bus_clk``, ``bus_rst_n``
-     - the core clock and reset, the bus clock and reset
-     - south, west
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - the chip's scan controller
-     - south
+     - M5
+     - ``bus_clk``
+     - 555, 0
+     - 2,500, 0
 
-Drive every input from a register or a buffer no weaker than
-``BUFx4_ASAP7_75t_L``, and keep every output's load near 5 fF, since the
-port budgets were closed with those. The outside world gets 445 ps of the
-``clk`` period on the op and response ports, 555 ps on the L1 port, and
-500 ps of the ``bus_clk`` period at each end of the bus, counted from the
-mean clock arrival at the block's registers.
+The budgets were closed with every input driven by ``BUFx4_ASAP7_75t_L``
+and every output loaded with 5 fF. Drive each input from a register or a
+buffer no weaker than that, and keep each output's load near 5 fF. The
+hand-off writes the same table, bit group by bit group and with the
+sign-off bars, into ``tsc_top_budgets.txt``, read from the constraints and
+the sign-off configuration.
 
-Bring-up
---------
+To place your registers against these budgets you need the block's own
+insertion delay. In run R3 the late clock arrival at the registers of
+``clk``, slices included, was 398.7 to 425.9 ps after the pin at SS and
+243.6 to 266.3 ps at FF, and at those of ``bus_clk`` 235.5 to 245.0 ps and
+157.7 to 164.4 ps, with the sign-off derates and a ``BUFx4_ASAP7_75t_L``
+driving each clock pin (the project's flat-timing check). Do not take the
+insertion from the Liberty views' clock tree paths, which leave the
+derates out (see `What the views estimate`_).
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs at 900 MHz in function and 100 MHz in scan shift, and
+``bus_clk`` at 800 MHz, asynchronous to ``clk``, and 100 MHz in shift. No
+signal crosses between the two, so you need no relation between their
+sources. Each clock must run while its domain is in reset, because every
+handshake output is a register that changes on a clock edge.
+
+Each reset is active low and asynchronous at its pin. The block passes each
+through a two-flop synchronizer in its own domain, and each slice has its
+own synchronizer for ``rst_n``, so you may drive the resets from any
+domain. The minimum and maximum lengths of the warm and cold core resets
+and of the bus reset are those of the reset table in the section "Clocks
+and resets" of the Hogback-TSC interface. Apply a cold core reset at
+power-up and whenever the L1 is reset with the block. A warm core reset
+keeps the count of outstanding L1 requests, so the L1 must go on running
+through it and answer those requests afterwards, as the section "Core reset
+and the L1" of the interface states.
+
+The mode controls are static. Hold ``scan_en`` and ``test_mode`` at 0 in
+function and at 1 in scan shift. Every clock gate opens when either is 1.
+
+Bring-up runs as follows:
 
 1. Start ``clk`` and ``bus_clk``.
-2. Hold ``rst_n`` low for at least 32 ``clk`` cycles (a cold reset) and
-   ``bus_rst_n`` low for at least 4 ``bus_clk`` cycles.
+2. Hold ``rst_n`` low for a cold reset and ``bus_rst_n`` low for a bus reset,
+   each at least as long as the interface's reset table requires.
 3. Release both. The op lanes raise ready a few cycles later.
-4. Optionally write the width table and the spill base while every ray is
-   still idle. The spill base must point at ``512 * 8 KiB`` = 4 MiB of L1
-   space that nothing else uses.
-
-Reset rules
------------
-
-A warm core reset (``rst_n`` low for 4 to 31 cycles) clears the rays and
-the pipelines but keeps track of L1 requests that are still outstanding. The
-L1 must keep running through it and answer those requests afterwards. Use a
-cold reset instead whenever the L1 is reset too, and at power-up. If you
-give a warm reset while the L1 is itself in reset, the block will wait
-forever for the lost answers before it sends another L1 request.
-
-The reset pins are synchronized inside the block, so they can come from any
-clock domain, but the clock of each domain must run during its reset.
+4. While every ray is still idle, write the width table and the spill base
+   if you need values other than their reset values. The spill base must
+   point at 512 x 8 KiB = 4 MiB of L1 space that nothing else uses.
 
 L1 requirements
 ---------------
 
 The L1 must answer every request exactly once, with the request's tag. It
 may answer in any order and need not order writes and reads to one
-address. Up to 24 requests can be outstanding, with distinct tags.
+address. Up to 24 requests can be outstanding, with distinct tags. The
+section "L1 interface" of the Hogback-TSC interface gives the tag format
+and the behaviour of the request port at a core reset.
 
-Timing views
-------------
+Scan chains
+-----------
 
-The slice is delivered as a hardened block with its LEF, one Liberty view
-for each corner, a netlist and its GDS. Each view is written in a session
-with one corner loaded, from constraints without a driving cell on the
-clock. The top is delivered as a netlist, a DEF and a GDS with the slices
-placed in it, and with the SDC of each mode.
+The block has 90 scan chains, each on one clock and each inverting, since
+the scan flops have an inverted output only. Shift them at 100 MHz with
+``scan_en`` and ``test_mode`` at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``scan_in``, ``scan_out``
+     - Chains
+     - Clock
+     - Flops a chain
+   * - ``8s`` to ``8s + 7``
+     - slice s (0 to 7)
+     - ``clk``
+     - 384, one chain of each slice 385
+   * - 64 to 87
+     - the top's own registers
+     - ``clk``
+     - 384
+   * - 88 to 89
+     - the top's bus registers
+     - ``bus_clk``
+     - 288
+
+The project's scan shift check passed a pattern through all 90 chains of the
+final netlist of run R3.
+
+Power
+-----
+
+The block takes ``VDD`` and ``VSS`` on M9. Each rail has 26 vertical straps
+over the full height of the block: 24 of 1.6 um at a pitch of 21.6 um, from
+x 7.74 um (``VDD``) and x 5.14 um (``VSS``), one of 0.4 um near the west
+edge and one of 0.8 um at x 130 um. Your grid must land on these straps.
+They join the top's M8 pairs in the channels and along the spine, and the
+M6 supply straps of each slice that they cross.
+
+The static IR limit of 3% per rail is shared between the levels: 2% for the
+top's own grid, counted from its M9 pins, and 1% for each slice, counted
+from its M6 pins. Sign-off takes the M9 pins as ideal supplies, so the
+drop ahead of them is not part of that 3%. The slice met its share with 0.448% (run R5). The top read 3.63% on
+``VDD`` and 3.41% on ``VSS`` in its first sign-off run, so it does not yet
+meet its 2%. Both figures rest on typical-only SRAM power and are
+estimates.
+
+Power feed
+~~~~~~~~~~
+
+.. note::
+
+   This paragraph is kept for the power feed of the M9 straps, which is
+   being redesigned and will be described here.
+
+Keep-outs and routing layers
+----------------------------
+
+The top routes its signals on M1 to M7, and M8 and M9 carry its grid. The
+slices route on M1 to M6, and the top runs over them on M7. The block's LEF
+blocks every layer from M1 to M9 over the whole outline, so route nothing
+across the block. Your wires reach the pins from outside the outline: the
+op, response, L1, clock, reset and test control pins on M7, the bus pins on
+M4 and the scan pins on M5.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/tsc_top`` and ``build/handoff/tsc_slice``. Each folder
+holds a manifest (``tsc_top_manifest.txt``, ``tsc_slice_manifest.txt``)
+with the step that wrote each file, its checksum, the commit and the run.
+In the top's views the slices are hard blocks, timed through the slice's
+own Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (``LEVEL`` is ``tsc_top`` or ``tsc_slice``)
+     - Content
+   * - ``LEVEL.gds``
+     - the merged stream that sign-off checked, at the top with the slices'
+       own stream merged in
+   * - ``LEVEL.lef``
+     - the abstract: outline, pins, obstructions and the supply pins (M9 at
+       the top, M6 on the slice)
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - the timing views in functional mode, one corner each, written from
+       the ``func`` constraints without driving cells
+   * - ``LEVEL.v``, ``LEVEL_physical.v``
+     - the final netlist, without and with supplies, taps, fill and decap
+   * - ``LEVEL.spef``
+     - the final extraction; read the slice's once under each slice instance
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode
+   * - ``LEVEL_budgets.txt``
+     - the port budgets of both modes with their edges and layers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Liberty
+     - Conditions
+   * - ``slow``
+     - SS
+     - 0.63 V, 100 C
+   * - ``typical``
+     - TT
+     - 0.70 V, 25 C
+   * - ``fast``
+     - FF
+     - 0.77 V, 0 C
+
+The ASAP7 platform has one extraction rules file, so each level has one
+SPEF, and it serves every corner. The constraints source the sign-off
+installation's ``sdc.tcl`` for ``at_mean_arrival``, so your timer needs that
+file, or a procedure of the same name that returns the clock and a
+reference pin, to read them.
+
+What the views estimate
+-----------------------
+
+The SRAM macros have a typical view only, which the constraints derate by
+1.155 late and 0.90 early at every corner. Every figure of a path that
+starts or ends at an SRAM, and the power and IR figures, are therefore
+estimates. No path across the slice boundary starts or ends at an SRAM.
+
+The slice's Liberty views time the boundary as flat timing does. On runs R6
+and R3, every path between a top register and a slice register read within
+1.5 ps of flat timing at SS and FF, and never more than 0.73 ps optimistic.
+The views' clock tree paths, however, leave the derates out, so they put
+the slices' latest register 14.5 ps early at SS and 8.3 ps at FF. The same
+holds for the top's views, whose clock tree paths also cover the top's own
+registers only, not the slices'.
+
+Not checked: the top's Liberty views against flat timing, any view in the
+shift mode (the Liberty views are functional only), and LVS or DRC against
+the LEF views, which sign-off runs on the merged GDS instead.
+
+Open items
+----------
+
+The block is not signed off. The top's open items stand in
+``signoff/pending``: slew on five nets up to 76.3 ps against 70 ps, the
+static drop above, 309 V6 spacing markers in the grid's M6 to M7 via
+arrays, and the record of its figures. The top's grid and repair are being
+changed, the core reset lengths of the interface are being revised, and a
+fix of the views' clock tree paths is proposed in the record "Slice timing
+abstract against flat timing". After each rebuild, run ``make handoff``
+again and take the views with their new manifest.

@@ -41,12 +41,12 @@ model = ["macros/fakeram7_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
-# The slice's own bench drives its ports directly, where the top's bench
-# reaches the slice only through the crossbars.
-[[extra_bench]]
-top = "tsc_slice_tb"
-files = ["tb/tsc_tb_pkg.sv", "tb/tsc_ref_model.sv", "tb/tsc_slice_tb.sv"]
-plusargs = ["+test=reset", "+test=throughput", "+test=codec", "+test=spill", "+test=limit", "+test=config", "+test=backpressure", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+# The bench of designs/tsc_slice.json is the slice's own, driven at its
+# ports, so the release counts its mutants and its workload run gives the
+# slice's power. It is not repeated as an extra bench. The top's bench no
+# longer reaches into the slice here, because an extra bench must hold the
+# slice itself as dut, and the top's own run already tests the slice's RTL
+# through the crossbars.
 
 [[crossing]]
 scheme = "reset"

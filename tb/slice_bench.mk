@@ -10,17 +10,8 @@ SLICE_BENCH_DESIGN := $(shell $(PYTHON) -c "import json; print(' '.join(json.loa
   macros/fakeram7_128x64.sv macros/fakeregfile_64x64.sv
 SLICE_BENCH_SOURCES := tb/cells/ICGx1_ASAP7_75t_L.sv tb/tsc_tb_pkg.sv tb/tsc_ref_model.sv tb/tsc_slice_tb.sv
 
-SLICE_BENCH_RUNS := \
-  test=reset \
-  test=throughput \
-  test=codec \
-  test=spill \
-  test=limit \
-  test=config \
-  test=backpressure \
-  test=random,seed=1 \
-  test=random,seed=2 \
-  test=random,seed=3
+# the runs of the slice's sign-off bench ("+test=random +seed=2" becomes test=random,seed=2)
+SLICE_BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(','.join(word.lstrip('+') for word in run.split()) for run in json.load(open('designs/tsc_slice.json'))['bench']['plusargs']))")
 
 SLICE_BENCH_BINARY := $(SLICE_BENCH_DIR)/verilator/Vtsc_slice_tb
 
@@ -28,7 +19,7 @@ SLICE_BENCH_BINARY := $(SLICE_BENCH_DIR)/verilator/Vtsc_slice_tb
 define slice_bench_verdict
 last=$$(grep -v '^- ' $$log | tail -1); \
 if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
-  printf '%-28s pass %6d ms\n' "$$run" $$(( ($$end - $$start) / 1000000 )); \
+  printf '%-28s pass %6d ms %s\n' "$$run" $$(( ($$end - $$start) / 1000000 )) "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
   passed=$$((passed + 1)); \
 else \
   printf '%-28s FAIL %6d ms (%s)\n' "$$run" $$(( ($$end - $$start) / 1000000 )) $$log; failed=1; \

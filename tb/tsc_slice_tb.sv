@@ -144,6 +144,7 @@ module tsc_slice_tb;
   slice_op_t presented;
   int gap_count = 0;
   bit generate_on = 0;
+  bit walk_on = 0;
   longint mark_cycle = -1;
   int mark_latency = -1;
   longint answer_cycles [$];
@@ -181,6 +182,10 @@ module tsc_slice_tb;
   // directed-test view of each local ray
   logic [28:0] ray_base [64];
   int ray_depth [64];
+
+  // traversal walk of each ray: ops left before it empties, and its depth target
+  int walk_budget [64];
+  int walk_target [64];
 
   // generator settings
   int pool_first = 0;
@@ -476,6 +481,7 @@ module tsc_slice_tb;
 
     // op lane; the first op is held from the third cycle on
     if (!presenting && cycle >= 2) begin
+      if (send_queue.size() == 0 && walk_on) walk_op();
       if (send_queue.size() == 0 && generate_on) generate_op();
       if (send_queue.size() > 0) begin
         if (gap_count >= send_queue[0].gap) begin
@@ -516,6 +522,14 @@ module tsc_slice_tb;
       spill_block--;
     end else begin
       spill_ready = random.chance(spill_ready_percent);
+    end
+
+    // Hold both readies at 0 until the power-up reset reaches the synchronizer
+    // output, because a netlist that starts from random values can offer a
+    // transfer in the first cycle.
+    if (cycle < 2) begin
+      rsp_ready = 1'b0;
+      spill_ready = 1'b0;
     end
 
     // acknowledgements and refill beats
@@ -794,6 +808,45 @@ module tsc_slice_tb;
     endcase
   endfunction
 
+  function automatic int walk_code();
+    int pick;
+    pick = random.range(0, 99);
+    if (pick < 50) return 0;
+    if (pick < 75) return 1;
+    if (pick < 90) return 2;
+    return 3;
+  endfunction
+
+  // traversal traffic: each ray is resumed with a budget of ops and a depth
+  // target, pushes towards the target, and pops to empty once the budget is spent
+  function automatic void walk_op();
+    int local_ray;
+    int id;
+    int push_percent;
+    local_ray = random.range(0, 63);
+    id = int'(id_of(local_ray));
+    ray_base[local_ray] = model.base[id];
+    if (model.state[id] == RAY_IDLE) begin
+      walk_budget[local_ray] = random.range(30, 300);
+      walk_target[local_ray] = random.chance(5) ? random.range(40, 120) : random.range(1, 16);
+      send(OP_RESUME, local_ray, random.offset(), random.offset());
+      return;
+    end
+    if (model.state[id] == RAY_SUSPENDED) begin
+      send(OP_RESUME, local_ray, random.offset(), random.offset());
+      return;
+    end
+    if (random.chance(2)) begin
+      send(OP_SUSPEND, local_ray, random.offset(), random.offset());
+      return;
+    end
+    if (walk_budget[local_ray] > 0) walk_budget[local_ray]--;
+    push_percent = model.depth(id) < walk_target[local_ray] ? 65 : 35;
+    if (walk_budget[local_ray] == 0 || !random.chance(push_percent)) pop(local_ray);
+    else if (random.chance(40)) push2(local_ray, walk_code(), walk_code());
+    else push1(local_ray, walk_code());
+  endfunction
+
   // waiting
 
   task automatic wait_cycles(int count);
@@ -816,6 +869,7 @@ module tsc_slice_tb;
     longint start;
     int quiet_run;
     generate_on = 0;
+    walk_on = 0;
     hold_acks = 0;
     if (rsp_ready_percent < 50) rsp_ready_percent = 50;
     if (spill_ready_percent < 50) spill_ready_percent = 50;
@@ -904,6 +958,44 @@ module tsc_slice_tb;
     push2(local_ray, random_code(), random_code());
     pop_all(local_ray);
     drain();
+  endtask
+
+  task automatic test_workload();
+    int length;
+    longint start_cycle;
+    int start_ops;
+    int start_answers;
+    real rate;
+
+    if (!$value$plusargs("cycles=%d", length)) length = 20000;
+    rsp_ready_percent = 92;
+    spill_ready_percent = 90;
+    ack_min = 6;
+    ack_max = 30;
+    beat_min = 6;
+    beat_max = 30;
+    foreach (walk_budget[r]) begin
+      walk_budget[r] = 0;
+      walk_target[r] = 0;
+    end
+    $display("workload: %0d cycles of traversal traffic on all 64 rays", length);
+    walk_on = 1;
+    wait_cycles(500);
+    start_cycle = cycle;
+    start_ops = count_ops;
+    start_answers = count_answers;
+    wait_cycles(length);
+    rate = real'(count_ops - start_ops) / real'(cycle - start_cycle);
+    $display("workload: %0d ops and %0d answers in %0d cycles, %0d spill writes and %0d refill reads in all",
+             count_ops - start_ops, count_answers - start_answers, cycle - start_cycle, count_spills, count_reads);
+    $display("FIGURE ops_per_cycle %0.3f", rate);
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+
+    // Hold the slice to its share of the top's 3.0 ops a cycle over NUM_SLICES slices.
+    if (rate < 3.0 / real'(NUM_SLICES))
+      fail($sformatf("workload throughput %0.3f ops a cycle is under %0.3f", rate, 3.0 / real'(NUM_SLICES)));
+    drain();
+    empty_all_rays();
   endtask
 
   task automatic test_reset();
@@ -1604,6 +1696,7 @@ module tsc_slice_tb;
              first_taken_after_release - rise_cycle);
 
     case (test_name)
+      "workload": test_workload();
       "reset": test_reset();
       "throughput": test_throughput();
       "codec": test_codec();
