@@ -1229,6 +1229,48 @@ module tsc_slice_tb;
     drain();
   endtask
 
+  // deltas at both ends of every code under the current widths, the
+  // smallest of the next code, and alternating bits within each width
+  function automatic void edge_deltas(ref logic [28:0] deltas [$]);
+    logic [28:0] half;
+    int width;
+    deltas.delete();
+    for (int code = 0; code < 4; code++) begin
+      width = code == 3 ? 29 : model.width[code];
+      half = 29'd1 << (width - 1);
+      deltas.push_back(half - 29'd1);
+      deltas.push_back(-half);
+      deltas.push_back(half);
+      deltas.push_back(-half - 29'd1);
+      deltas.push_back(model.sign_extend(29'h0AAA_AAAA, width));
+      deltas.push_back(model.sign_extend(29'h1555_5555, width));
+    end
+    deltas.push_back('0);
+    deltas.push_back('1);
+  endfunction
+
+  // every edge delta pushed alone and in both places of a push2, on two rays
+  task automatic codec_table(int w0, int w1, int w2, int round);
+    logic [28:0] deltas [$];
+    int local_ray;
+    int partner;
+    set_widths(w0, w1, w2);
+    edge_deltas(deltas);
+    for (int r = 0; r < 2; r++) begin
+      local_ray = (2 * round + 37 * r) % 64;
+      start_ray(local_ray);
+      foreach (deltas[i]) begin
+        partner = (i + 1 + 3 * r) % deltas.size();
+        send(OP_PUSH1, local_ray, ray_base[local_ray] + deltas[i], random.offset());
+        send(OP_PUSH2, local_ray, ray_base[local_ray] + deltas[i], ray_base[local_ray] + deltas[partner]);
+        send(OP_PUSH2, local_ray, ray_base[local_ray] + deltas[partner], ray_base[local_ray] + deltas[i]);
+        ray_depth[local_ray] += 5;
+        if (i % 5 == 4) pop(local_ray);
+      end
+      pop_all(local_ray);
+    end
+  endtask
+
   task automatic test_codec();
     int q;
     int size;
@@ -1323,6 +1365,12 @@ module tsc_slice_tb;
       drain();
     end
     exact_mode = 0;
+
+    $display("codec: edge deltas under width tables of every width");
+    for (int w0 = 1; w0 <= 26; w0++) begin
+      codec_table(w0, w0 + 1, w0 + 2, 2 * w0);
+      if (w0 <= 25) codec_table(w0, (w0 + 29) / 2, 28, 2 * w0 + 1);
+    end
     set_widths(6, 12, 20);
   endtask
 
