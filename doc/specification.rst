@@ -496,6 +496,139 @@ flops. The top has 24 chains on ``clk`` and 2 on ``bus_clk``. Clock gates
 are ``ICGx1`` cells behind ``tsc_clock_gate``, with the test enable driven
 by ``scan_en | test_mode``.
 
+Testbenches
+~~~~~~~~~~~
+
+The top's testbench drives the ports of ``tsc_top``. The slice's testbench
+drives one slice at its own ports, with a model of the L1 arbiter and the
+reorder queue on ``spill_*``, ``ack_*`` and ``refill_*``. It checks every
+answer, every L1 request with its data, the handshake rules, ``quiet`` and
+``all_idle`` against the reference model (``tb/tsc_ref_model.sv``). The
+slice's testbench is the bench of the slice's sign-off configuration, so its
+runs alone count for the slice's coverage and mutants, and its workload run
+gives the slice's power activity. You run the list with ``make slice-bench``
+in Verilator and ``make slice-bench-sim`` in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice run
+     - Content
+   * - ``test=workload``
+     - 20,000 cycles of traversal traffic on all 64 rays, the L1 answering
+       in 6 to 30 cycles and ``rsp_ready`` at 92%; prints
+       ``FIGURE ops_per_cycle`` and fails under 3.0 / ``NUM_SLICES``
+   * - ``test=reset``
+     - resets of 4 to 37 cycles in mid-traffic, and a 4-cycle reset in
+       every cycle of a spill and of a refill
+   * - ``test=throughput``
+     - one op and one answer a cycle on one ray, with the exact latency,
+       and a push run through three spills
+   * - ``test=codec``
+     - pops into the line below at every sentinel position, push2 at every
+       bit offset, and the edge deltas of every code under 51 width tables
+       that give each code every width it can take
+   * - ``test=spill``
+     - deep stacks under backpressure, the limit of two unacknowledged
+       writes, and refill reads behind another ray's spill
+   * - ``test=limit``
+     - a stack of 1,024 lines and the pushes beyond it
+   * - ``test=config``
+     - every op in every ray state, a disabled slice, invalid ray IDs,
+       reserved opcodes and width tables changed while quiet
+   * - ``test=backpressure``, ``test=random`` (seeds 1 to 3)
+     - random traffic with held readies, resets, width changes and
+       disables
+
+Mutants that no test reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the mutants that sign-off draws in the slice, the slice's testbench
+catches 26 of 30 over all modules and 19 of 20 in control logic. The five
+survivors are listed below with the reason that no test at the slice's
+ports catches them. Four change nothing that any input sequence within the
+interface can reach. The bank enable is reachable only in ``rsp_data``
+while ``rsp_valid`` is 0, which the interface leaves undefined, so it stays
+a listed miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+     - Reached
+   * - leading-one detector of the window line
+       (``u_line_banks.u_live_offset``)
+     - the low bit of byte 1's position takes line bit 13 where it should
+       take bit 15
+     - never
+   * - bank 0 (``u_line_banks.g_bank[0]``)
+     - macro enable held at 1
+     - in ``rsp_data`` while ``rsp_valid`` is 0
+   * - context write of stage W (``u_working.next_context_change``)
+     - every op that is not dropped writes its context
+     - never
+   * - stage C flag ``u_context.c_first``
+     - no reset
+     - never, with a reset of the interface's length
+   * - spill decision (``u_working.needs_spill``)
+     - the check that the new line starts a group left out
+     - never
+
+The window line is the line read below the new top line after a pop steps
+down, and a line below the top is always full. A line stops being the top
+only when an entry does not fit in it, so its bit offset plus that entry's
+size, at most 31 bits, exceeds 63 and its sentinel stands at bit 33 or
+higher. A push2 that leaves its first entry in the old line and its second
+in a new one leaves the old line at a fill that the second entry overflows,
+so again at 33 or higher. Pops edit only the top line, and spills and
+refills move lines unchanged. The leading one of every window line is
+therefore in bytes 4 to 7, and the result of byte 1 (bits 8 to 15) is never
+selected.
+
+With its enable held at 1, bank 0 also reads in the cycles in which it would
+be idle, at the address of its write buffer. The slice uses a bank's read
+data only in the cycle after its own read (stage R, the window line and the
+spill capture), or from stage R's hold register, which takes it in the first
+frozen cycle. The extra reads therefore change no answer, no L1 request and
+no handshake. They do change ``rsp_data`` while ``rsp_valid`` is 0, because
+the answer register loads from stage E in every cycle in which it is empty,
+and in a bubble stage R still holds the last op, whose lines it takes from
+the bank output again. Outside a transfer the interface gives ``rsp_data``
+no value that a test could check.
+
+The extra context writes store what the ray already has. For an op whose
+outcome leaves the context unchanged (a suspend, a resume of a ray that is
+not idle, the pop of an empty stack, a push or pop on a ray that is not
+active, a push at the line limit), stage E works on the ray's newest context
+through the bypasses of stages C and R and the loop from E to E, and that is
+the word written. The one op that changes the context without writing it is
+a pop that steps into a line in the L1. Its extra write holds the new
+top-line index and spill count, which the refill writes again from its first
+beat, and no op of the slice is issued in between (stall 4). A reset in
+between leaves the ray idle, and the context of an idle ray is not read
+until the resume that writes it.
+
+``c_first`` marks an op's first cycle in stage C, in which its context comes
+from the macro. Without its reset it is loaded with the issue signal at
+every edge, in reset too. An issue needs a valid head in the input buffer,
+which the first edge of reset empties, so the issue signal is 0 from the
+second cycle of reset and ``c_first`` is 0 at release with its reset or
+without. A warm reset holds ``rst_n`` low for at least 4 cycles, which the
+synchronizer passes as at least 3 cycles of reset inside the slice.
+
+Without the group-start check, a push that opens a line inside the top group
+would spill when the top group is the spill count plus 2, that is when the
+ray holds three resident groups. A ray never does. A resume leaves the top
+line in group 0 with a spill count of 0. A push that opens a line inside its
+group keeps the group, and one that opens the next group moves the top group
+up by one and spills exactly when it reaches the spill count plus 2, which
+raises the count by one. A pop that steps down within the resident lines
+stays at or above the lowest resident line, and a pop that steps into the L1
+refills up to two groups, leaving the top group at the new count plus 1, or
+at 0 with a count of 0. So the top group is always the spill count or the
+spill count plus 1.
+
 Model checking
 --------------
 
