@@ -92,20 +92,23 @@ $(H_SLICE)/tsc_slice.gds: $(SLICE_SIGNED_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# abstract and Liberty by the slice's own views step, into the scratch folder
-$(W_SLICE)/tsc_slice_views.sdc: $(SLICE_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+# Abstract and Liberty by the slice's own views step, run into the scratch
+# folder. The sub-make takes the final database as it stands (-o), so that
+# the views step never starts the flow.
+W_SLICE_VIEWS := $(W_SLICE)/views
 
-$(W_SLICE)/tsc_slice.lef: TOOL_THREADS = $(HANDOFF_THREADS)
-$(W_SLICE)/tsc_slice.lef: $(SLICE_LAYOUT) $(W_SLICE)/tsc_slice_views.sdc $(COMMON)/write_timing_views.tcl
-	$(foreach corner,$(HANDOFF_CORNERS),$(call write_view,$(corner),$(SLICE_LAYOUT),$(W_SLICE),extract,$(if $(filter slow,$(corner)),$@)))
-	rm -f $(W_SLICE)/tsc_slice_*.spef
+$(W_SLICE)/views.done: $(SLICE_LAYOUT) $(SLICE_FINAL)/tsc_slice.spef $(SLICE_SDC) $(COMMON)/write_timing_views.tcl
+	@mkdir -p $(W_SLICE_VIEWS)
+	rm -f $(W_SLICE_VIEWS)/tsc_slice.lef
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o $(SLICE_FINAL)/tsc_slice.def \
+	  SLICE_VIEWS=$(W_SLICE_VIEWS) TOOL_THREADS=$(HANDOFF_THREADS) $(W_SLICE_VIEWS)/tsc_slice.lef
+	rm -f $(W_SLICE_VIEWS)/tsc_slice_*.spef
+	touch $@
 
-$(H_SLICE)/tsc_slice.lef $(H_SLICE_LIBS) &: $(W_SLICE)/tsc_slice.lef
+$(H_SLICE)/tsc_slice.lef $(H_SLICE_LIBS) &: $(W_SLICE)/views.done
 	@mkdir -p $(H_SLICE)
-	$(call lef_supplies,$<,M6)
-	cp $< $(foreach corner,$(HANDOFF_CORNERS),$(W_SLICE)/tsc_slice_$(corner).lib) $(H_SLICE)/
+	$(call lef_supplies,$(W_SLICE_VIEWS)/tsc_slice.lef,M6)
+	cp $(W_SLICE_VIEWS)/tsc_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(W_SLICE_VIEWS)/tsc_slice_$(corner).lib) $(H_SLICE)/
 
 $(H_SLICE)/tsc_slice.v $(H_SLICE)/tsc_slice_physical.v &: $(SLICE_LAYOUT) $(COMMON)/handoff_netlists.tcl
 	$(call handoff_netlists,tsc_slice,$(SLICE_LAYOUT),$(call view_libs,slow))
@@ -126,15 +129,15 @@ $(H_SLICE)/tsc_slice_budgets.txt: $(SLICE_LAYOUT) $(foreach mode,$(HANDOFF_MODES
 # every file with the step that made it
 H_SLICE_FILES = \
   $(H_SLICE)/tsc_slice.gds "copy of $(patsubst $(PROJECT_DIR)/%,%,$(SLICE_SIGNED_GDS)), the GDS that sign-off checked ([files] gds of signoff/tsc_slice.toml)" \
-  $(H_SLICE)/tsc_slice.lef "write_abstract_lef -bloat_occupied_layers on the final database, in the slow corner's session of the views step (flow/common/write_timing_views.tcl)" \
-  $(foreach corner,$(HANDOFF_CORNERS),$(H_SLICE)/tsc_slice_$(corner).lib "write_timing_model in a session with the $(corner) corner alone (flow/common/write_timing_views.tcl), constraints/tsc_slice_func.sdc without set_driving_cell, propagated clocks, parasitics extracted afresh with rcx_patterns.rules") \
+  $(H_SLICE)/tsc_slice.lef "write_abstract_lef -bloat_occupied_layers on the final database, in the slow corner's session of the slice's views step (slice-views of flow/flow.mk, flow/common/write_timing_views.tcl)" \
+  $(foreach corner,$(HANDOFF_CORNERS),$(H_SLICE)/tsc_slice_$(corner).lib "write_timing_model in a session with the $(corner) corner alone, by the slice's views step (flow/common/write_timing_views.tcl), from constraints/tsc_slice_func.sdc without set_driving_cell, with propagated clocks and the routed parasitics") \
   $(H_SLICE)/tsc_slice.v "write_verilog -remove_cells on the final database, without supplies, taps, fill and decap (flow/common/handoff_netlists.tcl)" \
   $(H_SLICE)/tsc_slice_physical.v "write_verilog -include_pwr_gnd on the final database, with supplies and every physical cell (flow/common/handoff_netlists.tcl)" \
-  $(H_SLICE)/tsc_slice.spef "copy of the flow's final extraction, build/tsc_slice/final/tsc_slice.spef (extract_parasitics with rcx_patterns.rules)" \
+  $(H_SLICE)/tsc_slice.spef "copy of build/tsc_slice/final/tsc_slice.spef, the flow's final extraction" \
   $(foreach mode,$(HANDOFF_MODES),$(H_SLICE)/tsc_slice_$(mode).sdc "copy of constraints/tsc_slice_$(mode).sdc, the $(mode) mode") \
   $(H_SLICE)/tsc_slice_budgets.txt "scripts/handoff_budgets.py from the written constraints of both modes (flow/common/handoff_ports.tcl) and the [[timing.port]] entries of signoff/tsc_slice.toml"
 
-HANDOFF_SPEF_NOTE := The kit has one extraction rules file (rcx_patterns.rules in the ASAP7 platform), so there is one SPEF, and it serves every timing corner.
+HANDOFF_SPEF_NOTE := The ASAP7 platform has one extraction rules file (rcx_patterns.rules), so there is one SPEF, the flow's final extraction with those rules, and it serves every timing corner.
 HANDOFF_SDC_NOTE := The constraints source the sign-off installation's sdc.tcl for at_mean_arrival, so the port budgets count from the mean clock arrival at the registers.
 HANDOFF_SRAM_NOTE := The SRAM macros have a typical Liberty view only, derated by 1.155 late and 0.90 early at every corner, so every figure through them is an estimate.
 
@@ -166,20 +169,19 @@ $(W_TOP)/tsc_top_views.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# Each corner in a session of its own, the abstract with the slow one.
+# Each corner in a session of its own, from the top's final parasitics, the
+# abstract with the slow one.
 define write_top_view
-	VIEW_LIBS="$(call handoff_top_libs,$(1))" VIEW_ODB=$(TOP_LAYOUT) VIEW_SDC=$(W_TOP)/tsc_top_views.sdc VIEW_TREE=1 \
-	VIEW_PARASITICS=extract VIEW_RULES=$(PLATFORM_DIR_ASAP7)/rcx_patterns.rules VIEW_CORNER=$(1) \
-	VIEW_LIB_OUT=$(W_TOP)/tsc_top_$(1).lib VIEW_LEF_OUT=$(2) PLATFORM_DIR=$(PLATFORM_DIR_ASAP7) \
-	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-	$(HANDOFF_PNR) $(COMMON)/write_timing_views.tcl > $(W_TOP)/$(1).log 2>&1 || (tail -20 $(W_TOP)/$(1).log; exit 1)
+	VIEW_LIBS="$(call handoff_top_libs,$(1))" VIEW_ODB=$(TOP_LAYOUT) VIEW_SDC=$(W_TOP)/tsc_top_views.sdc \
+	VIEW_SPEF=$(TOP_FINAL)/tsc_top.spef VIEW_CORNER=$(1) VIEW_LIB_OUT=$(W_TOP)/tsc_top_$(1).lib VIEW_LEF_OUT=$(2) \
+	$(HANDOFF_PNR) $(COMMON)/handoff_top_views.tcl > $(W_TOP)/$(1).log 2>&1 || (tail -20 $(W_TOP)/$(1).log; exit 1)
 	@grep -E '^(views|worst)' $(W_TOP)/$(1).log
 
 endef
 
-$(W_TOP)/tsc_top.lef: $(TOP_LAYOUT) $(W_TOP)/tsc_top_views.sdc $(COMMON)/write_timing_views.tcl $(H_SLICE_LIBS)
+$(W_TOP)/tsc_top.lef: $(TOP_LAYOUT) $(TOP_FINAL)/tsc_top.spef $(W_TOP)/tsc_top_views.sdc $(H_SLICE_LIBS) \
+    $(COMMON)/handoff_top_views.tcl $(COMMON)/clock_tree_paths.tcl
 	$(foreach corner,$(HANDOFF_CORNERS),$(call write_top_view,$(corner),$(if $(filter slow,$(corner)),$@)))
-	rm -f $(W_TOP)/tsc_top_*.spef
 
 $(H_TOP)/tsc_top.lef $(H_TOP_LIBS) &: $(W_TOP)/tsc_top.lef
 	@mkdir -p $(H_TOP)
@@ -204,11 +206,11 @@ $(H_TOP)/tsc_top_budgets.txt: $(TOP_LAYOUT) $(foreach mode,$(HANDOFF_MODES),$(PR
 
 H_TOP_FILES = \
   $(H_TOP)/tsc_top.gds "copy of $(patsubst $(PROJECT_DIR)/%,%,$(TOP_SIGNED_GDS)), the GDS that sign-off checked ([files] gds of signoff/tsc_top.toml), with the slice's GDS merged in" \
-  $(H_TOP)/tsc_top.lef "write_abstract_lef -bloat_occupied_layers on the final database, in the slow corner's session (flow/common/write_timing_views.tcl)" \
-  $(foreach corner,$(HANDOFF_CORNERS),$(H_TOP)/tsc_top_$(corner).lib "write_timing_model in a session with the $(corner) corner alone (flow/common/write_timing_views.tcl), the slices read through ../tsc_slice/tsc_slice_$(corner).lib, constraints/tsc_top_func.sdc without set_driving_cell, propagated clocks, parasitics extracted afresh with rcx_patterns.rules") \
+  $(H_TOP)/tsc_top.lef "write_abstract_lef -bloat_occupied_layers on the final database, in the slow corner's session (flow/common/handoff_top_views.tcl)" \
+  $(foreach corner,$(HANDOFF_CORNERS),$(H_TOP)/tsc_top_$(corner).lib "write_timing_model in a session with the $(corner) corner alone (flow/common/handoff_top_views.tcl), the slices read through ../tsc_slice/tsc_slice_$(corner).lib, from constraints/tsc_top_func.sdc without set_driving_cell, with propagated clocks and the final SPEF; clock tree paths with the derates (flow/common/clock_tree_paths.tcl)") \
   $(H_TOP)/tsc_top.v "write_verilog -remove_cells on the final database, without supplies, taps, fill and decap; the slices are instances of tsc_slice, whose netlist is ../tsc_slice/tsc_slice.v (flow/common/handoff_netlists.tcl)" \
   $(H_TOP)/tsc_top_physical.v "write_verilog -include_pwr_gnd on the final database, with supplies and every physical cell (flow/common/handoff_netlists.tcl)" \
-  $(H_TOP)/tsc_top.spef "copy of the flow's final extraction, build/tsc_top/final/tsc_top.spef (extract_parasitics with rcx_patterns.rules); the slices' wires are in ../tsc_slice/tsc_slice.spef, one copy for each instance" \
+  $(H_TOP)/tsc_top.spef "copy of build/tsc_top/final/tsc_top.spef, the flow's final extraction; the slices' wires are in ../tsc_slice/tsc_slice.spef, read once under each instance" \
   $(foreach mode,$(HANDOFF_MODES),$(H_TOP)/tsc_top_$(mode).sdc "copy of constraints/tsc_top_$(mode).sdc, the $(mode) mode") \
   $(H_TOP)/tsc_top_budgets.txt "scripts/handoff_budgets.py from the written constraints of both modes (flow/common/handoff_ports.tcl) and the [[timing.port]] entries of signoff/tsc_top.toml and its limits"
 
