@@ -152,8 +152,9 @@ insertion delay. In run R3 the late clock arrival at the registers of
 243.6 to 266.3 ps at FF, and at those of ``bus_clk`` 235.5 to 245.0 ps and
 157.7 to 164.4 ps, with the sign-off derates and a ``BUFx4_ASAP7_75t_L``
 driving each clock pin (the project's flat-timing check). Do not take the
-insertion from the Liberty views' clock tree paths, which leave the
-derates out (see `What the views estimate`_).
+insertion from the Liberty views' clock tree paths. The slice's leave the
+derates out, and the top's cover its own registers only (see `What the
+views estimate`_).
 
 Clocks, resets and modes
 ------------------------
@@ -328,11 +329,11 @@ estimates. No path across the slice boundary starts or ends at an SRAM.
 
 The slice's Liberty views time the boundary as flat timing does. On runs R6
 and R3, every path between a top register and a slice register read within
-1.5 ps of flat timing at SS and FF, and never more than 0.73 ps optimistic.
-The views' clock tree paths, however, leave the derates out, so they put
-the slices' latest register 14.5 ps early at SS and 8.3 ps at FF. The same
-holds for the top's views, whose clock tree paths also cover the top's own
-registers only, not the slices'.
+1.6 ps of flat timing at SS and FF, and never more than 0.73 ps optimistic.
+The slice views' clock tree paths, however, leave the derates out, so they
+put the slices' latest register about 14 ps early at SS and 8 ps at FF. The
+top's views carry the derates in their clock tree paths, but these cover
+the top's own registers only, not the slices'.
 
 Not checked: the top's Liberty views against flat timing, any view in the
 shift mode (the Liberty views are functional only), and LVS or DRC against

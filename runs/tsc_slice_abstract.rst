@@ -95,6 +95,13 @@ and its spread narrow.
 The margin follows the top's ``TOP_ECO_HOLD_MARGIN``. At 10 ps the FF
 figure passes and the SS one still fails.
 
+A second run, after the slice's final SPEF had been written again by a
+change to the flow under way (the open tool's extraction with the
+platform's cut resistances), gave the same picture. The paths stayed within
+1.6 ps of flat timing and 0.57 ps of optimism at a pin, and the latest
+register arrival read 14.4 ps early at SS (408.67 against 423.07 ps) and
+8.2 ps at FF.
+
 Cause
 -----
 
@@ -135,7 +142,8 @@ in ``flow/common/write_timing_views.tcl``, after ``write_timing_model``:
 
 and ``$(COMMON)/clock_tree_paths.tcl`` added to the prerequisites of
 ``$(SLICE_VIEWS)/tsc_slice.lef`` and ``$(SLICE_EARLY_VIEWS)/tsc_slice.lef``
-in ``flow/flow.mk`` and of both view rules in ``flow/handoff.mk``.
+in ``flow/flow.mk``. The hand-off runs the views step itself, so it takes
+the change with it.
 
 Views written so into a scratch folder change in the four tree path tables
 alone, and the comparison on them passes:
@@ -159,9 +167,10 @@ alone, and the comparison on them passes:
      - +0.33
      - +0.23
 
-The same line serves the top's views, whose tables then cover the top's own
-registers with the derates (``clk`` 261.8 ps latest at FF, against 239.2 ps
-without). With the fix the balance would aim at the slices' latest register
+The hand-off writes the top's views with its own script,
+``flow/common/handoff_top_views.tcl``, which sources the fix already. Their
+tables cover the top's own registers, not the slices', with the derates
+(``clk`` 261.8 ps latest at FF, against 239.2 ps without). With the fix the balance would aim at the slices' latest register
 (420.4 ps at SS) instead of a point 6 ps under their mean, so the top's
 registers would come about 9 ps later than the slices' mean. The balance
 step should then take the slices' mean from the slice's own timing instead
