@@ -75,6 +75,15 @@ there give the causes and fixes.
      - 0
      - 3,233.3
      - tsc_slice_clock.rst, tsc_slice_signoff_2.rst
+   * - slice M1
+     - RTL: bench, coverage, mutants of its own bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - tsc_slice_mutants.rst
    * - top T1
      - placed
      - -57.5
