@@ -299,10 +299,15 @@ in the L1 could land on a group written again after release, and after two
 resets the one-bit epoch would be back at its old value and accept an old
 read answer for a reused tag. The count and the epoch therefore survive a
 warm reset. After release the L1 arbiter takes and drops the old answers and
-sends nothing until the count is 0. Only a cold reset (``rst_n`` low for 32
-cycles or more) clears them, and you must apply one at power-up and with
-any reset of the L1. Ops are accepted during the drain, and only a push that
-must spill or a pop that must refill waits for it.
+sends nothing until the count is 0. Only a cold reset clears them, and you
+must apply one at power-up and with any reset of the L1. The lengths of the
+warm and the cold reset, and the gap between them that covers the
+synchronizer's slip of one cycle at each edge, stand in the interface's
+reset table. A core reset withdraws a request that still waits for
+``l1_req_ready``, and the count takes a request only at a handshake, so an
+L1 must never take a request that it saw while its ready was 0. Ops are
+accepted during the drain, and only a push that must spill or a pop that
+must refill waits for it.
 
 Configuration
 -------------
