@@ -51,11 +51,21 @@ ci: test ci-signoff ci-flow
 
 # every level from a clean checkout to GDS, sign-off whole at each level,
 # slice first, then the project's own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a passing run.
+SIGNOFF_FLAGS ?=
 signoff-slice: slice-final slice-views
-	signoff run signoff/tsc_slice.toml -j 8
+	signoff run signoff/tsc_slice.toml -j 8 $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-slice top-final
-	signoff run signoff/tsc_top.toml -j 8
+# The top's levels check reads the slice's whole run, so make runs the
+# slice's first; make -k goes on to the top when the slice's fails.
+signoff-top: slice-views top-final
+	signoff run signoff/tsc_top.toml -j 8 $(SIGNOFF_FLAGS)
+
+# the release bars at each level, on the layouts that make signoff built
+.PHONY: signoff-release
+signoff-release:
+	signoff run signoff/tsc_slice.toml -j 8 --release --out build/signoff-release/tsc_slice
+	signoff run signoff/tsc_top.toml -j 8 --release --out build/signoff-release/tsc_top
 
 signoff: signoff-slice signoff-top signoff-checks-tests signoff-checks
 

@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PROJECT_DIR := $(abspath $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))/..)
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/flow/common/kit.mk
+include $(PROJECT_DIR)/flow/common/extract.mk
 
 BUILD := $(PROJECT_DIR)/build
 COMMON := $(PROJECT_DIR)/flow/common
@@ -238,8 +239,10 @@ $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.sum
 
 slice-eco: $(SLICE_BUILD)/eco.odb
 
-# final database, DEF, netlist, parasitics and GDS
-$(SLICE_BUILD)/final.sum: $(SLICE_BUILD)/eco.odb $(SLICE_ROUTE_INPUTS) FORCE
+# Final database, DEF, netlist, parasitics and GDS. The parasitics come
+# from the open tool's extraction, as sign-off's do.
+SLICE_RC_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(MACRO_LEFS)
+$(SLICE_BUILD)/final.sum: $(SLICE_BUILD)/eco.odb $(SLICE_ROUTE_INPUTS) $(EXTRACT_TCL) FORCE
 	$(call checksum,$(SLICE_FLOW_ARGS))
 
 $(SLICE_FINAL)/tsc_slice.def: $(SLICE_BUILD)/final.sum
@@ -251,7 +254,7 @@ $(SLICE_FINAL)/tsc_slice.def: $(SLICE_BUILD)/final.sum
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_FINAL)/tsc_slice.odb
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_FINAL)/tsc_slice.sdc
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_FINAL)/tsc_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_FINAL)/tsc_slice.spef
+	$(call extract_rc,$(SLICE_RESULTS)/6_final.def,$(SLICE_RC_LEFS),$(SLICE_FINAL)/tsc_slice.spef)
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL)/tsc_slice.gds
 	cp $(SLICE_RESULTS)/6_final.def $@
 
@@ -263,7 +266,7 @@ slice-final: $(SLICE_FINAL)/tsc_slice.def
 view_libs = $(if $(filter slow,$(1)),$(LAYOUT_SLOW_LIBS),$(if $(filter fast,$(1)),$(LAYOUT_FAST_LIBS),$(LAYOUT_TYPICAL_LIBS))) $(MACRO_LIBS)
 define write_view
 	VIEW_LIBS="$(call view_libs,$(1))" VIEW_ODB=$(2) VIEW_SDC=$(3)/tsc_slice_views.sdc VIEW_TREE=1 \
-	VIEW_PARASITICS=$(4) VIEW_RULES=$(PLATFORM_DIR_ASAP7)/rcx_patterns.rules VIEW_CORNER=$(1) \
+	VIEW_PARASITICS=$(4) VIEW_CORNER=$(1) \
 	VIEW_LIB_OUT=$(3)/tsc_slice_$(1).lib VIEW_LEF_OUT=$(5) PLATFORM_DIR=$(PLATFORM_DIR_ASAP7) \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 \
 	$(PNR) $(COMMON)/write_timing_views.tcl > $(3)/$(1).log 2>&1 || (tail -20 $(3)/$(1).log; exit 1)
@@ -276,9 +279,9 @@ $(SLICE_VIEWS)/tsc_slice_views.sdc: $(SLICE_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 $(SLICE_VIEWS)/tsc_slice.lef: $(SLICE_FINAL)/tsc_slice.def $(SLICE_VIEWS)/tsc_slice_views.sdc $(COMMON)/write_timing_views.tcl
-	$(call write_view,slow,$(SLICE_FINAL)/tsc_slice.odb,$(SLICE_VIEWS),extract,$@)
-	$(call write_view,fast,$(SLICE_FINAL)/tsc_slice.odb,$(SLICE_VIEWS),extract,)
-	$(call write_view,typical,$(SLICE_FINAL)/tsc_slice.odb,$(SLICE_VIEWS),extract,)
+	$(call write_view,slow,$(SLICE_FINAL)/tsc_slice.odb,$(SLICE_VIEWS),$(SLICE_FINAL)/tsc_slice.spef,$@)
+	$(call write_view,fast,$(SLICE_FINAL)/tsc_slice.odb,$(SLICE_VIEWS),$(SLICE_FINAL)/tsc_slice.spef,)
+	$(call write_view,typical,$(SLICE_FINAL)/tsc_slice.odb,$(SLICE_VIEWS),$(SLICE_FINAL)/tsc_slice.spef,)
 
 slice-views: $(SLICE_VIEWS)/tsc_slice.lef
 

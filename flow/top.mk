@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PROJECT_DIR := $(abspath $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))/..)
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/flow/common/kit.mk
+include $(PROJECT_DIR)/flow/common/extract.mk
 SIGNOFF ?= signoff
 
 TOP_BUILD ?= $(PROJECT_DIR)/build/tsc_top
@@ -178,14 +179,15 @@ top-route: $(TOP_BUILD)/route.odb
 
 # Repair of the last misses on the extracted wires of the routed top:
 # clock nets whose edges come near the limit, setup, hold, and router
-# violations.
-TOP_ECO_HOLD_MARGIN ?= 5
-TOP_ECO_CLOCK_SLEW ?= 38
-# Sign-off's timer read the edge at the far end of the nets that cross a
-# slice up to 1.4 times slower than the flow's own, so the routed repair
-# aims at 45 ps of the 70 ps limit.
-TOP_ECO_SLEW_MARGIN ?= 36
-TOP_ECO_SCRIPTS := $(PROJECT_DIR)/flow/tsc_top/eco.tcl $(PROJECT_DIR)/flow/tsc_top/route_finish.tcl
+# violations. The hold margin of 10 ps at the fast corner keeps sign-off's
+# hold positive through a rebuild: with 5 ps the flow read +3.0 ps where
+# sign-off read +0.4 ps.
+TOP_ECO_HOLD_MARGIN ?= 10
+# Clock nets are split only over the 40 ps limit itself: split at 38 ps,
+# three tree nets of 38 to 40 ps came out at 41 to 52 ps.
+TOP_ECO_CLOCK_SLEW ?= 40
+TOP_ECO_SLEW_MARGIN ?= 15
+TOP_ECO_SCRIPTS := $(PROJECT_DIR)/flow/tsc_top/eco.tcl $(PROJECT_DIR)/flow/tsc_top/route_finish.tcl $(EXTRACT_TCL)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_ROUTE_INPUTS) $(TOP_ECO_SCRIPTS)
 	@echo "flow: repair of the routed tsc_top"
 	@mkdir -p $(TOP_BUILD)/reports_eco
@@ -195,6 +197,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_ROUTE_INPUTS) $(TOP_ECO_SCRIP
 	ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_TRUNK_LAYERS=M6-M7 \
 	ECO_ROUTE_FINISH=$(PROJECT_DIR)/flow/tsc_top/route_finish.tcl ECO_RULES=$(PLATFORM_DIR_ASAP7)/rcx_patterns.rules \
 	ECO_REPORTS=$(TOP_BUILD)/reports_eco PLATFORM_DIR=$(PLATFORM_DIR_ASAP7) \
+	RC_LEFS="$(TOP_RC_LEFS)" EXTRACT_TCL=$(EXTRACT_TCL) ECO_THREADS=$(TOOL_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE_PATTERNS)" FILL_CELLS="$(TOP_FILL_CELLS)" \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	$(PNR) $(PROJECT_DIR)/flow/tsc_top/eco.tcl > $(TOP_BUILD)/reports_eco/eco.log 2>&1 \
@@ -204,8 +207,14 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_ROUTE_INPUTS) $(TOP_ECO_SCRIP
 
 top-eco: $(TOP_BUILD)/eco.odb
 
+# Parasitics of the routed top as sign-off extracts them, in the open tool,
+# whose extraction keeps a long run as one resistor. The router's own reads
+# the far end of such a run faster.
+TOP_RC_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_SLICE_LEF)
+
 # final database, DEF, netlist, parasitics and GDS with the slices merged in
-$(TOP_FINAL)/tsc_top.def: $(TOP_BUILD)/eco.odb $(TOP_ROUTE_INPUTS) $(TOP_SLICE_GDS) $(PROJECT_DIR)/flow/tsc_top/final_report.tcl
+$(TOP_FINAL)/tsc_top.def: $(TOP_BUILD)/eco.odb $(TOP_ROUTE_INPUTS) $(TOP_SLICE_GDS) $(PROJECT_DIR)/flow/tsc_top/final_report.tcl \
+    $(EXTRACT_TCL)
 	@echo "flow: final views of tsc_top"
 	$(call top_restore,eco,5_route)
 	$(TOP_ROUTE_ORFS) do-finish
@@ -214,7 +223,7 @@ $(TOP_FINAL)/tsc_top.def: $(TOP_BUILD)/eco.odb $(TOP_ROUTE_INPUTS) $(TOP_SLICE_G
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/tsc_top.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/tsc_top.sdc
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/tsc_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/tsc_top.spef
+	$(call extract_rc,$(TOP_RESULTS)/6_final.def,$(TOP_RC_LEFS),$(TOP_FINAL)/tsc_top.spef)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/tsc_top.gds
 	cp $(TOP_RESULTS)/6_final.def $@
 

@@ -16,16 +16,11 @@ if {$::env(VIEW_TREE)} {
   set_propagated_clock [all_clocks]
 }
 
-# parasitics from extraction, or estimated from the placement or guides
+# parasitics from the final extraction, or estimated from the placement or
+# guides
 source $::env(PLATFORM_DIR)/setRC.tcl
-switch $::env(VIEW_PARASITICS) {
-  extract {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(VIEW_RULES)
-    set spef [file rootname $::env(VIEW_LIB_OUT)].spef
-    write_spef $spef
-    read_spef $spef
-  }
+switch -glob $::env(VIEW_PARASITICS) {
+  *.spef { read_spef $::env(VIEW_PARASITICS) }
   global_routing {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     global_route -allow_congestion

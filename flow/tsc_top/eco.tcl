@@ -39,12 +39,19 @@ proc slow_clock_drivers {limit} {
 }
 
 # Extract the routed wires and report both kinds of slack and the clock
-# slew.
+# slew. The extraction runs in the open tool, as sign-off's does: this
+# tool's own extraction splits a long wire into short pieces, and read the
+# edge at the far end of an 80 um run over a slice 24 ps faster than
+# sign-off, which keeps the run as one resistor with its coupling at the end.
 proc eco_slack {label} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(ECO_RULES)
-  write_spef $::env(ECO_REPORTS)/eco.spef
-  read_spef $::env(ECO_REPORTS)/eco.spef
+  set def $::env(ECO_REPORTS)/eco.def
+  set spef $::env(ECO_REPORTS)/eco.spef
+  write_def $def
+  exec env RC_DEF=$def RC_SPEF=$spef RC_LEFS=$::env(RC_LEFS) RC_RULES=$::env(ECO_RULES) \
+    PLATFORM_DIR=$::env(PLATFORM_DIR) openroad -no_splash -threads $::env(ECO_THREADS) -exit $::env(EXTRACT_TCL) \
+    >@ stdout 2>@ stderr
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
   puts "eco: $label"
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
@@ -80,7 +87,9 @@ global_route -start_incremental
 
 # Split each clock net whose loads see an edge near the clock slew limit:
 # a copy of its driver, fed from the same net, takes the eastern half of the
-# loads and stands at their centre, so that each driver has half the wire.
+# loads, so that each driver has half the load. The copy stands beside the
+# driver: placed at its loads' centre, its input lengthened the net above,
+# whose far end then read 70 ps.
 set split_nets {}
 dict for {name slew} $slow_drivers {
   set driver [$block findInst $name]
@@ -98,17 +107,12 @@ dict for {name slew} $slow_drivers {
   $net setSigType CLOCK
   [$copy findITerm A] connect $input
   [$copy findITerm Y] connect $net
-  set x 0
-  set y 0
   foreach item $east {
     set iterm [lindex $item 1]
     $iterm disconnect
     $iterm connect $net
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    incr x [expr {$load_x / [llength $east]}]
-    incr y [expr {$load_y / [llength $east]}]
   }
-  $copy setLocation $x $y
+  $copy setLocation {*}[$driver getLocation]
   $copy setPlacementStatus PLACED
   puts [format "eco: %s split for an edge of %.1f ps, %d of %d loads to %s" $name $slew [llength $east] [llength $loads] [$copy getName]]
   lappend split_nets $net

@@ -96,16 +96,19 @@ foreach chain [list $bus_first $bus_last] quarter {1 3} {
 }
 
 # L1 request and response on the north edge, the handshakes, tags and
-# address in the middle and the two data buses spread to either side
+# address in the middle and the two data buses spread to either side. The
+# data pins stand six tracks apart, so that their wires over the north row
+# find free tracks beside them.
 set l1_controls [list l1_req_valid l1_req_ready l1_req_write {*}[bits l1_req_tag 6] \
   l1_rsp_valid l1_rsp_ready {*}[bits l1_rsp_tag 6] {*}[bits l1_req_addr 35]]
+set l1_step 6
 set l1_span [expr {[llength $l1_controls] * $control_step * $lane_track}]
-set l1_data_span [expr {256 * $lane_step * $lane_track}]
+set l1_data_span [expr {256 * $l1_step * $lane_track}]
 place_row $l1_controls north M7 $centre $control_step
 place_row [concat [lrange [bits l1_req_data 256] 0 127] [lrange [bits l1_rsp_data 256] 0 127]] north M7 \
-  [expr {$centre - 2 - ($l1_span + $l1_data_span) / 2}] $lane_step
+  [expr {$centre - 2 - ($l1_span + $l1_data_span) / 2}] $l1_step
 place_row [concat [lrange [bits l1_req_data 256] 128 255] [lrange [bits l1_rsp_data 256] 128 255]] north M7 \
-  [expr {$centre + 2 + ($l1_span + $l1_data_span) / 2}] $lane_step
+  [expr {$centre + 2 + ($l1_span + $l1_data_span) / 2}] $l1_step
 
 # L2 return bus across the spine, its clock and reset in the middle of bus_in
 set spine_centre [expr {($spine_y0 + $spine_y1) / 2}]
