@@ -99,7 +99,27 @@ dict for {name slew} $slow_drivers {
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
   }
-  if {$input eq "NULL" || [llength $loads] < 2} continue
+  if {$input eq "NULL"} continue
+
+  # A net with one load gets a repeater halfway along it instead, unless it
+  # is part of the hand-built trunk.
+  if {[llength $loads] == 1} {
+    if {[$output isDoNotTouch]} {
+      puts [format "eco: %s is a trunk net, left with an edge of %.1f ps" $name $slew]
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [[[lindex $loads 0 1] getInst] getLocation] load_x load_y
+    set middle [list [expr {($driver_x + $load_x) / 2.0 / $micron}] [expr {($driver_y + $load_y) / 2.0 / $micron}]]
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_REPEATER) -net [get_nets [$output getName]] \
+      -location $middle -buffer_name ${name}_repeater -net_name clock_net_${name}_repeater
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match ${name}_repeater* [$inst getName]]} { lappend split_nets [[$inst findITerm Y] getNet] }
+    }
+    puts [format "eco: %s gets a repeater for an edge of %.1f ps" $name $slew]
+    continue
+  }
   set loads [lsort -integer -index 0 $loads]
   set east [lrange $loads [expr {[llength $loads] / 2}] end]
   set copy [odb::dbInst_create $block [$driver getMaster] "${name}_split"]
