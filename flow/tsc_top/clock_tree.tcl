@@ -140,6 +140,11 @@ lassign [clock_trunk::centre [[$block findBTerm $::env(CLOCK_PORT)] getBBox]] po
 set edge_offset 1.5
 set net [clock_trunk::branch root $port_x [expr {$port_y + $edge_offset}] $port_x [expr {$spine_y0 + $edge_offset}] \
   $clock_net 1e9]
+# Keep that branch's neighbours three tracks away on M7. Its far end read
+# 40 to 50 ps at sign-off as the wires of the control pins beside it
+# changed.
+create_ndr -name clock_root_rule -spacing {M7 *3}
+assign_ndr -ndr clock_root_rule -net [$net getName]
 set tree_x [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
 set centre_net [clock_trunk::branch entry $port_x [expr {$spine_y0 + $edge_offset}] $tree_x $spine_centre $net]
 

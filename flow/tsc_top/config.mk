@@ -38,6 +38,9 @@ include $(TOP_BUILD)/outline.mk
 export IO_CONSTRAINTS = $(TOP_DIR)/pin_place.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macro_place.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+# M9 supply straps: width, spacing, pitch and offset in um, which the pin
+# placement needs too
+export M9_STRAPS = 1.6 1.0 10.8 5.4
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
 
 # Slice numbers by column and row: the south row west to east, then the

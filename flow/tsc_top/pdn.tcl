@@ -34,7 +34,8 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch 
   -offset [expr {$channel_centre - $m8_width - $m8_spacing / 2}]
 # An M9 pair every 10.8 um, so that each of a slice's M6 pin straps is joined
 # at most 5.4 um from any point along it.
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
+lassign $::env(M9_STRAPS) m9_width m9_spacing m9_pitch m9_offset
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M3}

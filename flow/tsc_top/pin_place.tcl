@@ -7,8 +7,29 @@ set die_width [expr {double([$die xMax]) / $unit}]
 set die_height [expr {double([$die yMax]) / $unit}]
 lassign $::env(SPINE_AREA) spine_x0 spine_y0 spine_x1 spine_y1
 
+# Keep the M7 pins of the south and north edges clear of the M9 straps.
+# Under each strap the joins to the slices' supply pins close four M7
+# tracks, so a port wire from a pin there has to jog onto a neighbour's
+# track, and such wires ran up to 75 ps at sign-off.
+lassign $::env(M9_STRAPS) m9_width m9_spacing m9_pitch m9_offset
+set ::m9_centres {}
+for {set x [expr {$m9_offset + $m9_width / 2}]} {$x < $die_width} {set x [expr {$x + $m9_pitch}]} {
+  lappend ::m9_centres $x [expr {$x + $m9_width + $m9_spacing}]
+}
+set ::m9_keep_out 0.35
+# the share by which the skipped tracks lengthen a row, 0.7 um in 5.4 um
+set ::strap_spread 1.15
+
+proc under_strap {x} {
+  foreach centre $::m9_centres {
+    if {abs($x - $centre) < $::m9_keep_out} { return 1 }
+  }
+  return 0
+}
+
 # Put a row of pins on one edge, centred on the given point, one every
-# `step` tracks of the layer.
+# `step` tracks of the layer, and on M7 of the south and north edges the
+# next free track after a strap.
 proc place_row {names edge layer centre step} {
   set track [dict get {M4 0.048 M5 0.048 M6 0.064 M7 0.064} $layer]
   set offset [dict get {M4 0.012 M5 0.012 M6 0.016 M7 0.016} $layer]
@@ -18,10 +39,14 @@ proc place_row {names edge layer centre step} {
   set die [[ord::get_db_block] getDieArea]
   set die_width [expr {double([$die xMax]) / $unit}]
   set die_height [expr {double([$die yMax]) / $unit}]
-  set first [expr {$centre - ([llength $names] - 1) * $spacing / 2}]
+  set spread [expr {$layer eq "M7" && $edge in {south north} ? $::strap_spread : 1.0}]
+  set first [expr {$centre - $spread * ([llength $names] - 1) * $spacing / 2}]
   set first [expr {round(($first - $offset) / $track) * $track + $offset}]
   set position $first
   foreach name $names {
+    if {$layer eq "M7" && $edge in {south north}} {
+      while {[under_strap $position]} { set position [expr {$position + $track}] }
+    }
     switch $edge {
       south { set location [list $position 0]; set size [list $width 0.256] }
       north { set location [list $position $die_height]; set size [list $width 0.256] }
@@ -29,6 +54,9 @@ proc place_row {names edge layer centre step} {
       east { set location [list $die_width $position]; set size [list 0.256 $width] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set slot "$edge $layer [expr {round($position / $track)}]"
+    if {[info exists ::pin_slots($slot)]} { error "pins: $name and $::pin_slots($slot) on one track" }
+    set ::pin_slots($slot) $name
     set position [expr {$position + $spacing}]
   }
   puts [format "%d pins on the %s edge, %s, %.3f to %.3f um" [llength $names] $edge $layer $first [expr {$position - $spacing}]]
@@ -57,8 +85,8 @@ set lane_track 0.064
 set centre [expr {$die_width / 2}]
 set west_controls [concat [lane_controls 0] [lane_controls 1]]
 set east_controls [concat [lane_controls 2] [lane_controls 3]]
-set control_span [expr {[llength $west_controls] * $control_step * $lane_track}]
-set data_span [expr {2 * [llength [lane_data 0]] * $lane_step * $lane_track}]
+set control_span [expr {$::strap_spread * [llength $west_controls] * $control_step * $lane_track}]
+set data_span [expr {$::strap_spread * 2 * [llength [lane_data 0]] * $lane_step * $lane_track}]
 place_row $west_controls south M7 [expr {$centre - 2 - $control_span / 2}] $control_step
 place_row {rst_n clk scan_en test_mode} south M7 $centre 8
 place_row $east_controls south M7 [expr {$centre + 2 + $control_span / 2}] $control_step
@@ -102,8 +130,8 @@ foreach chain [list $bus_first $bus_last] quarter {1 3} {
 set l1_controls [list l1_req_valid l1_req_ready l1_req_write {*}[bits l1_req_tag 6] \
   l1_rsp_valid l1_rsp_ready {*}[bits l1_rsp_tag 6] {*}[bits l1_req_addr 35]]
 set l1_step 6
-set l1_span [expr {[llength $l1_controls] * $control_step * $lane_track}]
-set l1_data_span [expr {256 * $l1_step * $lane_track}]
+set l1_span [expr {$::strap_spread * [llength $l1_controls] * $control_step * $lane_track}]
+set l1_data_span [expr {$::strap_spread * 256 * $l1_step * $lane_track}]
 place_row $l1_controls north M7 $centre $control_step
 place_row [concat [lrange [bits l1_req_data 256] 0 127] [lrange [bits l1_rsp_data 256] 0 127]] north M7 \
   [expr {$centre - 2 - ($l1_span + $l1_data_span) / 2}] $l1_step
