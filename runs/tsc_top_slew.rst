@@ -1,0 +1,183 @@
+Signal slew of the top's port wires over the slices
+===================================================
+
+The first whole sign-off run of the top failed its slew limit on five pins
+at the slow corner, on nets from the port buffers in the south channel over
+a slice to the spine:
+
+.. code-block:: text
+
+   fail slew/func/SS: 5 pins over; worst load_slew47463/A 0.07625 ns (at most 0.07), rebuffer35940/A 0.07184 ns (at most 0.07)
+   fail slew/func/TT: 1 pins over; worst load_slew47463/A 0.0718 ns (at most 0.07)
+
+The flow's own timer read the same pin at 52.2 ps, so the routed repair,
+which aimed at 45 ps, could not see these nets.
+
+Why the flow read them low
+--------------------------
+
+Sign-off's parasitics were reproduced exactly: the routed DEF of R3,
+extracted in OpenROAD with the platform's cut resistances set on the cut
+layers (17.2, 11.8, 8.2 and 6.3 ohms on V1 to V3, V4 and V5, V6 and V7,
+and V8), gives sign-off's SPEF, and the flow's timer reads sign-off's slews
+from it within 0.03 ps. The three corners of sign-off share one SPEF,
+since the kit has one rule set. The cut resistances, the layer resistances
+and the delay calculation are the same in both.
+
+What differs is the extraction's split of a long wire. The router's
+extraction cuts a wire into pieces of at most 50 ohms. OpenROAD's keeps the
+82 um M7 run over a slice as one resistor of about 1 kilohm and puts most
+of the run's coupling at its far node (20.75 of 23.42 fF on net47436). The
+Elmore delay from driver to load is then 1.3 to 2 times the router's (27.9
+against 16.8 ps on net47436), and the edge at the load 17 to 27 ps slower.
+Per-net resistance agreed within 0.7% and total capacitance within 7% on 14
+of 16 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net, load pin (R3, SS)
+     - sign-off (ps)
+     - flow, own extraction
+     - flow, OpenROAD's extraction
+   * - net47436, load_slew47463/A
+     - 76.2
+     - 52.2
+     - 76.3
+   * - net48438, rebuffer35940/A
+     - 71.8
+     - 44.9
+     - 71.9
+   * - net46477, load_slew46504/A
+     - 70.7
+     - 47.2
+     - 70.7
+   * - net42780, rebuffer12870/A
+     - 70.6
+     - 46.7
+     - 70.6
+
+The flow now extracts every routed layout with OpenROAD and the cut
+resistances (``flow/common/extract_rc.tcl``): the top's routed repair, the
+final SPEF of both levels, and from it the slice's timing views and the
+project's own clock-slew and flat-timing checks. The routed repair's slew
+margin, which stood at 36% to cover the gap, is back at the 15% of the
+other stages.
+
+Why the nets were slow
+----------------------
+
+Almost all of each net's capacitance was coupling to the wires on the two
+neighbouring M7 tracks. The drivers of these runs stood together in the
+middle of the south channel, where placement and repair had pulled them
+toward the request crossbar, and the runs lay packed there: 73 M7 runs in
+the 10 um from 240 to 250 um. Over the 566 one-load runs of more than 900
+ohms across the south row, sign-off's edge followed the distance to the
+neighbours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbours of the run (R3)
+     - runs
+     - mean capacitance (fF)
+     - mean edge (ps)
+     - worst edge (ps)
+   * - both on the next track
+     - 7
+     - 22.7
+     - 70.3
+     - 76.3
+   * - one on the next track
+     - 109
+     - 16.5
+     - 51.2
+     - 71.9
+   * - nearest two tracks away
+     - 258
+     - 10.1
+     - 31.3
+     - 49.0
+   * - nearest 0.2 um or more away
+     - 192
+     - 7.5
+     - 20.5
+     - 38.5
+
+A larger driver does not help, since the wire's own resistance sets the
+edge: all 16 drivers at ``BUFx24`` in SLVT, legalized and routed again,
+left three pins over 70 ps on the runs' new neighbours. The flow's repair,
+reading sign-off's parasitics, resized or buffered none of the 12 nets over
+the limit, because no row lies over a slice. R4 had already shown that a
+wider or double-spaced M7 rule made these nets slower.
+
+The fix is in placement (``flow/tsc_top/global_place.tcl``): after global
+placement, each op and response port's own buffer, sized to ``BUFx12f``,
+stands under its pin, and a landing buffer stands at the spine's south
+edge straight above it, so the run crosses the slice at the pin's own x,
+four to six tracks from its neighbours. Both buffers and the run between
+them are kept from later repair. The gathering toward the crossbar then
+happens in the spine, where repair can place buffers. The L1 ports on the
+north edge stay with the router: held straight there, 512 data runs four
+tracks apart left 192 M7 edges over the adjusted capacity, and their runs
+met the limit as routed before.
+
+Results
+-------
+
+Each layout below was rebuilt from the netlist and judged by sign-off's
+``--only electrical,slack`` on its final DEF. The first row is R3's, with
+the flow's old extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - pins over 70 ps, SS
+     - worst at SS (ps)
+     - pins over at TT, FF
+     - nets over 59.5 ps at the routed repair (flow's reading)
+   * - R3: port buffers where placement put them
+     - 5
+     - 76.3
+     - 1, 0
+     - not read with this extraction
+   * - R5: straight runs, a BUFx4 driving the output runs (a slip)
+     - 11
+     - 89.5
+     - 3, 1
+     - 27
+   * - R6: straight runs on the south edge and the north edge, L1 pins six
+       tracks apart
+     - over 20
+     - 83.0
+     - not read
+     - 99
+   * - R7: straight runs with twice the M7 spacing
+     - not read
+     - not read
+     - not read
+     - 168
+   * - R8: straight runs on the south edge, BUFx12f driving every run
+     - 13
+     - 74.8
+     - 0, 0
+     - 23
+   * - R9: R8 with the south and north M7 pins clear of the M9 straps
+     - 10
+     - 75.7
+     - 1, 0
+     - 20
+
+In R9 the straight runs lie four tracks apart, and the pins still over the
+limit are runs with another long wire on the next track: the chains of
+rebuffered nets and the scan and test wires that also cross the south row
+from the south channel to the spine. A landing run there, from ``input699``
+to its landing buffer, is one M7 segment from y 1.1 to 88.5 um with the
+rebuffered nets ``net21533`` and ``net21529`` on the tracks on either side.
+Double spacing on the 456 runs (R7) made the router detour the other nets
+and left far more edges slow.
+
+The miss stands in ``signoff/pending`` with R9's figure. Setup and hold
+passed on every layout of the table; R9 has +48.2 ps of setup at SS and
++10.0 ps of hold at FF at sign-off.
