@@ -62,28 +62,28 @@ path must have, its hold included.
      - ``shift`` max, min
    * - op lanes
      - ``op<n>_valid``, ``op<n>_ready``, ``op<n>_data[79:0]``
-     - south, x 188 to 321 um
+     - south, x 178 to 328 um
      - M7
      - ``clk``
      - 445, 0
      - 2,500, 0
    * - response lanes
      - ``rsp<n>_valid``, ``rsp<n>_ready``, ``rsp<n>_data[39:0]``
-     - south, x 205 to 331 um
+     - south, x 197 to 339 um
      - M7
      - ``clk``
      - 445, 0
      - 2,500, 0
    * - L1 request
      - ``l1_req_*``
-     - north, x 182 to 304 um
+     - north, x 133 to 328 um
      - M7
      - ``clk``
      - 555, 0
      - 2,500, 0
    * - L1 answer
      - ``l1_rsp_*``
-     - north, x 215 to 337 um
+     - north, x 188 to 383 um
      - M7
      - ``clk``
      - 555, 0
@@ -231,28 +231,25 @@ final netlist of run R3.
 Power
 -----
 
-The block takes ``VDD`` and ``VSS`` on M9. Each rail has 26 vertical straps
-over the full height of the block: 24 of 1.6 um at a pitch of 21.6 um, from
-x 7.74 um (``VDD``) and x 5.14 um (``VSS``), one of 0.4 um near the west
-edge and one of 0.8 um at x 130 um. Your grid must land on these straps.
-They join the top's M8 pairs in the channels and along the spine, and the
-M6 supply straps of each slice that they cross.
+The block takes ``VDD`` and ``VSS`` on M9, which are its supply pins. Each
+rail has 48 vertical straps of 1.6 um over the full height of the block, at
+a pitch of 10.8 um, from x 7.74 um (``VDD``) and x 5.14 um (``VSS``), and a
+few shorter pieces near x 130 um where the grid generator split a strap.
+Inside the block the straps join the top's M8 pairs in the channels and
+along the spine, and, through stacks of three columns of four cuts, every
+M6 supply strap of each slice that they cross.
+
+Your grid must hold every M9 pin of the block at the supply along its
+whole length, for example with V9 landings from straps of the layer above
+that cross all of them. Sign-off counts the block's drop from its M9 pins,
+taken as ideal supplies over their length, so the drop of your grid down to
+those pins belongs to your own budget and not to the block's 3%.
 
 The static IR limit of 3% per rail is shared between the levels: 2% for the
-top's own grid, counted from its M9 pins, and 1% for each slice, counted
-from its M6 pins. Sign-off takes the M9 pins as ideal supplies, so the
-drop ahead of them is not part of that 3%. The slice met its share with 0.448% (run R5). The top read 3.63% on
-``VDD`` and 3.41% on ``VSS`` in its first sign-off run, so it does not yet
-meet its 2%. Both figures rest on typical-only SRAM power and are
-estimates.
-
-Power feed
-~~~~~~~~~~
-
-.. note::
-
-   This paragraph is kept for the power feed of the M9 straps, which is
-   being redesigned and will be described here.
+top's own grid, counted from its M9 pins down to the slices' M6 pins and the
+top's cells, and 1% for each slice, counted from its M6 pins. The figures
+of the signed-off layouts stand in the README's table of targets. They rest
+on typical-only SRAM power and are estimates.
 
 Keep-outs and routing layers
 ----------------------------
