@@ -56,8 +56,8 @@ SIGNOFF_FLAGS ?=
 signoff-slice: slice-final slice-views
 	signoff run signoff/tsc_slice.toml -j 8 $(SIGNOFF_FLAGS)
 
-# The top's levels check reads the slice's whole run, so make runs the
-# slice's first; make -k goes on to the top when the slice's fails.
+# The top's levels check reads the slice's whole run, which make signoff
+# runs first.
 signoff-top: slice-views top-final
 	signoff run signoff/tsc_top.toml -j 8 $(SIGNOFF_FLAGS)
 
@@ -67,7 +67,15 @@ signoff-release:
 	signoff run signoff/tsc_slice.toml -j 8 --release --out build/signoff-release/tsc_slice
 	signoff run signoff/tsc_top.toml -j 8 --release --out build/signoff-release/tsc_top
 
-signoff: signoff-slice signoff-top signoff-checks-tests signoff-checks
+# Each part runs in a make of its own, because the top's flow reads the
+# slice's views only if they exist when its makefile is read. A failed part
+# does not stop the next, and the target fails if any part did.
+signoff:
+	@$(MAKE) signoff-slice; slice=$$?; \
+	$(MAKE) signoff-top; top=$$?; \
+	$(MAKE) signoff-checks-tests signoff-checks; checks=$$?; \
+	echo "signoff: slice $$slice, top $$top, own checks $$checks (0 is a pass)"; \
+	test $$slice = 0 && test $$top = 0 && test $$checks = 0
 
 # layout pictures for the README and the run records
 PICTURE_LEFS := $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(MACRO_LEFS)
