@@ -111,6 +111,33 @@ there give the causes and fixes.
      - 0
      - 11,255.6
      - tsc_top_route.rst, tsc_top_signoff_1.rst
+   * - top R9
+     - routed, rebuilt grid and straight port runs
+     - +48.2 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 80
+     - 0
+     - 11,902.4
+     - tsc_top_grid.rst, tsc_top_slew.rst, tsc_top_route_2.rst
+   * - closing run, slice
+     - routed, SIGNOFF PASS
+     - +15.0 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 3,233.3
+     - tsc_closing.rst
+   * - closing run, top
+     - routed, SIGNOFF OPEN (slew)
+     - +48.2 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 80
+     - 0
+     - 11,902.4
+     - tsc_closing.rst
 
 ``signoff.csv`` holds the figures that sign-off's record check compares,
 written by ``signoff run --record``.

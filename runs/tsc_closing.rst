@@ -53,8 +53,8 @@ Figures
      - 53.67%
      - 66.95% (slices included)
    * - cell area (logic cells)
-     - 3,196.3 um2
-     - 11,777.1 um2
+     - 3,196.3 um2 (3,233.3 with taps)
+     - 11,777.1 um2 (11,902.4 with taps)
    * - power, workload
      - 29.48 mW
      - 263.0 mW (each slice at 29.48 mW)

@@ -177,7 +177,65 @@ were not timed. Figures that rest on the placeholder are estimates.
      - 10
      - 0
      - not measured
+   * - R5
+     - sixth, with the slice's views from the open extraction
+     - grid rebuilt (M9 every 10.8 um, joins of 3 by 4 cuts), open extraction in the routed repair, straight south port runs, hold margin 10 ps
+     - +51.5
+     - 0.0
+     - not read
+     - +8.8
+     - 52
+     - 0
+     - not measured
+   * - R6
+     - sixth
+     - straight runs on the north edge too, L1 pins six tracks apart (taken back)
+     - +37.8
+     - 0.0
+     - not read
+     - +9.7
+     - 170
+     - 0
+     - not measured
+   * - R7
+     - sixth
+     - straight south runs with twice the M7 spacing (taken back)
+     - +66.8
+     - 0.0
+     - not read
+     - +10.1
+     - 58
+     - 0
+     - not measured
+   * - R8
+     - sixth
+     - straight south runs, a BUFx12f driving every run, L1 pins six tracks apart
+     - +66.2
+     - 0.0
+     - not read
+     - +10.0
+     - 58
+     - 0
+     - not measured
+   * - R9
+     - sixth
+     - M7 pins clear of the M9 joins, clock root three tracks from its neighbours, repeaters on one-load clock nets over 40 ps
+     - +48.8
+     - 0.0
+     - not read
+     - +10.0
+     - 80
+     - 0
+     - 11,902.4
+
+From R5 on, the figures are the routed repair's, on the open tool's
+extraction, which equals sign-off's (``tsc_top_slew.rst``); overflow is
+that of the global route's first pass. R9 is the layout of the closing
+run, where sign-off read +48.2 ps of setup at SS and +10.0 ps of hold at
+FF.
 
 The records *First placement of the top* (runs T1 to T14), *Placement on
-the slice's views* (runs P1 to P3) and *Clock tree and routing of the top*
-(runs R1 to R4) give the causes and the fixes.
+the slice's views* (runs P1 to P3), *Clock tree and routing of the top*
+(runs R1 to R4), *Power grid of the top*, *Signal slew of the top's port
+wires over the slices* and *Global route, hold margin and the scan swap of
+the rebuilt top* (runs R5 to R9) give the causes and the fixes.

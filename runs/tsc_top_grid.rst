@@ -106,3 +106,40 @@ stubs, which would close more M7 tracks than the denser M9 does.
 The M3 straps every 5.4 um take 13% of the spine's M3 tracks, against 7%
 before; the M3 to M8 stacks at every twelfth micron close three to four M4
 and M6 tracks each along the M8 straps.
+
+Sign-off
+--------
+
+On the closing run (``tsc_closing.rst``, commit 87f0c47), sign-off's own
+solution with each slice at its run's 29.48 mW:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 835 s
+           note: static, with ideal supplies: VDD over its 52 pin shapes on M9; VSS over its 58 pin shapes on M9
+   PASS  drc          3 of 3 items passed, 2966 s
+           note: the deck ran on 271 of the die's 1352 windows; --seed draws others
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - first whole run (R3)
+     - closing run
+   * - drop, VDD (worst point)
+     - 3.63% (slice 3)
+     - 1.71% (slice 0's pin straps)
+   * - drop, VSS
+     - 3.41%
+     - 1.80% (slice 1's pin straps)
+   * - drop of the top and the slice added, worst rail
+     - 4.08%
+     - 2.24%
+   * - V6.S.1-2-3 markers in the sampled windows
+     - 309
+     - 0
+
+The worst points are again at the middle of a slice's M6 pin straps, where
+the solver takes the slice's current. The solved figures above the table
+were 1.60% for the same grid with R3's cell powers; the closing run counts
+each slice at 29.48 mW instead of 27.61 mW.
