@@ -88,3 +88,26 @@ Not checked here: the leaf nets below the last-level buffers, which route on
 the signal layers, and whether the 2 um bound should be tighter at the top,
 where the slice pins sit 1.63 um from the trunk. Both layouts will be
 rebuilt, so the figures above hold for R6 and R3 only.
+
+Closing run
+-----------
+
+On the layouts of the closing run (commit 87f0c47, ``tsc_closing.rst``)
+the slice's report is unchanged, since its layout is the same as R6's.
+The top's, on run R9:
+
+.. code-block:: text
+
+   tsc_top, trunk layers M6 M7
+   layer      trunk um    access um       off um
+   M2              0.0         16.0          0.0
+   M3              0.0         10.4          0.0
+   M4              0.0         24.4          0.0
+   M5              0.0         35.6          0.0
+   M6           5514.8          0.0          0.0
+   M7           2749.3          0.0          0.0
+   184 trunk nets, 358 leaf nets, 6720 wire segments, 4901 vias
+   Verdict: PASS, every trunk piece on M6 M7 but 8296 pin access pieces
+
+Of the top's 8,350.5 um of trunk wire, 8,264.1 um (99.0%) lies on M6 and
+M7, and the 86.4 um off them are pin access pieces within 2 um of a pin.

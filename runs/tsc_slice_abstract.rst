@@ -191,3 +191,31 @@ every hold check of the FF view by 20 ps, and it fails as it should:
 Not compared: the shift mode, the typical corner, and paths between a
 slice's ports and the top's own ports, such as the scan chains and the
 raw reset.
+
+Closing run
+-----------
+
+On the layouts of the closing run (commit 87f0c47, ``tsc_closing.rst``,
+``make slice-abstract-compare`` in the same checkout, margin 10 ps), the
+boundary paths agree within 1.5 ps and the clock arrival still fails at
+SS, because the views are written as before:
+
+.. code-block:: text
+
+   compare: ok   slow in setup: abstract 185.74 ps, flat 185.40 ps, difference +0.34 ps, largest at a pin +0.36 ps
+   compare: ok   slow in hold: abstract 69.03 ps, flat 69.49 ps, difference -0.46 ps, largest at a pin -0.19 ps
+   compare: ok   slow out setup: abstract 149.99 ps, flat 151.40 ps, difference -1.41 ps, largest at a pin -0.77 ps
+   compare: ok   slow out hold: abstract 37.18 ps, flat 36.84 ps, difference +0.34 ps, largest at a pin +0.62 ps
+   compare: FAIL slow clock arrival: latest 416.04 ps in the abstract, 430.44 ps flat; earliest 341.19 ps, 334.30 ps flat, optimistic beyond 10 ps
+   compare: ok   fast in setup: abstract 590.01 ps, flat 589.79 ps, difference +0.22 ps, largest at a pin +0.27 ps
+   compare: ok   fast in hold: abstract 29.60 ps, flat 29.94 ps, difference -0.34 ps, largest at a pin -0.06 ps
+   compare: ok   fast out setup: abstract 558.78 ps, flat 559.90 ps, difference -1.12 ps, largest at a pin +0.17 ps
+   compare: ok   fast out hold: abstract 12.52 ps, flat 12.27 ps, difference +0.25 ps, largest at a pin +0.38 ps
+   compare: ok   fast clock arrival: latest 261.95 ps in the abstract, 270.11 ps flat; earliest 214.24 ps, 210.13 ps flat
+
+The fix above was not applied before the closing run: with derated tree
+paths in the flow's views, the top's balance would move its registers by
+some 15 ps and the top would need a new layout and sign-off run. The miss
+stands in ``signoff/pending``. None of the worst paths starts or ends at an
+SRAM macro, so none of these figures rests on the macros' typical-only
+views.
