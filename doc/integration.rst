@@ -147,10 +147,11 @@ sign-off bars, into ``tsc_top_budgets.txt``, read from the constraints and
 the sign-off configuration.
 
 To place your registers against these budgets you need the block's own
-insertion delay. In run R3 the late clock arrival at the registers of
-``clk``, slices included, was 398.7 to 425.9 ps after the pin at SS and
-243.6 to 266.3 ps at FF, and at those of ``bus_clk`` 235.5 to 245.0 ps and
-157.7 to 164.4 ps, with the sign-off derates and a ``BUFx4_ASAP7_75t_L``
+insertion delay. In the closing run (run R9 of the top, release 1.0) the
+late clock arrival at the registers of ``clk``, slices included, was 394.9
+to 430.4 ps after the pin at SS and 246.9 to 270.1 ps at FF, and at those
+of ``bus_clk`` 234.3 to 243.0 ps and 160.8 to 166.2 ps, with the sign-off
+derates and a ``BUFx4_ASAP7_75t_L``
 driving each clock pin (the project's flat-timing check). Do not take the
 insertion from the Liberty views' clock tree paths. The slice's leave the
 derates out, and the top's cover its own registers only (see `What the
@@ -226,7 +227,7 @@ the scan flops have an inverted output only. Shift them at 100 MHz with
      - 288
 
 The project's scan shift check passed a pattern through all 90 chains of the
-final netlist of run R3.
+final netlist of the closing run.
 
 Power
 -----
@@ -324,9 +325,10 @@ The SRAM macros have a typical view only, which the constraints derate by
 starts or ends at an SRAM, and the power and IR figures, are therefore
 estimates. No path across the slice boundary starts or ends at an SRAM.
 
-The slice's Liberty views time the boundary as flat timing does. On runs R6
-and R3, every path between a top register and a slice register read within
-1.6 ps of flat timing at SS and FF, and never more than 0.73 ps optimistic.
+The slice's Liberty views time the boundary as flat timing does. On the
+closing run's layouts every path between a top register and a slice
+register read within 1.5 ps of flat timing at SS and FF, and never more
+than 0.62 ps optimistic.
 The slice views' clock tree paths, however, leave the derates out, so they
 put the slices' latest register about 14 ps early at SS and 8 ps at FF. The
 top's views carry the derates in their clock tree paths, but these cover
@@ -339,11 +341,10 @@ the LEF views, which sign-off runs on the merged GDS instead.
 Open items
 ----------
 
-The block is not signed off. The top's open items stand in
-``signoff/pending``: slew on five nets up to 76.3 ps against 70 ps, the
-static drop above, 309 V6 spacing markers in the grid's M6 to M7 via
-arrays, and the record of its figures. The top's grid and repair are being
-changed, the core reset lengths of the interface are being revised, and a
-fix of the views' clock tree paths is proposed in the record "Slice timing
-abstract against flat timing". After each rebuild, run ``make handoff``
-again and take the views with their new manifest.
+The slice is signed off. The top is not: at the slow corner ten signal pins
+read up to 75.7 ps of slew against 70 ps, on wires that cross the south row
+of slices. The slice's Liberty views put the latest register clock arrival
+14.4 ps early at SS against flat timing, because their clock tree paths
+carry no derates, while every boundary path agrees within 1.5 ps. Both
+stand in ``signoff/pending``. After each rebuild, run ``make handoff`` again
+and take the views with their new manifest.
