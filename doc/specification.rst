@@ -465,10 +465,15 @@ with free tracks.
 Op and response ports are on the south edge, on M7 with the handshakes
 and ray IDs in the middle, the L1 port on the north edge on M7, the bus on
 M4 at the west and east ends of the spine, and the scan ports on M5 on the
-south edge under the strip that each chain serves. The grid rises from the
-M1 and M2 rails on wide M3 pairs every 10.8 um to M8 pairs in the edge
-channels and along the spine, and M9 pairs every 21.6 um cross the die and
-join the slices' M6 straps.
+south edge under the strip that each chain serves. Each op and response
+port has a driver under its pin and a landing buffer at the spine's edge
+straight above it, so that its wire crosses the slice at the pin's own x.
+The M7 pins of the south and north edges keep clear of the M9 straps,
+under which the joins to the slices close M7 tracks. The grid rises from
+the M1 and M2 rails on wide M3 pairs every 5.4 um to M8 pairs every 12.7 um
+in the edge channels and along the spine, and M9 pairs every 10.8 um cross
+the die and join every M6 supply strap of the slices that they cross
+through stacks of three columns of four cuts.
 
 Clocks, power and layers
 ------------------------
@@ -486,8 +491,10 @@ between the slices and the top. The top balances its own flops against the
 mean arrival at the slices' flops (slice pin arrival plus the slice's own
 insertion), not against the slice pins.
 
-The static IR drop limit of 3% is split as 2% at the top, fed at bump points
-on M9, and 1% in a slice, fed at its M6 pins. Each bank counts 1.5 mW and
+The static IR drop limit of 3% is split as 2% at the top, fed at its M9
+pins, and 1% in a slice, fed at its M6 pins. The parent holds the top's M9
+pins at the supply along their length (see the integration notes, section
+"Power"), so its own drop down to them is not part of the 3%. Each bank counts 1.5 mW and
 each context macro 0.4 mW. These figures rest on typical-only SRAM views,
 so power and drop are estimates.
 
