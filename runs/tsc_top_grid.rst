@@ -137,9 +137,22 @@ solution with each slice at its run's 29.48 mW:
      - 2.24%
    * - V6.S.1-2-3 markers in the sampled windows
      - 309
-     - 0
+     - 0, and 0 again on a second draw of 271 windows
 
 The worst points are again at the middle of a slice's M6 pin straps, where
 the solver takes the slice's current. The solved figures above the table
 were 1.60% for the same grid with R3's cell powers; the closing run counts
 each slice at 29.48 mW instead of 27.61 mW.
+
+The second draw of windows ran on the same layout with ``signoff run
+signoff/tsc_top.toml --only drc --seed 2 --out
+build/signoff-drc-seed2/tsc_top``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2908 s
+           note: the deck ran on 271 of the die's 1352 windows; --seed draws others
+           note: 92271 markers lie in 19 rules that stock blocks break too, and are not judged
+
+The two draws together cover at most 542 of the 1,352 windows, so the rest
+of the die was not checked by the deck.
