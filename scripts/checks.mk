@@ -49,19 +49,20 @@ top_corner_libs = $(call corner_libs,$(1)) $(SLICE_VIEWS)/tsc_slice_$(1).lib
   slice-check-clock-trunks top-check-clock-trunks check-clock-trunks-test \
   slice-check-supply-layers top-check-supply-layers check-supply-layers-test \
   slice-check-scan top-check-scan check-scan-test \
-  slice-check-reset top-check-reset check-reset-test
+  slice-check-reset top-check-reset check-reset-test \
+  top-check-crossings top-check-crossings-grt check-crossings-test
 
 signoff-checks: signoff-checks-tests slice-checks top-checks
 	@echo "checks: all passed"
 
 signoff-checks-tests: check-clock-slew-test check-flat-timing-test check-area-test check-clock-trunks-test \
-  check-supply-layers-test check-scan-test check-reset-test
+  check-supply-layers-test check-scan-test check-reset-test check-crossings-test
 
 slice-checks: slice-check-clock-slew slice-check-flat-timing slice-check-area slice-check-clock-trunks \
   slice-check-supply-layers slice-check-scan slice-check-reset
 
 top-checks: top-check-clock-slew top-check-flat-timing top-check-area top-check-clock-trunks \
-  top-check-supply-layers top-check-scan top-check-reset
+  top-check-supply-layers top-check-scan top-check-reset top-check-crossings
 
 # Run a check script; the log keeps its whole output and the console its
 # verdicts. A failed run leaves LOG.failed, so that the other runs of a
@@ -229,6 +230,72 @@ $(CHECKS)/bad/no_m6_grid.def: $(SLICE_DEF)
 
 check-supply-layers-test: $(CHECKS)/bad/no_m6_grid.def
 	$(call run_check_bad,$(CHECKS)/bad/supply_layers.log,CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" CHECK_SUPPLY_LAYERS=M6,check_supply_layers.tcl,FAIL V[DS]+ has no wire on M6)
+
+# ---------------------------------------------------------------------------
+# M7 runs over the slice rows against the floorplan's crossing plan, on the
+# routed top and on the global route's guides
+
+TOP_CROSSING_PLAN := $(TOP_BUILD)/crossing_plan.txt
+CROSSING_CASES := $(PROJECT_DIR)/tests/cases
+CROSSING_VIEW_PNR := $(patsubst $(TOOL_THREADS),$(CHECK_THREADS),$(PNR))
+
+# $(call crossings_settings,STAGE,DEF,SLICE LEF,PLAN,REPORT,GUIDE)
+crossings_settings = CHECK_STAGE=$(1) CHECK_DEF=$(2) CHECK_SLICE_LEF=$(3) CHECK_PLAN=$(4) CHECK_REPORT=$(5) CHECK_GUIDE=$(6)
+
+# The check is a Python script, so run_check takes the interpreter in place
+# of the router.
+top-check-crossings top-check-crossings-grt check-crossings-test: CHECK_PNR = $(PYTHON)
+
+top-check-crossings:
+	$(call run_check,$(CHECKS)/tsc_top/crossings.log,$(call crossings_settings,route,$(TOP_FINAL)/tsc_top.def,$(SLICE_VIEWS)/tsc_slice.lef,$(TOP_CROSSING_PLAN),$(CHECKS)/tsc_top/crossings.txt),check_crossings.py)
+	$(call check_verdict,$(CHECKS)/tsc_top/crossings.log)
+
+# The guide file holds no connectivity, so the check also reads a DEF
+# written from the global-routed database.
+top-check-crossings-grt:
+	@mkdir -p $(CHECKS)/tsc_top
+	@echo "checks: connectivity of the global-routed top"
+	@WRITE_ODB=$(TOP_BUILD)/grt.odb WRITE_DEF=$(CHECKS)/tsc_top/grt.def WRITE_VERILOG=$(CHECKS)/tsc_top/grt.v \
+	  $(CROSSING_VIEW_PNR) $(PROJECT_DIR)/flow/common/write_views.tcl > $(CHECKS)/tsc_top/grt_def.log 2>&1 \
+	  || { tail -5 $(CHECKS)/tsc_top/grt_def.log; echo "checks: FAIL, $(TOP_BUILD)/grt.odb could not be written as DEF"; exit 1; }
+	$(call run_check,$(CHECKS)/tsc_top/crossings_grt.log,$(call crossings_settings,grt,$(CHECKS)/tsc_top/grt.def,$(SLICE_VIEWS)/tsc_slice.lef,$(TOP_CROSSING_PLAN),$(CHECKS)/tsc_top/crossings_grt.txt,$(TOP_RESULTS)/route.guide),check_crossings.py)
+	$(call check_verdict,$(CHECKS)/tsc_top/crossings_grt.log)
+
+# The check must pass the small layout in tests/cases at both stages, and
+# fail on each fault put into its plan or DEF, and on the routed top with
+# every tenth planned run left out of the flow's plan. Release 1.0's layout,
+# which has no crossing plan of its own, must fail against the plan of its
+# straight port runs: make check-crossings-test CROSSING_RELEASE_BUILD=FOLDER,
+# the folder holding that release's tsc_top and tsc_slice builds.
+CROSSING_RELEASE_BUILD ?=
+CROSSING_BAD := $(CHECKS)/bad/crossings
+crossing_case = $(call crossings_settings,$(1),$(if $(3),$(3),$(CROSSING_CASES)/crossings_good.def),$(CROSSING_CASES)/crossings_slice.lef,$(2),$(CROSSING_BAD)/$(notdir $(basename $(2)))_$(1).txt,$(CROSSING_CASES)/crossings_good.guide)
+
+check-crossings-test:
+	@mkdir -p $(CROSSING_BAD)
+	@sed '/^op0_data\[1\]/d' $(CROSSING_CASES)/crossings_good_plan.txt > $(CROSSING_BAD)/unplanned.txt
+	@sed 's/^\(op0_data\[0\] south [0-9.]*\) 0.5$$/\1 0.7/' $(CROSSING_CASES)/crossings_good_plan.txt > $(CROSSING_BAD)/close.txt
+	@sed 's/^op0_valid south 40.016/op0_valid south 40.144/' $(CROSSING_CASES)/crossings_good_plan.txt > $(CROSSING_BAD)/off.txt
+	@sed 's/^op0_valid south 40.016/op0_valid south 42.016/' $(CROSSING_CASES)/crossings_good_plan.txt > $(CROSSING_BAD)/guide_off.txt
+	@{ cat $(CROSSING_CASES)/crossings_good_plan.txt; echo "scan_en south 28.020 0.5"; } > $(CROSSING_BAD)/missing.txt
+	@{ cat $(CROSSING_CASES)/crossings_good_plan.txt; echo "op0_data[2] south 10.5"; } > $(CROSSING_BAD)/unparsed.txt
+	@sed 's/+ WEIGHT 2/+ VPIN side LAYER M7 ( -16 -16 ) ( 16 16 ) PLACED ( 10528 700 )/' $(CROSSING_CASES)/crossings_good.def > $(CROSSING_BAD)/vpin.def
+	$(call run_check,$(CROSSING_BAD)/good_route.log,$(call crossing_case,route,$(CROSSING_CASES)/crossings_good_plan.txt),check_crossings.py)
+	$(call run_check,$(CROSSING_BAD)/good_grt.log,$(call crossing_case,grt,$(CROSSING_CASES)/crossings_good_plan.txt),check_crossings.py)
+	$(call check_verdict,$(CROSSING_BAD)/good_*.log)
+	$(call run_check_bad,$(CROSSING_BAD)/unplanned.log,$(call crossing_case,route,$(CROSSING_BAD)/unplanned.txt),check_crossings.py,FAIL south: 1 unplanned signal nets with M7 over the slices .landing_op0_data_1_ x 10.528)
+	$(call run_check_bad,$(CROSSING_BAD)/close.log,$(call crossing_case,route,$(CROSSING_BAD)/close.txt),check_crossings.py,FAIL south: 1 planned runs closer to a neighbour than their plan.s spacing .op0_data\[0\] .run0. 0.512 um)
+	$(call run_check_bad,$(CROSSING_BAD)/off.log,$(call crossing_case,route,$(CROSSING_BAD)/off.txt),check_crossings.py,FAIL south: 1 planned runs off their planned x .op0_valid .run2. at x 40.016)
+	$(call run_check_bad,$(CROSSING_BAD)/missing.log,$(call crossing_case,route,$(CROSSING_BAD)/missing.txt),check_crossings.py,FAIL plan: 1 planned ports without a run on M7 over their row .scan_en south: no instance landing_scan_en)
+	$(call run_check_bad,$(CROSSING_BAD)/unparsed.log,$(call crossing_case,route,$(CROSSING_BAD)/unparsed.txt),check_crossings.py,unparsed.txt line [0-9]+ cannot be read)
+	$(call run_check_bad,$(CROSSING_BAD)/vpin.log,$(call crossing_case,route,$(CROSSING_CASES)/crossings_good_plan.txt,$(CROSSING_BAD)/vpin.def),check_crossings.py,net landing_op0_data_1_ has .\+ VPIN. which the check does not read)
+	$(call run_check_bad,$(CROSSING_BAD)/no_plan.log,$(call crossing_case,route,$(CROSSING_BAD)/no_plan.txt),check_crossings.py,no_plan.txt is missing or empty)
+	$(call run_check_bad,$(CROSSING_BAD)/guide_unplanned.log,$(call crossing_case,grt,$(CROSSING_BAD)/unplanned.txt),check_crossings.py,FAIL south: 1 unplanned signal nets with M7 guides)
+	$(call run_check_bad,$(CROSSING_BAD)/guide_off.log,$(call crossing_case,grt,$(CROSSING_BAD)/guide_off.txt),check_crossings.py,FAIL south: 1 planned runs whose guides leave their planned x)
+	@awk '/^#/ || ++run % 10' $(TOP_CROSSING_PLAN) > $(CROSSING_BAD)/top_dropped.txt \
+	  || { echo "checks: FAIL, the flow's plan $(TOP_CROSSING_PLAN) cannot be read"; exit 1; }
+	$(call run_check_bad,$(CROSSING_BAD)/top_dropped.log,$(call crossings_settings,route,$(TOP_FINAL)/tsc_top.def,$(SLICE_VIEWS)/tsc_slice.lef,$(CROSSING_BAD)/top_dropped.txt,$(CROSSING_BAD)/top_dropped_route.txt),check_crossings.py,FAIL (south|north): [0-9]+ unplanned signal nets)
+	$(if $(CROSSING_RELEASE_BUILD),$(call run_check_bad,$(CROSSING_BAD)/release.log,$(call crossings_settings,route,$(CROSSING_RELEASE_BUILD)/tsc_top/final/tsc_top.def,$(CROSSING_RELEASE_BUILD)/tsc_slice/views/tsc_slice.lef,$(CROSSING_CASES)/crossing_plan_release.txt,$(CROSSING_BAD)/release_route.txt),check_crossings.py,FAIL south: [0-9]+ (unplanned signal nets|planned runs closer)))
 
 # ---------------------------------------------------------------------------
 # simulation models of the cells, from their Liberty functions; the clock
