@@ -18,9 +18,6 @@ foreach netlist [check_files [check_env CHECK_NETLISTS]] {
   read_verilog $netlist
 }
 link_design $top
-set ::clock_tree_built 1
-read_sdc [check_files [check_env CHECK_SDC]]
-set_propagated_clock [all_clocks]
 
 # read the top's parasitics, then each block copy's under its instance
 read_spef [check_files [check_env CHECK_SPEF]]
@@ -35,6 +32,39 @@ if {[info exists ::env(CHECK_BLOCK)] && $::env(CHECK_BLOCK) ne ""} {
     check_abort "[llength $copies] copies of $::env(CHECK_BLOCK) found, $::env(CHECK_BLOCK_COPIES) expected"
   }
   check_info "[llength $copies] copies of $::env(CHECK_BLOCK) with [file tail $block_spef]"
+}
+
+# Read the constraints only once every net has its parasitics, as sign-off
+# does. The port budgets count from the register nearest the mean clock
+# arrival, and read earlier that register would be chosen from unloaded wires.
+set ::clock_tree_built 1
+read_sdc [check_files [check_env CHECK_SDC]]
+set_propagated_clock [all_clocks]
+
+# Show the register that each clock's port budgets count from.
+set effective_sdc "[file rootname $report_path].sdc"
+write_sdc -no_timestamp -digits 6 $effective_sdc
+set budget_lines 0
+set references {}
+set sdc_file [open $effective_sdc]
+while {[gets $sdc_file line] >= 0} {
+  if {![regexp {^set_(input|output)_delay } $line]} continue
+  incr budget_lines
+  if {[regexp {get_clocks \{([^\}]+)\}.*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    dict set references $clock $pin 1
+  }
+}
+close $sdc_file
+if {$budget_lines == 0} {
+  check_abort "no port budgets in the constraints as read ($effective_sdc)"
+}
+foreach clock [lsort [dict keys $references]] {
+  foreach pin [dict keys [dict get $references $clock]] {
+    set late [get_property [get_pins $pin] arrival_max_rise]
+    set early [get_property [get_pins $pin] arrival_min_rise]
+    check_info [format "port budgets of %s count from %s, arrival %.1f ps (mean of early and late)" \
+      $clock $pin [expr {($late + $early) / 2}]]
+  }
 }
 
 # Every driver with loads must be annotated, and no net only in part.
