@@ -567,7 +567,10 @@ def routed_check(layout, plan, tolerance, report):
         nets = [net for net in sorted(layout.instance_nets[instance])
                 if any(slice_row[name] == entry["row"] for name in crossing.get(net, {}))]
         if not nets:
-            missing.append((entry, f"neither net of {instance} has {RUN_LAYER} over the {entry['row']} row"))
+            elsewhere = [f"{net} at x {x_list(sorted(set(layout.run_segments[net])), unit)}"
+                         for net in sorted(layout.instance_nets[instance]) if layout.run_segments.get(net)]
+            where = f", {RUN_LAYER} off the slices: {'; '.join(elsewhere)}" if elsewhere else ""
+            missing.append((entry, f"neither net of {instance} has {RUN_LAYER} over the {entry['row']} row{where}"))
             continue
         if len(nets) > 1:
             missing.append((entry, f"both nets of {instance} cross the {entry['row']} row"))
