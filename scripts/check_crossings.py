@@ -669,7 +669,14 @@ def guide_check(layout, plan, guides, tolerance, report):
         nets = [net for net in sorted(layout.instance_nets[instance])
                 if any(slice_row[name] == entry["row"] for name in crossing.get(net, {}))]
         if len(nets) != 1:
-            missing.append((entry, f"{len(nets)} nets of {instance} have {RUN_LAYER} guides over the {entry['row']} row"))
+            elsewhere = []
+            for net in sorted(layout.instance_nets[instance]):
+                spans = sorted({f"{um(box[1], unit):.2f}-{um(box[2], unit):.2f}" for box in guides.get(net, [])
+                                if box[0] == RUN_LAYER})
+                if spans:
+                    elsewhere.append(f"{net} at x {' '.join(spans[:4])}{' ...' if len(spans) > 4 else ''}")
+            where = f", {RUN_LAYER} guides off the slices: {'; '.join(elsewhere)}" if elsewhere and not nets else ""
+            missing.append((entry, f"{len(nets)} nets of {instance} have {RUN_LAYER} guides over the {entry['row']} row{where}"))
             continue
         entry["net"] = nets[0]
         planned[(nets[0], entry["row"])] = entry

@@ -251,13 +251,13 @@ top-check-crossings:
 	$(call check_verdict,$(CHECKS)/tsc_top/crossings.log)
 
 # The guide file holds no connectivity, so the check also reads a DEF
-# written from the global-routed database.
+# written from the database that the same global route left beside it.
 top-check-crossings-grt:
 	@mkdir -p $(CHECKS)/tsc_top
 	@echo "checks: connectivity of the global-routed top"
-	@WRITE_ODB=$(TOP_BUILD)/grt.odb WRITE_DEF=$(CHECKS)/tsc_top/grt.def WRITE_VERILOG=$(CHECKS)/tsc_top/grt.v \
+	@WRITE_ODB=$(TOP_RESULTS)/5_1_grt.odb WRITE_DEF=$(CHECKS)/tsc_top/grt.def WRITE_VERILOG=$(CHECKS)/tsc_top/grt.v \
 	  $(CROSSING_VIEW_PNR) $(PROJECT_DIR)/flow/common/write_views.tcl > $(CHECKS)/tsc_top/grt_def.log 2>&1 \
-	  || { tail -5 $(CHECKS)/tsc_top/grt_def.log; echo "checks: FAIL, $(TOP_BUILD)/grt.odb could not be written as DEF"; exit 1; }
+	  || { tail -5 $(CHECKS)/tsc_top/grt_def.log; echo "checks: FAIL, $(TOP_RESULTS)/5_1_grt.odb could not be written as DEF"; exit 1; }
 	$(call run_check,$(CHECKS)/tsc_top/crossings_grt.log,$(call crossings_settings,grt,$(CHECKS)/tsc_top/grt.def,$(SLICE_VIEWS)/tsc_slice.lef,$(TOP_CROSSING_PLAN),$(CHECKS)/tsc_top/crossings_grt.txt,$(TOP_RESULTS)/route.guide),check_crossings.py)
 	$(call check_verdict,$(CHECKS)/tsc_top/crossings_grt.log)
 
