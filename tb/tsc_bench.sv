@@ -119,6 +119,17 @@ package tsc_bench_pkg;
     int resets_seen;
     longint handshake_change_ps;
 
+    // first accesses after the last release
+    longint release_cycle;
+    int releases;
+    logic [3:0] release_lanes;
+    logic [79:0] release_op [4];
+    longint first_accept [4];
+    int first_latency [4];
+    bit release_l1_offered;
+    bit release_l1_taken;
+    longint first_l1_request;
+
     // the previous cycle's outputs, for the sender rules
     logic [3:0] last_rsp_valid;
     logic [3:0] last_rsp_taken;
@@ -160,6 +171,8 @@ package tsc_bench_pkg;
     int gen_pool [$];
     int gen_budget [IDS];
     int gen_target [IDS];
+    bit gen_pop_only;
+    bit gen_lane_slices;
 
     // one ray's ops, answers and L1 requests are printed when it is traced
     int trace_ray;
@@ -209,6 +222,19 @@ package tsc_bench_pkg;
       l1_ready_seen = 0;
       resets_seen = 0;
       handshake_change_ps = -1;
+      release_cycle = -1;
+      releases = 0;
+      release_lanes = '0;
+      release_l1_offered = 0;
+      release_l1_taken = 0;
+      first_l1_request = -1;
+      for (int lane = 0; lane < 4; lane++) begin
+        release_op[lane] = '0;
+        first_accept[lane] = -1;
+        first_latency[lane] = -1;
+      end
+      gen_pop_only = 0;
+      gen_lane_slices = 0;
       last_rsp_valid = '0;
       last_rsp_taken = '0;
       last_req_valid = 0;
@@ -317,6 +343,7 @@ package tsc_bench_pkg;
       int local_ray;
       if (gen_pool.size() > 0) return gen_pool[random.range(0, gen_pool.size() - 1)];
       local_ray = 4 * random.range(0, gen_locals - 1) + lane;
+      if (gen_lane_slices) return ray_of((lane + 4 * random.range(0, 1)) % NUM_SLICES, local_ray);
       return ray_of(random.range(0, NUM_SLICES - 1), local_ray);
     endfunction
 
@@ -325,6 +352,7 @@ package tsc_bench_pkg;
       int push_percent;
       logic [2:0] opcode;
       id = pick_ray(lane);
+      if (gen_pop_only) return op_pop(id);
       if (random.chance(gen_wrong_percent)) begin
         opcode = 3'(random.range(0, 7));
         if (opcode == OP_CONFIG) opcode = OP_POP;
@@ -413,6 +441,7 @@ package tsc_bench_pkg;
                  model.bit_offset[id], model.dropped ? ", dropped" : "");
       count_accepted++;
       count_accepted_lane[lane]++;
+      if (release_cycle >= 0 && first_accept[lane] < 0) first_accept[lane] = cycle;
       if (record_lanes[lane]) begin
         record.cycle = cycle;
         record.spill = model.spill;
@@ -471,6 +500,7 @@ package tsc_bench_pkg;
         fail($sformatf("lane %0d answer %s, expected %s for %s accepted at cycle %0d", lane,
                        answer_text(answer), answer_text(item.answer), op_text(item.op), item.accepted));
       latency = int'(rsp_first_seen[lane] - item.accepted);
+      if (item.accepted == first_accept[lane] && first_latency[lane] < 0) first_latency[lane] = latency;
       if (latency_on && answer.status != STATUS_CONFIG) begin
         latency_count++;
         if (latency > latency_worst) latency_worst = latency;
@@ -487,6 +517,7 @@ package tsc_bench_pkg;
       int group;
       int found;
       count_l1_requests++;
+      if (release_cycle >= 0 && first_l1_request < 0) first_l1_request = cycle;
       if ($isunknown({write, address, tag, data})) begin
         fail("L1 request has unknown bits");
         return;
@@ -563,6 +594,13 @@ package tsc_bench_pkg;
         ready_due = cycle + 2;
         ready_seen = '0;
         l1_ready_seen = 0;
+        release_cycle = cycle;
+        releases++;
+        first_l1_request = -1;
+        for (int lane = 0; lane < 4; lane++) begin
+          first_accept[lane] = -1;
+          first_latency[lane] = -1;
+        end
       end
       if (cycle == ready_due - 1 || cycle == ready_due) begin
         ready_seen |= pin_op_ready;
@@ -657,6 +695,14 @@ package tsc_bench_pkg;
       if (drive_rsp_valid && pin_l1_rsp_ready) begin
         l1.answered(cycle);
         any_transfer = 1;
+      end
+
+      // what each port offered in the first cycle after release
+      if (cycle == release_cycle + 1) begin
+        release_lanes = drive_op_valid;
+        for (int lane = 0; lane < 4; lane++) release_op[lane] = lane_op[lane];
+        release_l1_offered = drive_rsp_valid;
+        release_l1_taken = drive_rsp_valid && pin_l1_rsp_ready;
       end
 
       last_rsp_valid = pin_rsp_valid;

@@ -14,6 +14,8 @@ module tsc_tb;
   real bus_period_ns = 1.25;
   longint period_ps = 1111;
   longint clock_start_ps = 0;
+  longint bus_period_ps = 1250;
+  longint bus_start_ps = 0;
   logic clk = 1'b0;
   logic bus_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -115,6 +117,39 @@ module tsc_tb;
   logic [287:0] bus_stage1 = '0;
   logic [287:0] bus_stage2 = '0;
 
+  // Exact bus checking: bus_in word 0 carries its bus cycle, and bus_out
+  // must follow the reference in every cycle, reset included.
+  bit bus_exact = 0;
+  longint bus_check_from = STARTUP_CYCLES;
+  bit bus_refused [longint];
+  bit bus_ran = 0;
+  int bus_cleared_run = 0;
+  int bus_cleared_last = 0;
+  int bus_zero_run = 0;
+  int bus_zero_last = 0;
+  longint bus_first_tag = -1;
+  longint bus_first_due = -1;
+  int bus_releases = 0;
+  int bus_first_checked = 0;
+
+  // Requests to the reset probes, which a separate build binds into this
+  // bench to reach inside the block. sync_hold holds synchronizer outputs
+  // low over one more clock edge than the pin gives, bit NUM_SLICES for the
+  // top's, as synchronizers that resolve one pin edge one cycle apart.
+  // sync_model_hold does the same to the bench's own view of the top's.
+  bit probes_bound = 0;
+  logic [NUM_SLICES:0] sync_hold = '0;
+  logic sync_model_hold = 1'b0;
+  logic bus_sync_hold = 1'b0;
+  bit bus_sync_stuck = 0;
+  logic [NUM_SLICES-1:0] bad_ready = '0;
+
+  // what the probes saw at the slice boundary
+  bit boundary_watch = 0;
+  longint top_release_cycle = -1;
+  longint slice_release_cycle [NUM_SLICES];
+  longint slice_first_op [NUM_SLICES];
+
   // clocks
 
   initial begin
@@ -132,6 +167,7 @@ module tsc_tb;
   initial begin
     int start;
     if (!$value$plusargs("seed=%d", start)) start = 1;
+    bus_start_ps = 137 + 83 * longint'(start % 7);
     #(0.137 + 0.083 * real'(start % 7));
     forever begin
       bus_clk = 1'b1;
@@ -143,7 +179,7 @@ module tsc_tb;
 
   always @(posedge clk) begin
     sync_prev = sync_now;
-    sync_now = sync_first;
+    sync_now = sync_first & !sync_model_hold;
     sync_first = rst_n;
     if (!sync_first) begin
       sync_low_cycles++;
@@ -194,17 +230,47 @@ module tsc_tb;
     bus_sync_first = bus_rst_n;
     bus_stage2 = registers_run ? bus_stage1 : '0;
     bus_stage1 = registers_run ? bus_in : '0;
+
+    // words taken while the pipeline clears, and the first one after release
+    if (!registers_run) begin
+      if (bus_exact) bus_refused[longint'(bus_in[31:0])] = 1;
+      bus_cleared_run++;
+    end else if (!bus_ran) begin
+      bus_cleared_last = bus_cleared_run;
+      bus_cleared_run = 0;
+      bus_first_tag = longint'(bus_in[31:0]);
+      bus_first_due = bus_cycle + 2;
+      bus_releases++;
+    end
+    bus_ran = registers_run;
   end
 
   always @(negedge bus_clk) begin
     bus_cycle++;
-    if (bus_cycle > STARTUP_CYCLES && bench != null) begin
-      if (bus_out !== bus_stage2 && !(bus_out === '0 && !bus_sync_now))
+    if (bus_cycle > bus_check_from && bench != null) begin
+      if (bus_out !== bus_stage2 && !(bus_out === '0 && !bus_sync_now && !bus_exact))
         bench.fail($sformatf("bus_out %h, expected %h (bus cycle %0d)", bus_out, bus_stage2, bus_cycle));
+      if (bus_exact && bus_out !== '0 && bus_refused.exists(longint'(bus_out[31:0])))
+        bench.fail($sformatf("bus cycle %0d: bus_out carries the bus_in of bus cycle %0d, taken while the bus was in reset",
+                             bus_cycle, bus_out[31:0]));
+      if (bus_exact && bus_cycle == bus_first_due) begin
+        if (bus_out[31:0] !== 32'(bus_first_tag))
+          bench.fail($sformatf("bus cycle %0d: the first bus_in after release (bus cycle %0d) is not at bus_out, which carries %h",
+                               bus_cycle, bus_first_tag, bus_out[31:0]));
+        else
+          bus_first_checked++;
+      end
       bus_checked++;
+    end
+    if (bus_out === '0) begin
+      bus_zero_run++;
+    end else begin
+      if (bus_zero_run > 0) bus_zero_last = bus_zero_run;
+      bus_zero_run = 0;
     end
     if (bus_random != null)
       for (int i = 0; i < 9; i++) bus_in[32*i+:32] = bus_random.bits32();
+    if (bus_exact) bus_in[31:0] = 32'(bus_cycle + 1);
   end
 
   // test helpers
@@ -343,6 +409,7 @@ module tsc_tb;
 
   // tests
   `include "tsc_tb_tests.svh"
+  `include "tsc_tb_reset_tests.svh"
 
   // watchdog
   initial begin
@@ -369,11 +436,15 @@ module tsc_tb;
     // power-up cold reset of both domains
     bench.reset_cold = 1;
     l1.in_reset = 1;
-    #(period_ns * 40.0 + 0.3);
-    bus_rst_n = 1'b1;
-    #(period_ns * 2.0);
-    rst_n = 1'b1;
-    l1.in_reset = 0;
+    if (test_name == "reset_pair_core" || test_name == "reset_pair_bus") begin
+      powerup_pair(test_name == "reset_pair_bus");
+    end else begin
+      #(period_ns * 40.0 + 0.3);
+      bus_rst_n = 1'b1;
+      #(period_ns * 2.0);
+      rst_n = 1'b1;
+      l1.in_reset = 0;
+    end
     wait_cycles(6);
 
     case (test_name)
@@ -391,6 +462,10 @@ module tsc_tb;
       "codec": test_codec();
       "reset_length": test_reset_length();
       "l1_withdraw": test_l1_withdraw();
+      "reset_bus_edges": test_reset_bus_edges();
+      "reset_pair_core": test_reset_pair(0);
+      "reset_pair_bus": test_reset_pair(1);
+      "reset_skew": test_reset_skew();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

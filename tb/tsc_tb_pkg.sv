@@ -10,6 +10,9 @@ package tsc_tb_pkg;
   localparam int RESET_WARM_MAX_CYCLES = 30;
   localparam int RESET_COLD_MIN_CYCLES = 33;
 
+  // bus reset length at the bus_rst_n pin, in bus_clk cycles
+  localparam int RESET_BUS_MIN_CYCLES = 4;
+
   // answer as it leaves a response lane
   typedef struct packed {
     logic [1:0] status;
