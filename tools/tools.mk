@@ -23,6 +23,10 @@ sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
 # the same on at most N threads: $(call sim_run_threads,FILE_LIST,TOP,SEED,THREADS)
 sim_run_threads = $(call sim_run,$(1),$(2),$(3)) --threads $(4)
 
+# one run with every instance of a module in two states from random values:
+# $(call sim_run_random_start,FILE_LIST,TOP,SEED,STATE_SEED,MODULE)
+sim_run_random_start = $(call sim_run,$(1),$(2),$(3)) --two-state=random:$(4) --two-state-module $(5)
+
 # equivalence: eqcheck, against a reference that gatesyn writes from the RTL
 EQUIV_EXE := eqcheck
 EQUIV = $(TOOLS_DIR)/equiv.sh
