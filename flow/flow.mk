@@ -278,7 +278,8 @@ $(SLICE_VIEWS)/tsc_slice_views.sdc: $(SLICE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(SLICE_VIEWS)/tsc_slice.lef: $(SLICE_FINAL)/tsc_slice.def $(SLICE_VIEWS)/tsc_slice_views.sdc $(COMMON)/write_timing_views.tcl
+$(SLICE_VIEWS)/tsc_slice.lef: $(SLICE_FINAL)/tsc_slice.def $(SLICE_VIEWS)/tsc_slice_views.sdc $(COMMON)/write_timing_views.tcl \
+    $(COMMON)/clock_tree_paths.tcl
 	$(call write_view,slow,$(SLICE_FINAL)/tsc_slice.odb,$(SLICE_VIEWS),$(SLICE_FINAL)/tsc_slice.spef,$@)
 	$(call write_view,fast,$(SLICE_FINAL)/tsc_slice.odb,$(SLICE_VIEWS),$(SLICE_FINAL)/tsc_slice.spef,)
 	$(call write_view,typical,$(SLICE_FINAL)/tsc_slice.odb,$(SLICE_VIEWS),$(SLICE_FINAL)/tsc_slice.spef,)
@@ -292,7 +293,7 @@ $(SLICE_EARLY_VIEWS)/tsc_slice_views.sdc: $(SLICE_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 $(SLICE_EARLY_VIEWS)/tsc_slice.lef: $(SLICE_BUILD)/cts.odb $(SLICE_EARLY_VIEWS)/tsc_slice_views.sdc \
-    $(COMMON)/write_timing_views.tcl
+    $(COMMON)/write_timing_views.tcl $(COMMON)/clock_tree_paths.tcl
 	$(call write_view,slow,$(SLICE_BUILD)/cts.odb,$(SLICE_EARLY_VIEWS),placement,$@)
 	$(call write_view,fast,$(SLICE_BUILD)/cts.odb,$(SLICE_EARLY_VIEWS),placement,)
 

@@ -97,7 +97,7 @@ $(H_SLICE)/tsc_slice.gds: $(SLICE_SIGNED_GDS)
 # the views step never starts the flow.
 W_SLICE_VIEWS := $(W_SLICE)/views
 
-$(W_SLICE)/views.done: $(SLICE_LAYOUT) $(SLICE_FINAL)/tsc_slice.spef $(SLICE_SDC) $(COMMON)/write_timing_views.tcl
+$(W_SLICE)/views.done: $(SLICE_LAYOUT) $(SLICE_FINAL)/tsc_slice.spef $(SLICE_SDC) $(COMMON)/write_timing_views.tcl $(COMMON)/clock_tree_paths.tcl
 	@mkdir -p $(W_SLICE_VIEWS)
 	rm -f $(W_SLICE_VIEWS)/tsc_slice.lef
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o $(SLICE_FINAL)/tsc_slice.def \

@@ -37,6 +37,9 @@ report_worst_slack -min -digits 1
 # write the Liberty view
 set design [current_design]
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $design $::env(VIEW_LIB_OUT)
+if {$::env(VIEW_TREE)} {
+  source [file join [file dirname [info script]] clock_tree_paths.tcl]
+}
 puts "views: wrote $::env(VIEW_LIB_OUT)"
 
 # write the abstract once, with the first corner
