@@ -43,3 +43,14 @@ puts "route: [llength $trunk_nets] clock trunk nets held to $::env(CLOCK_TRUNK_L
 # utilization limit can spare. A margin just under zero also stops the
 # padding of ends that meet hold narrowly.
 set ::env(HOLD_SLACK_MARGIN) $::env(ROUTE_HOLD_SLACK_MARGIN)
+
+# Count every free track of the layers whose capacity the routing
+# obstructions already set. The floorplan's adjustment of a quarter turned a
+# gcell with one open track into one with none, and the global router then
+# led a third of the planned runs round through the channels.
+if {[info exists ::env(ROUTE_EXACT_LAYERS)]} {
+  foreach layer $::env(ROUTE_EXACT_LAYERS) {
+    set_global_routing_layer_adjustment $layer 0
+  }
+  puts "route: no capacity adjustment on $::env(ROUTE_EXACT_LAYERS)"
+}

@@ -105,7 +105,9 @@ foreach inst [$clock_balance::block getInsts] {
 }
 
 # The slices' registers are clocked at the pin arrival plus the slice's own
-# insertion delay, which its Liberty view gives as the clock tree path.
+# insertion delay, which its Liberty view gives as the clock tree path: the
+# latest register arrival with the sign-off derates, some 8 ps after the
+# slice's mean.
 proc slice_register_arrival {corner liberty} {
   upvar slice_pins slice_pins
   set total 0.0
@@ -212,7 +214,9 @@ foreach port {scan_en test_mode} {
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $output
   set box [$bterm getBBox]
-  $inst setLocation [$box xMin] [expr {[[$clock_balance::block getCoreArea] yMin]}]
+  set core [$clock_balance::block getCoreArea]
+  $inst setLocation [expr {max([$core xMin], min([$box xMin], [$core xMax] - [[$inst getMaster] getWidth]))}] \
+    [expr {max([$core yMin], min([$box yMin], [$core yMax] - [[$inst getMaster] getHeight]))}]
   $inst setPlacementStatus PLACED
   puts "balance: $port buffered at its pin for [llength $loads] loads"
 }

@@ -42,6 +42,10 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 # placement needs too
 export M9_STRAPS = 1.6 1.0 10.8 5.4
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
+# the plan of the runs over the slices, and the M7 obstructions that hold
+# every other wire off the slices
+export CROSSING_PLAN = $(TOP_BUILD)/crossing_plan.txt
+export POST_PDN_TCL = $(TOP_DIR)/crossings.tcl
 
 # Slice numbers by column and row: the south row west to east, then the
 # north row east to west.
@@ -65,8 +69,8 @@ SCAN_CHAINS := $(shell awk -F'[ =;]+' '/localparam int [A-Z_]*SCAN_CHAINS =/ { n
   printf "clk:%d-%d bus_clk:%d-%d", s, s + c - 1, s + c, s + c + b - 1 }' $(PROJECT_DIR)/rtl/tsc_pkg.sv)
 export SCAN_CHAINS
 export SCAN_MAX_LENGTH = 500
-# The top's scan ports are on the south edge, so its chains start and end
-# there.
+# The top's scan ports enter the spine from its west and east ends; each
+# chain starts and ends at the south side of its strip.
 export SCAN_PORT_EDGE = south
 
 # placement

@@ -42,6 +42,9 @@ export SLEW_MARGIN = 15
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/route_prepare.tcl
+# M7 over the slices is open only on the planned tracks, which the routing
+# obstructions leave, so its capacity needs no further margin.
+export ROUTE_EXACT_LAYERS = M7
 export ROUTE_HOLD_SLACK_MARGIN = -0.1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
