@@ -90,63 +90,94 @@ global_route -start_incremental
 # loads, so that each driver has half the load. The copy stands beside the
 # driver: placed at its loads' centre, its input lengthened the net above,
 # whose far end then read 70 ps.
-set split_nets {}
-dict for {name slew} $slow_drivers {
-  set driver [$block findInst $name]
-  set input [[$driver findITerm A] getNet]
-  set output [[$driver findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
-  }
-  if {$input eq "NULL"} continue
+proc mend_clock_drivers {slow_drivers {round ""} {mode split}} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set split_nets {}
+  dict for {name slew} $slow_drivers {
+    set driver [$block findInst $name]
+    set input [[$driver findITerm A] getNet]
+    set output [[$driver findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
+    }
+    if {$input eq "NULL"} continue
 
-  # A net with one load gets a repeater halfway along it instead, unless it
-  # is part of the hand-built trunk.
-  if {[llength $loads] == 1} {
-    if {[$output isDoNotTouch]} {
-      puts [format "eco: %s is a trunk net, left with an edge of %.1f ps" $name $slew]
+    # A net with one load gets a repeater halfway along it instead, unless it
+    # is part of the hand-built trunk.
+    if {[llength $loads] == 1} {
+      if {[$output isDoNotTouch]} {
+        puts [format "eco: %s is a trunk net, left with an edge of %.1f ps" $name $slew]
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      lassign [[[lindex $loads 0 1] getInst] getLocation] load_x load_y
+      set middle [list [expr {($driver_x + $load_x) / 2.0 / $micron}] [expr {($driver_y + $load_y) / 2.0 / $micron}]]
+      insert_buffer -buffer_cell $::env(ECO_CLOCK_REPEATER) -net [get_nets [$output getName]] \
+        -location $middle -buffer_name ${name}_repeater$round -net_name clock_net_${name}_repeater$round
+      foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match ${name}_repeater* [$inst getName]]} { lappend split_nets [[$inst findITerm Y] getNet] }
+      }
+      puts [format "eco: %s gets a repeater for an edge of %.1f ps" $name $slew]
       continue
     }
-    lassign [$driver getLocation] driver_x driver_y
-    lassign [[[lindex $loads 0 1] getInst] getLocation] load_x load_y
-    set middle [list [expr {($driver_x + $load_x) / 2.0 / $micron}] [expr {($driver_y + $load_y) / 2.0 / $micron}]]
-    insert_buffer -buffer_cell $::env(ECO_CLOCK_REPEATER) -net [get_nets [$output getName]] \
-      -location $middle -buffer_name ${name}_repeater -net_name clock_net_${name}_repeater
-    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {[string match ${name}_repeater* [$inst getName]]} { lappend split_nets [[$inst findITerm Y] getNet] }
+    # A net with two loads, or any net in the second round, gets a repeater
+    # halfway to each load that lies more than 20 um away. Split, each copy
+    # of a two-load net kept the whole wire to its one load, and the copy of
+    # a 44.8 ps driver came out at 64.3 ps.
+    if {[llength $loads] == 2 || $mode eq "repeat"} {
+      lassign [$driver getLocation] driver_x driver_y
+      set index 0
+      foreach item $loads {
+        set iterm [lindex $item 1]
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        if {abs($load_x - $driver_x) + abs($load_y - $driver_y) < 20 * $micron} continue
+        set middle [list [expr {($driver_x + $load_x) / 2.0 / $micron}] [expr {($driver_y + $load_y) / 2.0 / $micron}]]
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        insert_buffer -buffer_cell $::env(ECO_CLOCK_REPEATER) -load_pins [get_pins $pin] \
+          -location $middle -buffer_name ${name}_repeater${round}_$index -net_name clock_net_${name}_repeater${round}_$index
+        incr index
+      }
+      foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match ${name}_repeater* [$inst getName]]} { lappend split_nets [[$inst findITerm Y] getNet] }
+      }
+      puts [format "eco: %s gets %d repeaters for an edge of %.1f ps" $name $index $slew]
+      continue
     }
-    puts [format "eco: %s gets a repeater for an edge of %.1f ps" $name $slew]
-    continue
+
+    set loads [lsort -integer -index 0 $loads]
+    set east [lrange $loads [expr {[llength $loads] / 2}] end]
+    set copy [odb::dbInst_create $block [$driver getMaster] "${name}_split$round"]
+    set net [odb::dbNet_create $block "clock_net_${name}_split$round"]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $net
+    foreach item $east {
+      set iterm [lindex $item 1]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+    puts [format "eco: %s split for an edge of %.1f ps, %d of %d loads to %s" $name $slew [llength $east] [llength $loads] [$copy getName]]
+    lappend split_nets $net
   }
-  set loads [lsort -integer -index 0 $loads]
-  set east [lrange $loads [expr {[llength $loads] / 2}] end]
-  set copy [odb::dbInst_create $block [$driver getMaster] "${name}_split"]
-  set net [odb::dbNet_create $block "clock_net_${name}_split"]
-  $net setSigType CLOCK
-  [$copy findITerm A] connect $input
-  [$copy findITerm Y] connect $net
-  foreach item $east {
-    set iterm [lindex $item 1]
-    $iterm disconnect
-    $iterm connect $net
+
+  # hold each new net that feeds only buffers to the trunk layers
+  foreach net $split_nets {
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set trunk 0 }
+    }
+    if {$trunk} { hold_net_layers [get_nets [$net getName]] $::env(ECO_TRUNK_LAYERS) }
   }
-  $copy setLocation {*}[$driver getLocation]
-  $copy setPlacementStatus PLACED
-  puts [format "eco: %s split for an edge of %.1f ps, %d of %d loads to %s" $name $slew [llength $east] [llength $loads] [$copy getName]]
-  lappend split_nets $net
 }
 
-# hold each new net that feeds only buffers to the trunk layers
 source $::env(NET_LAYERS_TCL)
-foreach net $split_nets {
-  set trunk 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set trunk 0 }
-  }
-  if {$trunk} { hold_net_layers [get_nets [$net getName]] $::env(ECO_TRUNK_LAYERS) }
-}
+mend_clock_drivers $slow_drivers
 
 # repair slew with its margin, setup where it misses, and hold to its
 # margin, then place
@@ -157,33 +188,57 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
 
-# take the wires off every net of a cell that is new, moved or resized
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+# Take the wires off every net of a cell that is new, moved or resized
+# since the snapshot, route those nets again, mend the last violations, and
+# fill the rows again.
+proc route_again {before} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
   }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  puts "eco: [dict size $touched] nets routed again"
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set ::env(REPORTS_DIR) $::env(ECO_REPORTS)
+  detailed_route -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -verbose 1
+  source $::env(ECO_ROUTE_FINISH)
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+  check_antennas
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-puts "eco: [dict size $touched] nets routed again"
+route_again $before
+set slow_drivers [eco_slack "after repair"]
 
-# route the changed nets, mend the last violations, and fill the rows again
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set ::env(REPORTS_DIR) $::env(ECO_REPORTS)
-detailed_route -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -verbose 1
-source $::env(ECO_ROUTE_FINISH)
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-check_antennas
-eco_slack "after repair"
+# Mend once more what the routed wires of the first round left: clock
+# drivers over the limit get repeaters toward their far loads, which leaves
+# the net above them as it was, and hold is repaired where an end fell below
+# zero. In one layout the split clock nets, once routed, moved a register
+# pair of the reorder queue from +10 ps to -0.3 ps, and in another a split
+# copy's load took its feeding net to 40.1 ps. Sized up instead, that net's
+# driver took the net above it to 42.5 ps, and split again to 45.9 ps.
+if {[worst_slack -min] < 0 || [dict size $slow_drivers]} {
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
+  global_route -start_incremental
+  mend_clock_drivers $slow_drivers _2 repeat
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}$::env(ECO_HOLD_ARGS)
+  detailed_placement
+  check_placement -verbose
+  route_again $before
+  eco_slack "after the second round"
+}
 
 write_db $::env(ECO_OUT)
 puts "eco: wrote $::env(ECO_OUT)"
