@@ -62,28 +62,28 @@ path must have, its hold included.
      - ``shift`` max, min
    * - op lanes
      - ``op<n>_valid``, ``op<n>_ready``, ``op<n>_data[79:0]``
-     - south, x 178 to 328 um
+     - south, x 7 to 468 um
      - M7
      - ``clk``
      - 445, 0
      - 2,500, 0
    * - response lanes
      - ``rsp<n>_valid``, ``rsp<n>_ready``, ``rsp<n>_data[39:0]``
-     - south, x 197 to 339 um
+     - south, x 83 to 512 um
      - M7
      - ``clk``
      - 445, 0
      - 2,500, 0
    * - L1 request
      - ``l1_req_*``
-     - north, x 133 to 328 um
+     - north, x 7 to 404 um
      - M7
      - ``clk``
      - 555, 0
      - 2,500, 0
    * - L1 answer
      - ``l1_rsp_*``
-     - north, x 188 to 383 um
+     - north, x 116 to 512 um
      - M7
      - ``clk``
      - 555, 0
@@ -104,8 +104,8 @@ path must have, its hold included.
      - 2,500, 0
    * - core clock and reset
      - ``clk``, ``rst_n``
-     - south, x 259 um
-     - M7
+     - ``clk`` south, x 259.5 um, on M7; ``rst_n`` west, y 136 um, on M6
+     - M7, M6
      - ``clk``
      - ``rst_n`` asynchronous; the block bounds its wire to the
        synchronizers at 555
@@ -119,22 +119,22 @@ path must have, its hold included.
      - the same
    * - test controls
      - ``scan_en``, ``test_mode``
-     - south, x 260 um
-     - M7
+     - west, y 136 to 137 um
+     - M6
      - ``clk``
      - held at 0
      - held at 1
    * - scan chains
      - ``scan_in[87:0]``, ``scan_out[87:0]``
-     - south, x 12 to 510 um
-     - M5
+     - west and east, y 106 to 153 um
+     - M6
      - ``clk``
      - 555, 0
      - 2,500, 0
    * - scan chains
      - ``scan_in[89:88]``, ``scan_out[89:88]``
-     - south
-     - M5
+     - west (88) and east (89), y 135 to 136 um
+     - M6
      - ``bus_clk``
      - 555, 0
      - 2,500, 0

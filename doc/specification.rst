@@ -71,7 +71,8 @@ register, so they switch only on a clock edge and their path to the port is
 timed. A slice has its own synchronizer for ``rst_n``. The top and a slice
 can therefore leave reset one cycle apart. This is safe because each side's
 valid and ready are 0 while that side is in reset, so no transfer crosses
-the boundary until both are out of it.
+the boundary until both are out of it; ``test=reset_skew`` simulates it
+(section "Reset runs").
 
 Operations
 ----------
@@ -462,18 +463,107 @@ gates and of the spill merge, so the spine is fuller than planned, and
 global routing keeps 4 to 17 gcell edges over the adjusted capacity, each
 with free tracks.
 
-Op and response ports are on the south edge, on M7 with the handshakes
-and ray IDs in the middle, the L1 port on the north edge on M7, the bus on
-M4 at the west and east ends of the spine, and the scan ports on M5 on the
-south edge under the strip that each chain serves. Each op and response
-port has a driver under its pin and a landing buffer at the spine's edge
-straight above it, so that its wire crosses the slice at the pin's own x.
-The M7 pins of the south and north edges keep clear of the M9 straps,
-under which the joins to the slices close M7 tracks. The grid rises from
-the M1 and M2 rails on wide M3 pairs every 5.4 um to M8 pairs every 12.7 um
-in the edge channels and along the spine, and M9 pairs every 10.8 um cross
-the die and join every M6 supply strap of the slices that they cross
-through stacks of three columns of four cuts.
+The op and response ports are on the south edge and the L1 port on the
+north edge, all on M7, and the bus on M4 at the west and east ends of the
+spine. The core clock stands alone in the middle of the south edge, in the
+channel between the two middle slices, where its trunk runs to the spine.
+The resets, ``scan_en``, ``test_mode`` and the scan ports enter the spine
+from its west and east ends on M6, beside the bus, so none of their wires
+crosses a row of slices. Each slice's chains enter on the side of its
+column, and the top's own chains on the side of their strip of the spine.
+
+The grid rises from the M1 and M2 rails on wide M3 pairs every 5.4 um to M8
+pairs every 12.7 um in the edge channels and along the spine, and M9 pairs
+every 10.8 um cross the die and join every M6 supply strap of the slices
+that they cross through stacks of three columns of four cuts.
+
+Wires over the slices
+~~~~~~~~~~~~~~~~~~~~~
+
+Over a slice the top has M7 alone, and no cell can stand there, so a wire
+that crosses a row of slices runs about 82 um (about 1 kohm) without a
+repeater. The edge at its far end follows its distance to the next M7 wire:
+in the first routed top it was up to 76 ps with a long wire on the next
+track on both sides, and at most 38.5 ps with nothing within 0.2 um. Every
+wire that crosses a row is therefore planned here, and no other wire
+crosses one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Planned runs
+     - Free M7 tracks
+     - One run in
+     - Nearest neighbour, least and median (R14)
+   * - south
+     - 456: each lane's op bits but the ten reserved, its valid and ready,
+       and its 40 response bits with valid and ready; lane 0 above the
+       westmost slice, lane 3 above the eastmost
+     - 5,808
+     - 12.7 tracks
+     - 0.768 and 0.832 um
+   * - north
+     - 564: the low halves of both L1 data buses above the west half, the
+       handshakes, tags and address in the middle, the high halves to the
+       east
+     - 5,808
+     - 10.3 tracks
+     - 0.640 and 0.640 um
+
+The free tracks are the M7 tracks over the slices, 0.5 um in from each
+slice's side and 0.6 um clear of each M9 strap's centre, where the joins
+to the slices' supply pins stand. The pin placement spreads each row's pins
+evenly over them and writes the plan, one line a run: the port, its row,
+its track and the distance to its nearest planned neighbour.
+
+Each run goes from a driver under its pin to a load at the spine's edge
+straight above it. For an input the driver is the port's own buffer, a
+``BUFx12f``, and the load a ``BUFx4`` landing buffer; for an output a
+``BUFx12f`` landing buffer drives the run and the port's ``BUFx4`` buffer
+is its load. Both buffers are fixed with the run's pin over the planned
+track, and the buffers and the run are kept from repair. The gathering
+toward the crossbars and the L1 arbiter happens in the spine, where repair
+can place buffers.
+
+Routing obstructions on M7 cover each slice but a window 0.3 um wide
+around each planned track. The detailed router keeps a wire 72 nm from an
+obstruction, as from any wide M7 shape, so only the window's middle track
+is legal, and the global router counts every free M7 track (the capacity
+adjustment of the other layers is not applied to M7). During global
+placement blockages keep every cell out of the south and north edge
+channels, and the cells are placed a second time once the port and landing
+buffers are fixed, so that the logic behind a port stands in the spine and
+not under its pin.
+
+The project's crossing check reads the plan against the global routes and
+the routed layout and fails on an unplanned net with M7 over a slice, a
+planned run off its track or closer to a neighbour than its plan's
+spacing, or a planned port without its run. On the R14 layout it lists no
+unplanned net and every run on its track. The channels between the slices
+carry the clock trunk in the middle one and short wires at the spine's
+edge only.
+
+The longer gathering in the spine leaves these port paths at the slow
+corner on R14, with sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port paths
+     - Worst setup slack (ps)
+   * - op inputs (445 ps budget)
+     - +97.5
+   * - response outputs (445 ps)
+     - +110.4
+   * - ``op*_ready`` outputs
+     - +162.2
+   * - ``rsp*_ready`` inputs
+     - +131.3
+   * - L1 inputs (555 ps)
+     - +108.8
+   * - L1 outputs (555 ps)
+     - +85.1
 
 Clocks, power and layers
 ------------------------
@@ -488,8 +578,11 @@ derates. The trees are built to about 320 ps at the top and 190 ps in a
 slice, 510 ps in all, which reads about 562 ps with the 1.1025 cell derate
 and leaves 33 ps. The skew is split as 40 ps inside a slice and 60 ps
 between the slices and the top. The top balances its own flops against the
-mean arrival at the slices' flops (slice pin arrival plus the slice's own
-insertion), not against the slice pins.
+arrival at the slices' flops (slice pin arrival plus the slice's own
+insertion), not against the slice pins. The slice's insertion is its
+timing view's latest register arrival with the sign-off derates, which lies
+about 8 ps after the slice's mean, so the top's flops stand that much after
+the mean of the slices'.
 
 The static IR drop limit of 3% is split as 2% at the top, fed at its M9
 pins, and 1% in a slice, fed at its M6 pins. The parent holds the top's M9
@@ -551,6 +644,60 @@ in Verilator and ``make slice-bench-sim`` in the four-state simulator.
    * - ``test=backpressure``, ``test=random`` (seeds 1 to 3)
      - random traffic with held readies, resets, width changes and
        disables
+
+Reset runs
+~~~~~~~~~~
+
+Four runs of the top's testbench test the resets at their shortest
+lengths. You run them with ``make bench`` and ``make bench-sim`` among the
+others, and the two paired runs from random register values with ``make
+bench-random-start`` and ``make bench-random-start-sim`` (seeds 1 to 3).
+
+``test=reset_bus_edges`` applies 16 bus resets of 4 ``bus_clk`` cycles in
+mid-traffic. Each pin edge is placed 5 ps before or after a ``bus_clk``
+edge, so the synchronizer takes it at that edge or the next one and the
+reset lasts 3, 4 or 5 synchronized cycles. Word 0 of ``bus_in`` carries its
+bus cycle number, and ``bus_out`` must match the two-stage reference in
+every cycle: 0 from the second edge in reset to the first edge after
+release, no word taken during reset ever forwarded, and the word taken at
+the first edge after release out two cycles later. The core sees no reset.
+
+``test=reset_pair_core`` and ``test=reset_pair_bus`` start with a cold
+reset of 33 cycles and a bus reset of 4 cycles, and then apply 1,250 warm
+resets of 4 ``clk`` cycles, each paired with a 4-cycle bus reset. The bus
+reset ends one ``bus_clk`` cycle after the core reset (core first) or one
+``clk`` cycle before it (bus first). The release edge steps by 61 of 1,250
+one-picosecond alignments each time, so every alignment of ``clk`` to
+``bus_clk`` over their common period is hit once, and the run fails if one
+is missed. At each release a pop waits on every op lane and four spill
+writes wait in the L1. Every lane must take its op in the first cycle after
+release and answer it within 10 cycles, the waiting L1 answer must be taken
+in that first cycle, and the first bus word after release must reach
+``bus_out``. From random register values the cold reset must also clear the
+L1 count and the epoch, or the first spill writes would not go out.
+
+``test=reset_skew`` runs in a build of the testbench that binds in
+``tb/tsc_tb_probes.sv``, which holds chosen synchronizer outputs low for one
+more clock edge, as synchronizers that resolve one pin edge a cycle apart
+would. Over 18 warm resets in mid-traffic it releases each slice one cycle
+late, each slice one cycle early (the top and the other slices late), and
+the top late and early. Pops for the skewed slice wait on every lane. The
+run checks each skew, that neither side of a slice boundary offers a
+handshake while it is in reset, and that the top sends no refill beat or
+acknowledgement to a slice in reset. After each round every op, answer and
+L1 request must match the reference model, and the block must be quiet
+within 3,000 cycles. A slice released late takes its first op two cycles
+after its release, the earliest that the top's request path can deliver
+it.
+
+Each of the four runs was seen to fail on a bad input (``make
+bench-must-fail``): too few alignments, a start state that is not random,
+the bus pipeline's reset held or released a cycle late, the top's
+synchronizer held one cycle longer than the testbench expects, a slice's
+ready forced high in reset, and synchronizers that are not skewed. All pass
+in both simulators on the frozen RTL. Synchronizers entering reset one
+cycle apart are not tested, and the runs were not repeated on netlists or
+at six or seven slices.
 
 Mutants that no test reaches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
