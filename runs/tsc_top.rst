@@ -227,15 +227,68 @@ were not timed. Figures that rest on the placeholder are estimates.
      - 80
      - 0
      - 11,902.4
+   * - R10
+     - seventh, with the slice's views with derated clock tree paths
+     - the crossing plan: pins spread over both rows, fixed drivers and landing buffers, M7 obstructions over the slices, resets and test ports at the spine's ends
+     - +68.0
+     - 0.0
+     - not read
+     - +3.5
+     - 0
+     - 0
+     - not measured
+   * - R11
+     - seventh
+     - windows 0.3 um wide, each buffer's run pin over its track (router left 12 shorts)
+     - +72.4
+     - 0.0
+     - not read
+     - +4.3
+     - 52
+     - 12
+     - not measured
+   * - R12
+     - seventh
+     - no capacity adjustment on M7, planned tracks 0.6 um from the M9 straps
+     - +75.6
+     - 0.0
+     - not read
+     - -0.3
+     - 308
+     - 0
+     - not measured
+   * - R13
+     - seventh
+     - the reset pins' buffers kept, a second hold round after the routed repair
+     - +85.1
+     - 0.0
+     - not read
+     - +4.4
+     - 221
+     - 0
+     - not measured
+   * - R14
+     - seventh
+     - repeaters for two-load clock nets and for the second round's clock drivers
+     - +85.1
+     - 0.0
+     - not read
+     - +6.8
+     - 221
+     - 0
+     - 11,598.3
 
 From R5 on, the figures are the routed repair's, on the open tool's
 extraction, which equals sign-off's (``tsc_top_slew.rst``); overflow is
-that of the global route's first pass. R9 is the layout of the closing
+that of the global route's first pass. R9 is the layout of release 1.0's closing
 run, where sign-off read +48.2 ps of setup at SS and +10.0 ps of hold at
-FF.
+FF. R14 is the layout of release 1.1 (``release_1.1.rst``); sign-off read
++87.5 ps of setup at SS and +6.8 ps of hold at FF on it.
 
 The records *First placement of the top* (runs T1 to T14), *Placement on
 the slice's views* (runs P1 to P3), *Clock tree and routing of the top*
 (runs R1 to R4), *Power grid of the top*, *Signal slew of the top's port
 wires over the slices* and *Global route, hold margin and the scan swap of
-the rebuilt top* (runs R5 to R9) give the causes and the fixes.
+the rebuilt top* (runs R5 to R9) give the causes and the fixes, and
+*Signal slew of the top's port wires over the slices* continues with the
+crossing plan (runs R10 to R14).

@@ -181,3 +181,126 @@ and left far more edges slow.
 The miss stands in ``signoff/pending`` with R9's figure. Setup and hold
 passed on every layout of the table; R9 has +48.2 ps of setup at SS and
 +10.0 ps of hold at FF at sign-off.
+
+The crossing plan (R10 to R14)
+------------------------------
+
+R9 showed that the runs themselves were sound and that their slow
+neighbours were wires nobody had planned. From R10 on, every wire across a
+row of slices is planned in the floorplan (the specification's section
+"Wires over the slices"): the 456 op and response pins spread over the
+south row's free M7 tracks and the 564 L1 pins over the north row's, each
+run from a fixed driver under its pin to a fixed landing buffer at the
+spine, M7 obstructions over the slices leaving only the planned tracks,
+and the resets, test controls and scan ports moved to the spine's west and
+east ends. Each layout was judged by sign-off's ``--only electrical,slack``
+on its final DEF (``build/so_r1N_es``), and by the project's crossing
+check. The layouts before R10 were judged at global route only:
+
+- First placement with the spread pins: global-route setup at SS fell to
+  -273.8 ps, all on L1 paths. The logic next to each L1 pin had been drawn
+  under the pin, into the north channel, so ``port_head[191]`` to
+  ``l1_req_data[191]`` crossed the north row three times. Fix: placement
+  blockages over both edge channels during global placement.
+- With the blockages, the clock tree stage's placement moved 189 landing
+  buffers across the slices into the channels, next to the other end of
+  their runs, and the logic still stood at the blockage's edge. Fix: the
+  port and landing buffers are put on legal sites by hand and fixed, and
+  the cells are placed a second time around them. Global-route setup at SS
+  then read +27.6 ps with no edge over capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Pins over 70 ps, SS and TT
+     - Worst signal edge at SS (ps)
+     - Crossing check
+     - Setup SS, hold FF at sign-off (ps)
+   * - R10
+     - the plan, windows 0.2 um wide, runs centred on their buffers
+     - 89 and 62
+     - 130.0 (``landing_l1_rsp_data_142``)
+     - 357 ports without a run over their row, 382 runs off their track
+     - +72.7, +3.5
+   * - R11
+     - windows 0.3 um wide, each buffer's run pin over its track
+     - not read: 12 shorts between runs left by the router, no final DEF
+     - not read
+     - at global route: 12 runs off their track, 2 without a run
+     - not read
+   * - R12
+     - no capacity adjustment on M7, planned tracks 0.6 um from the M9
+       straps
+     - 0 and 0
+     - 64.3 (a clock net's split copy, ``clkbuf_3_2_0__12371_``)
+     - passes
+     - +84.8, -0.3
+   * - R13
+     - the reset pins' buffers kept, a second hold round in the routed
+       repair
+     - 0 and 0
+     - not read
+     - passes
+     - +87.2, +4.3
+   * - R14
+     - two-load clock nets and the second round's clock drivers get
+       repeaters
+     - 0 and 0
+     - 58.8 (``load_slew99666``), 46.2 at TT
+     - passes
+     - +87.5, +6.8
+
+R10's runs that did cross the slices were fast (663 runs, mean edge 22.9
+ps at SS), but a third of the planned ports had no run over their row: the
+global router led them round through the channels between the slices and
+the die's edge channels, on M5 and M6, where the slow pins were. Two causes
+were found. The floorplan's capacity adjustment of a quarter on every
+layer turned a gcell with one open M7 track into one with none, and beside
+each M9 join the global router counted no track at a run 0.35 to 0.4 um
+from the strap's centre, so that run took its neighbour's track and the
+shift ran on along the row. In R11, with wider windows alone, the shifted
+runs met their neighbours in one window and the detailed router left 12
+shorts after 23 minutes. R12 took the adjustment off M7, whose capacity the
+obstructions set exactly, and kept the planned tracks 0.6 um from the
+straps' centres: every run lies on its own track, and no pin exceeds the
+limit. The last misses of R12 and R13 were the routed repair's own (a hold
+end at -0.3 ps and a clock pin at 40.1 ps, against the clock limit of
+40 ps), mended in R14.
+
+R14's runs by the distance to their nearest neighbour, from sign-off's
+parasitics at SS and the crossing check's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbours of the run (R14)
+     - runs
+     - mean capacitance (fF)
+     - mean edge (ps)
+     - worst edge (ps)
+   * - on the next track, or two tracks away
+     - 0
+     -
+     -
+     -
+   * - 0.64 to 0.7 um
+     - 516
+     - 7.9
+     - 20.9
+     - 23.4
+   * - 0.7 um or more
+     - 504
+     - 7.9
+     - 21.0
+     - 23.2
+
+No unplanned net has M7 over a slice in R12 to R14, and the channels
+between the slices carry the clock trunk in the middle one and wires at
+the spine's edge only. The global route's edges over capacity near the
+spill pins of slice 5 are still there (221 edges in R13 and R14, the
+tightest area at x 345 to 348 um on the spine's north edge): the plan
+changes M7 over the slices, not the spine's horizontal layers there, and
+detailed routing again closed with 0 violations. ``signoff/pending`` no
+longer lists the top's slew.
