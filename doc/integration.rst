@@ -147,15 +147,14 @@ sign-off bars, into ``tsc_top_budgets.txt``, read from the constraints and
 the sign-off configuration.
 
 To place your registers against these budgets you need the block's own
-insertion delay. In the closing run (run R9 of the top, release 1.0) the
-late clock arrival at the registers of ``clk``, slices included, was 394.9
-to 430.4 ps after the pin at SS and 246.9 to 270.1 ps at FF, and at those
-of ``bus_clk`` 234.3 to 243.0 ps and 160.8 to 166.2 ps, with the sign-off
-derates and a ``BUFx4_ASAP7_75t_L``
-driving each clock pin (the project's flat-timing check). Do not take the
-insertion from the Liberty views' clock tree paths. The slice's leave the
-derates out, and the top's cover its own registers only (see `What the
-views estimate`_).
+insertion delay. In the closing run of release 1.1 (run R14 of the top)
+the late clock arrival at the registers of ``clk``, slices included, was
+398.2 to 463.9 ps after the pin at SS and 241.0 to 285.7 ps at FF, and at
+those of ``bus_clk`` 271.7 to 283.0 ps and 165.3 to 182.6 ps, with the
+sign-off derates and a ``BUFx4_ASAP7_75t_L`` driving each clock pin (the
+project's flat-timing check). The slice's Liberty views give its clock
+tree paths with the sign-off derates, within 0.5 ps of flat timing. The
+top's cover its own registers only (see `What the views estimate`_).
 
 Clocks, resets and modes
 ------------------------
@@ -326,13 +325,13 @@ starts or ends at an SRAM, and the power and IR figures, are therefore
 estimates. No path across the slice boundary starts or ends at an SRAM.
 
 The slice's Liberty views time the boundary as flat timing does. On the
-closing run's layouts every path between a top register and a slice
-register read within 1.5 ps of flat timing at SS and FF, and never more
-than 0.62 ps optimistic.
-The slice views' clock tree paths, however, leave the derates out, so they
-put the slices' latest register about 14 ps early at SS and 8 ps at FF. The
-top's views carry the derates in their clock tree paths, but these cover
-the top's own registers only, not the slices'.
+layouts of release 1.1 every path between a top register and a slice
+register read within 1.6 ps of flat timing at SS and FF, and never more
+than 0.70 ps optimistic at a pin. Their clock tree paths carry the
+sign-off derates and put the slices' latest register within 0.5 ps of
+flat timing at SS and FF. The top's views carry the derates in their clock
+tree paths too, but these cover the top's own registers only, not the
+slices'.
 
 Not checked: the top's Liberty views against flat timing, any view in the
 shift mode (the Liberty views are functional only), and LVS or DRC against
@@ -341,10 +340,6 @@ the LEF views, which sign-off runs on the merged GDS instead.
 Open items
 ----------
 
-The slice is signed off. The top is not: at the slow corner ten signal pins
-read up to 75.7 ps of slew against 70 ps, on wires that cross the south row
-of slices. The slice's Liberty views put the latest register clock arrival
-14.4 ps early at SS against flat timing, because their clock tree paths
-carry no derates, while every boundary path agrees within 1.5 ps. Both
-stand in ``signoff/pending``. After each rebuild, run ``make handoff`` again
-and take the views with their new manifest.
+None. Both levels are signed off in the closing run of release 1.1, and
+``signoff/pending`` is empty. After each rebuild, run ``make handoff``
+again and take the views with their new manifest.

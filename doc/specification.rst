@@ -471,6 +471,8 @@ The resets, ``scan_en``, ``test_mode`` and the scan ports enter the spine
 from its west and east ends on M6, beside the bus, so none of their wires
 crosses a row of slices. Each slice's chains enter on the side of its
 column, and the top's own chains on the side of their strip of the spine.
+This departs from the plan, which put the reset, test and scan ports on
+the south edge with the clock.
 
 The grid rises from the M1 and M2 rails on wide M3 pairs every 5.4 um to M8
 pairs every 12.7 um in the edge channels and along the spine, and M9 pairs

@@ -120,7 +120,7 @@ there give the causes and fixes.
      - 0
      - 11,902.4
      - tsc_top_grid.rst, tsc_top_slew.rst, tsc_top_route_2.rst
-   * - closing run, slice
+   * - closing run 1.0, slice
      - routed, SIGNOFF PASS
      - +15.0 (sign-off)
      - 0
@@ -129,7 +129,7 @@ there give the causes and fixes.
      - 0
      - 3,233.3
      - tsc_closing.rst
-   * - closing run, top
+   * - closing run 1.0, top
      - routed, SIGNOFF OPEN (slew)
      - +48.2 (sign-off)
      - 0
@@ -138,6 +138,37 @@ there give the causes and fixes.
      - 0
      - 11,902.4
      - tsc_closing.rst
+   * - top R14
+     - routed, the crossing plan
+     - +87.5 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 221
+     - 0
+     - 11,598.3
+     - tsc_top_slew.rst
+   * - closing run 1.1, slice
+     - routed, SIGNOFF PASS
+     - +15.0 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 3,233.3
+     - release_1.1.rst
+   * - closing run 1.1, top
+     - routed, SIGNOFF PASS
+     - +87.5 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 221
+     - 0
+     - 11,598.3
+     - release_1.1.rst
 
 ``signoff.csv`` holds the figures that sign-off's record check compares,
 written by ``signoff run --record``.
+
+Besides the layouts, ``tsc_model.rst`` records a whole run of ``make
+model``, and ``tsc_slice_flat_timing.rst`` the slice's flat-timing check
+against sign-off.

@@ -219,3 +219,30 @@ some 15 ps and the top would need a new layout and sign-off run. The miss
 stands in ``signoff/pending``. None of the worst paths starts or ends at an
 SRAM macro, so none of these figures rests on the macros' typical-only
 views.
+
+Release 1.1
+-----------
+
+The flow's slice views are now written with the derated clock tree paths
+(``flow/common/clock_tree_paths.tcl``, sourced by the views step after the
+model writer), one corner a session, and the top's clock balance targets
+the slices' latest register arrival that they give. On the layouts of the
+closing run of release 1.1 (commit c883acb, ``release_1.1.rst``, ``make
+slice-abstract-compare`` in the same checkout after ``make handoff``,
+margin 10 ps) every class and the clock arrival agree:
+
+.. code-block:: text
+
+   compare: ok   slow in setup: abstract 108.93 ps, flat 108.60 ps, difference +0.33 ps, largest at a pin +0.35 ps
+   compare: ok   slow in hold: abstract 70.78 ps, flat 71.26 ps, difference -0.48 ps, largest at a pin -0.21 ps
+   compare: ok   slow out setup: abstract 166.86 ps, flat 168.40 ps, difference -1.54 ps, largest at a pin -0.96 ps
+   compare: ok   slow out hold: abstract 19.07 ps, flat 18.84 ps, difference +0.23 ps, largest at a pin +0.70 ps
+   compare: ok   slow clock arrival: latest 420.73 ps in the abstract, 420.23 ps flat; earliest 326.53 ps, 326.18 ps flat
+   compare: ok   fast in setup: abstract 556.03 ps, flat 555.80 ps, difference +0.23 ps, largest at a pin +0.26 ps
+   compare: ok   fast in hold: abstract 22.23 ps, flat 22.45 ps, difference -0.22 ps, largest at a pin -0.07 ps
+   compare: ok   fast out setup: abstract 570.40 ps, flat 571.83 ps, difference -1.43 ps, largest at a pin -0.31 ps
+   compare: ok   fast out hold: abstract 12.12 ps, flat 12.04 ps, difference +0.08 ps, largest at a pin +0.37 ps
+   compare: ok   fast clock arrival: latest 263.13 ps in the abstract, 262.76 ps flat; earliest 204.11 ps, 203.86 ps flat
+
+The latest arrival differs by 0.50 ps at SS and 0.37 ps at FF, against
+14.4 and 8.2 ps before. The row left ``signoff/pending``.
