@@ -304,3 +304,19 @@ tightest area at x 345 to 348 um on the spine's north edge): the plan
 changes M7 over the slices, not the spine's horizontal layers there, and
 detailed routing again closed with 0 violations. ``signoff/pending`` no
 longer lists the top's slew.
+
+The crossing check on release 1.0's layout
+------------------------------------------
+
+The crossing check was seen to fail on the layout of release 1.0 (R9),
+which has no obstructions, with a plan of its 443 straight op and response
+runs at 0.5 um (``tests/cases/crossing_plan_release.txt``, written by the
+script beside it; ``make check-crossings-test
+CROSSING_RELEASE_BUILD=...``). On the south row it found all 443 runs on
+their tracks, 306 unplanned nets with M7 over the slices (195 rebuffered
+chains, 105 slew-repair nets, and the scan nets into the slices'
+``scan_in`` pins, among them ``net21529`` and ``net21533`` beside
+``landing_op1_data_46``), and 438 runs closer than 0.5 um to a
+neighbour, the least 0.064 um and the median 0.128 um. On the north row
+465 unplanned nets crossed, the L1 wires that the plan of release 1.0 did
+not cover. Its global-route mode agreed: 306 and 461 unplanned nets.
