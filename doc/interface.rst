@@ -222,7 +222,7 @@ A config op uses another layout:
      - 5
    * - 76:75
      - target
-     - 0 width table, 1 spill base, 2 slice enables, 3 reserved
+     - 0 width table, 1 spill base, 2 slice enables, 3 read
    * - 74:35
      - reserved
      - send 0, ignored
@@ -248,8 +248,9 @@ Response format
    * - 28:0
      - offset
      - the popped offset for OK; 0 for EMPTY and ERROR; for CONFIG, bit 0
-       is 1 when the write was done and 0 when it was refused, bits 2:1
-       give the target, and the rest is 0
+       is 1 when the op was done and 0 when it was refused, bits 2:1
+       give the target, bits 10:3 hold the byte of a read that was done,
+       and the rest is 0
 
 Every pop and every config op is answered exactly once, on the response lane
 with the number of the op lane that carried it. No other op is answered.
@@ -383,9 +384,60 @@ A width-table write is done only if ``1 <= w0 < w1 < w2 <= 28`` and every
 ray of every slice is idle. A spill-base write is done only if every ray of
 every slice is idle, and its bits 4:0 are written as 0. A slice-enable write
 is done only if no slice that it disables holds a ray that is not idle.
-Enabling a slice is always allowed. A write to target 3 is refused. A
-refused write changes nothing. In each case the answer is CONFIG, with bit 0
-telling whether the write was done.
+Enabling a slice is always allowed. A refused write changes nothing. In
+each case the answer is CONFIG, with bit 0 telling whether the write was
+done and bits 10:3 at 0.
+
+Target 3 reads one byte of the registers, taken together as a word of 53
+bits: the width table in bits 14:0, spill base bits 34:5 in bits 44:15 and
+the slice enables in bits 52:45. Bits 55:53 read as 0, and so do the enable
+bits of slices beyond ``NUM_SLICES``. Value bits 2:0 give the select ``k``,
+and the other value bits are ignored. A read with select 0 to 6 is done and
+returns word bits ``8k + 7`` to ``8k`` in answer bits 10:3. Select 7 is
+refused, with bit 0 and bits 10:3 of the answer at 0. Bits 2:1 of the answer
+are 3 in both cases. A read never changes a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Select
+     - Word bits
+     - Answer bits 10:3, from bit 10 down
+   * - 0
+     - 7:0
+     - ``w1`` 2:0, ``w0`` 4:0
+   * - 1
+     - 15:8
+     - spill base 5, ``w2`` 4:0, ``w1`` 4:3
+   * - 2
+     - 23:16
+     - spill base 13:6
+   * - 3
+     - 31:24
+     - spill base 21:14
+   * - 4
+     - 39:32
+     - spill base 29:22
+   * - 5
+     - 47:40
+     - enables 2:0, spill base 34:30
+   * - 6
+     - 55:48
+     - 0, 0, 0, enables 7:3
+   * - 7
+     - none
+     - refused, 0
+
+A read is sequenced as a write is. It waits until every op accepted before
+it has completed, the op lanes are held until its answer leaves, and it
+returns the registers as every earlier config op left them. Spill base bits
+4:0 are always 0 and are not in the word. Config ops accepted in the same
+cycle on two lanes take effect lower lane first, one at a time, each
+answered on its own lane. A read on lane 0 and a write on lane 1 accepted
+together therefore return the value from before the write, and a write on
+lane 0 and a read on lane 1 return the written value if the write was done.
+After any core reset every byte reads the registers' reset values: 0x86,
+0x51, 0, 0, 0, 0xe0 and 0x1f for selects 0 to 6 with eight slices.
 
 L1 interface
 ------------
