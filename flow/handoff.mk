@@ -29,10 +29,15 @@ endef
 signed_gds = $(PROJECT_DIR)/$(shell $(PYTHON) -c 'import sys, tomllib; \
   print(tomllib.load(open(sys.argv[1], "rb"))["files"]["gds"])' $(PROJECT_DIR)/signoff/$(1).toml)
 
+# The top's views come from the ECO top of release 1.2 and its sign-off
+# configuration. HANDOFF_TOP_FINAL=build/tsc_top/final with
+# HANDOFF_TOP_CONFIG=tsc_top gives release 1.1's top instead.
+HANDOFF_TOP_FINAL ?= $(BUILD)/readback/final
+HANDOFF_TOP_CONFIG ?= tsc_top_readback
 SLICE_LAYOUT := $(SLICE_FINAL)/tsc_slice.odb
 SLICE_SIGNED_GDS := $(call signed_gds,tsc_slice)
-TOP_LAYOUT := $(TOP_FINAL)/tsc_top.odb
-TOP_SIGNED_GDS := $(call signed_gds,tsc_top)
+TOP_LAYOUT := $(HANDOFF_TOP_FINAL)/tsc_top.odb
+TOP_SIGNED_GDS := $(call signed_gds,$(HANDOFF_TOP_CONFIG))
 
 .PHONY: handoff handoff-slice handoff-top
 
@@ -40,8 +45,8 @@ handoff: handoff-slice handoff-top
 
 # The hand-off reads the final databases as they stand and never builds
 # them, so that a hand-off of one layout does not start the flow.
-$(SLICE_LAYOUT) $(SLICE_FINAL)/tsc_slice.spef $(SLICE_SIGNED_GDS) $(TOP_LAYOUT) $(TOP_FINAL)/tsc_top.spef $(TOP_SIGNED_GDS):
-	@echo "handoff: $@ is missing; build it with make slice-final or make top-final"
+$(SLICE_LAYOUT) $(SLICE_FINAL)/tsc_slice.spef $(SLICE_SIGNED_GDS) $(TOP_LAYOUT) $(HANDOFF_TOP_FINAL)/tsc_top.spef $(TOP_SIGNED_GDS):
+	@echo "handoff: $@ is missing; build it with make slice-final or make readback-final"
 	@exit 1
 
 # Check that a LEF holds both supplies as pins with shapes on a layer.
@@ -173,13 +178,13 @@ $(W_TOP)/tsc_top_views.sdc: $(TOP_SDC)
 # abstract with the slow one.
 define write_top_view
 	VIEW_LIBS="$(call handoff_top_libs,$(1))" VIEW_ODB=$(TOP_LAYOUT) VIEW_SDC=$(W_TOP)/tsc_top_views.sdc \
-	VIEW_SPEF=$(TOP_FINAL)/tsc_top.spef VIEW_CORNER=$(1) VIEW_LIB_OUT=$(W_TOP)/tsc_top_$(1).lib VIEW_LEF_OUT=$(2) \
+	VIEW_SPEF=$(HANDOFF_TOP_FINAL)/tsc_top.spef VIEW_CORNER=$(1) VIEW_LIB_OUT=$(W_TOP)/tsc_top_$(1).lib VIEW_LEF_OUT=$(2) \
 	$(HANDOFF_PNR) $(COMMON)/handoff_top_views.tcl > $(W_TOP)/$(1).log 2>&1 || (tail -20 $(W_TOP)/$(1).log; exit 1)
 	@grep -E '^(views|worst)' $(W_TOP)/$(1).log
 
 endef
 
-$(W_TOP)/tsc_top.lef: $(TOP_LAYOUT) $(TOP_FINAL)/tsc_top.spef $(W_TOP)/tsc_top_views.sdc $(H_SLICE_LIBS) \
+$(W_TOP)/tsc_top.lef: $(TOP_LAYOUT) $(HANDOFF_TOP_FINAL)/tsc_top.spef $(W_TOP)/tsc_top_views.sdc $(H_SLICE_LIBS) \
     $(COMMON)/handoff_top_views.tcl $(COMMON)/clock_tree_paths.tcl
 	$(foreach corner,$(HANDOFF_CORNERS),$(call write_top_view,$(corner),$(if $(filter slow,$(corner)),$@)))
 
@@ -191,7 +196,7 @@ $(H_TOP)/tsc_top.lef $(H_TOP_LIBS) &: $(W_TOP)/tsc_top.lef
 $(H_TOP)/tsc_top.v $(H_TOP)/tsc_top_physical.v &: $(TOP_LAYOUT) $(COMMON)/handoff_netlists.tcl $(H_SLICE_LIBS)
 	$(call handoff_netlists,tsc_top,$(TOP_LAYOUT),$(call handoff_top_libs,slow))
 
-$(H_TOP)/tsc_top.spef: $(TOP_FINAL)/tsc_top.spef
+$(H_TOP)/tsc_top.spef: $(HANDOFF_TOP_FINAL)/tsc_top.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -205,12 +210,12 @@ $(H_TOP)/tsc_top_budgets.txt: $(TOP_LAYOUT) $(foreach mode,$(HANDOFF_MODES),$(PR
 	$(call handoff_budgets,tsc_top,$(TOP_LAYOUT),$(call handoff_top_libs,slow))
 
 H_TOP_FILES = \
-  $(H_TOP)/tsc_top.gds "copy of $(patsubst $(PROJECT_DIR)/%,%,$(TOP_SIGNED_GDS)), the GDS that sign-off checked ([files] gds of signoff/tsc_top.toml), with the slice's GDS merged in" \
+  $(H_TOP)/tsc_top.gds "copy of $(patsubst $(PROJECT_DIR)/%,%,$(TOP_SIGNED_GDS)), the GDS that sign-off checked ([files] gds of signoff/$(HANDOFF_TOP_CONFIG).toml), with the slice's GDS merged in" \
   $(H_TOP)/tsc_top.lef "write_abstract_lef -bloat_occupied_layers on the final database, in the slow corner's session (flow/common/handoff_top_views.tcl)" \
   $(foreach corner,$(HANDOFF_CORNERS),$(H_TOP)/tsc_top_$(corner).lib "write_timing_model in a session with the $(corner) corner alone (flow/common/handoff_top_views.tcl), the slices read through ../tsc_slice/tsc_slice_$(corner).lib, from constraints/tsc_top_func.sdc without set_driving_cell, with propagated clocks and the final SPEF; clock tree paths with the derates (flow/common/clock_tree_paths.tcl)") \
   $(H_TOP)/tsc_top.v "write_verilog -remove_cells on the final database, without supplies, taps, fill and decap; the slices are instances of tsc_slice, whose netlist is ../tsc_slice/tsc_slice.v (flow/common/handoff_netlists.tcl)" \
   $(H_TOP)/tsc_top_physical.v "write_verilog -include_pwr_gnd on the final database, with supplies and every physical cell (flow/common/handoff_netlists.tcl)" \
-  $(H_TOP)/tsc_top.spef "copy of build/tsc_top/final/tsc_top.spef, the flow's final extraction; the slices' wires are in ../tsc_slice/tsc_slice.spef, read once under each instance" \
+  $(H_TOP)/tsc_top.spef "copy of $(patsubst $(PROJECT_DIR)/%,%,$(HANDOFF_TOP_FINAL))/tsc_top.spef, the flow's final extraction; the slices' wires are in ../tsc_slice/tsc_slice.spef, read once under each instance" \
   $(foreach mode,$(HANDOFF_MODES),$(H_TOP)/tsc_top_$(mode).sdc "copy of constraints/tsc_top_$(mode).sdc, the $(mode) mode") \
   $(H_TOP)/tsc_top_budgets.txt "scripts/handoff_budgets.py from the written constraints of both modes (flow/common/handoff_ports.tcl) and the [[timing.port]] entries of signoff/tsc_top.toml and its limits"
 

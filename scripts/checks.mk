@@ -11,6 +11,10 @@ CHECK_PNR = $(patsubst $(TOOL_THREADS),$(CHECK_THREADS),$(PNR))
 YOSYS ?= yosys
 TOP_FINAL ?= $(BUILD)/tsc_top/final
 
+# The top's checks read the final views in CHECK_TOP_FINAL, which make
+# signoff sets to those of the ECO top.
+CHECK_TOP_FINAL ?= $(TOP_FINAL)
+
 # limits of the specification
 CLOCK_SLEW_PS := 40
 INSERTION_PS := 595
@@ -33,9 +37,9 @@ SLICE_ODB := $(SLICE_FINAL)/tsc_slice.odb
 SLICE_NETLIST := $(SLICE_FINAL)/tsc_slice.v
 SLICE_SPEF := $(SLICE_FINAL)/tsc_slice.spef
 SLICE_DEF := $(SLICE_FINAL)/tsc_slice.def
-TOP_ODB := $(TOP_FINAL)/tsc_top.odb
-TOP_NETLIST := $(TOP_FINAL)/tsc_top.v
-TOP_SPEF := $(TOP_FINAL)/tsc_top.spef
+TOP_ODB := $(CHECK_TOP_FINAL)/tsc_top.odb
+TOP_NETLIST := $(CHECK_TOP_FINAL)/tsc_top.v
+TOP_SPEF := $(CHECK_TOP_FINAL)/tsc_top.spef
 CHECK_LEFS := $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(MACRO_LEFS)
 
 # libraries of a corner, the cells' and macros', and for the top the slice's view
@@ -247,7 +251,7 @@ crossings_settings = CHECK_STAGE=$(1) CHECK_DEF=$(2) CHECK_SLICE_LEF=$(3) CHECK_
 top-check-crossings top-check-crossings-grt check-crossings-test: CHECK_PNR = $(PYTHON)
 
 top-check-crossings:
-	$(call run_check,$(CHECKS)/tsc_top/crossings.log,$(call crossings_settings,route,$(TOP_FINAL)/tsc_top.def,$(SLICE_VIEWS)/tsc_slice.lef,$(TOP_CROSSING_PLAN),$(CHECKS)/tsc_top/crossings.txt),check_crossings.py)
+	$(call run_check,$(CHECKS)/tsc_top/crossings.log,$(call crossings_settings,route,$(CHECK_TOP_FINAL)/tsc_top.def,$(SLICE_VIEWS)/tsc_slice.lef,$(TOP_CROSSING_PLAN),$(CHECKS)/tsc_top/crossings.txt),check_crossings.py)
 	$(call check_verdict,$(CHECKS)/tsc_top/crossings.log)
 
 # The guide file holds no connectivity, so the check also reads a DEF
@@ -294,7 +298,7 @@ check-crossings-test:
 	$(call run_check_bad,$(CROSSING_BAD)/guide_off.log,$(call crossing_case,grt,$(CROSSING_BAD)/guide_off.txt),check_crossings.py,FAIL south: 1 planned runs whose guides leave their planned x)
 	@awk '/^#/ || ++run % 10' $(TOP_CROSSING_PLAN) > $(CROSSING_BAD)/top_dropped.txt \
 	  || { echo "checks: FAIL, the flow's plan $(TOP_CROSSING_PLAN) cannot be read"; exit 1; }
-	$(call run_check_bad,$(CROSSING_BAD)/top_dropped.log,$(call crossings_settings,route,$(TOP_FINAL)/tsc_top.def,$(SLICE_VIEWS)/tsc_slice.lef,$(CROSSING_BAD)/top_dropped.txt,$(CROSSING_BAD)/top_dropped_route.txt),check_crossings.py,FAIL (south|north): [0-9]+ unplanned signal nets)
+	$(call run_check_bad,$(CROSSING_BAD)/top_dropped.log,$(call crossings_settings,route,$(CHECK_TOP_FINAL)/tsc_top.def,$(SLICE_VIEWS)/tsc_slice.lef,$(CROSSING_BAD)/top_dropped.txt,$(CROSSING_BAD)/top_dropped_route.txt),check_crossings.py,FAIL (south|north): [0-9]+ unplanned signal nets)
 	$(if $(CROSSING_RELEASE_BUILD),$(call run_check_bad,$(CROSSING_BAD)/release.log,$(call crossings_settings,route,$(CROSSING_RELEASE_BUILD)/tsc_top/final/tsc_top.def,$(CROSSING_RELEASE_BUILD)/tsc_slice/views/tsc_slice.lef,$(CROSSING_CASES)/crossing_plan_release.txt,$(CROSSING_BAD)/release_route.txt),check_crossings.py,FAIL south: [0-9]+ (unplanned signal nets|planned runs closer)))
 
 # ---------------------------------------------------------------------------
