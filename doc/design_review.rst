@@ -245,3 +245,58 @@ four gave no failing case. The last gave two.
        model that takes requests on valid alone the run fails
        (``make bench-must-fail``). The L1 protocol model, whose run with
        such an L1 fails as it must.
+
+Release 1.2: configuration read-back
+------------------------------------
+
+The read-back of release 1.2 was reviewed from the requirements, the plan
+and release 1.1's interface, RTL and flow. Three faults were shown, and the
+plan was fixed before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-1
+     - The answer word feeds all four response lanes, and synthesis folded
+       its constant bits 28:3 away. A read of the whole 26-bit field needs
+       26 long nets and their repeaters across the middle of the spine, not
+       a local multiplexer, so bounds set from a cell estimate would fail.
+     - serious
+     - A read returns one byte, chosen by value bits 2:0, with select 7
+       refused: one byte select at the decoder and a term for each bit in
+       each lane. The ECO's bounds on added cells and rerouted nets come
+       from the trial ECO on the rebuilt top.
+     - The trial and final ECO in the run record of the ECO top, and the
+       goals of its sign-off configuration (``cells_added``,
+       ``cells_moved``, ``nets_rerouted``).
+   * - R12-2
+     - The frozen clock tree forbids the repair that mended the top's clock
+       slew before, while the worst clock pin has 0.6 ps of margin. New
+       wires beside leaf clock wires can take a pin over 40 ps with no fix
+       allowed.
+     - serious
+     - The ECO routes the nets of its new cells with double spacing, routes
+       the clock nets first, and measures the slew at every clock pin and
+       signal pin on the extracted wires before it writes the database. A
+       clock repeater, if one were needed, would be listed in the frozen
+       table with its reason.
+     - The ECO stage's own measurement, the project's clock-slew check on
+       the ECO layout, and sign-off's frozen check.
+   * - R12-3
+     - In release 1.1 ``allowed`` is 0 for target 3, so the write enables
+       may be built from single target bits. Forcing ``allowed`` for a read
+       would let a read with value 0 write 0 to the slice enables and the
+       spill base, which disables every slice.
+     - minor
+     - Only the done bit changes: it is ``allowed``, or a read with a
+       select below 7. ``allowed`` and the write enables are unchanged.
+     - Sign-off's equivalence of the ECO netlist with the patched RTL, and
+       ``test=config`` and ``test=readback``: every byte read after writes
+       and resets, with the registers read back unchanged and ops still
+       served.

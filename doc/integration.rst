@@ -34,8 +34,10 @@ change that define in the parent's build.
      .scan_out  (dft_scan_out)
    );
 
-For RTL simulation, compile the files of ``designs/tsc_top.json`` with the
-SRAM models in ``macros/``. For gate-level simulation and timing, use the
+For RTL simulation of release 1.2, run ``make readback-source`` and compile
+the files of ``designs/tsc_top_readback.json``, the released RTL with the
+read-back patch applied, with the SRAM models in ``macros/``. The files of
+``designs/tsc_top.json`` are release 1.1's, without the read. For gate-level simulation and timing, use the
 hand-off netlists, ``tsc_top.v`` with ``tsc_slice.v``, which ``make handoff``
 writes from the final layouts into ``build/handoff`` (see `Views`_).
 
@@ -188,6 +190,17 @@ Bring-up runs as follows:
 4. While every ray is still idle, write the width table and the spill base
    if you need values other than their reset values. The spill base must
    point at 512 x 8 KiB = 4 MiB of L1 space that nothing else uses.
+5. From release 1.2 on, read the registers back with config ops of target
+   3, one byte a read, to confirm each write. Seven reads (selects 0 to 6)
+   return the whole register word, as the section "Configuration
+   registers" of the interface lays it out.
+
+A read is a config op like a write: it holds the op lanes until its
+answer leaves, so read while traffic is low if lane throughput matters. You
+can read at any time, also with rays active or slices disabled, and a read
+changes nothing. To check the registers for upsets in the field, read all
+seven bytes and compare them with the values that software last wrote and
+saw done.
 
 L1 requirements
 ---------------
@@ -265,7 +278,10 @@ Views
 -----
 
 ``make handoff`` writes the views of both levels from their final databases
-into ``build/handoff/tsc_top`` and ``build/handoff/tsc_slice``. Each folder
+into ``build/handoff/tsc_top`` and ``build/handoff/tsc_slice``. The top's
+views come from the ECO top of release 1.2 (``build/readback/final``), the
+one that its own sign-off configuration, ``signoff/tsc_top_readback.toml``,
+checks. The slice is the same in both releases. Each folder
 holds a manifest (``tsc_top_manifest.txt``, ``tsc_slice_manifest.txt``)
 with the step that wrote each file, its checksum, the commit and the run.
 In the top's views the slices are hard blocks, timed through the slice's

@@ -902,3 +902,53 @@ The outlines at the freeze, as measured on the routed layouts:
      - 133,810
      - 66.5% routed, slices included (run R3: cells and taps
        11,255.6 um2, slices 77,686 um2)
+
+Release 1.2: configuration read-back
+------------------------------------
+
+Release 1.2 adds one function, the read of the configuration registers by
+a config op with target 3, as the interface's sections on the configuration
+registers and the response format give it. It is a functional ECO on the
+routed top of release 1.1. The RTL, the testbench, the constraints and the
+flow of release 1.1 are left as they are, so that make rebuilds that top
+byte for byte. The change to the RTL and to the testbench stands as patches
+in ``eco/readback/``, which make applies to a copy of the sources in
+``build/readback/src``. The slice is not changed.
+
+The decoder already holds the op's target and value, and the answer word's
+bits 28:3 were constant 0 in release 1.1. A read therefore needs no new
+register. The patch selects one byte of the 53-bit register word by value
+bits 2:0 and puts it into answer bits 10:3. The done bit is set when the op
+is an allowed write, as before, or a read with a select below 7. The check
+of a write (``allowed``) and the write enables are unchanged, because the
+released netlist may build the enables from single target bits that assume
+that target 3 is never allowed.
+
+The answer word feeds the four response lanes, whose port registers stand
+under their pins along the south edge of the spine, about 390 um apart. A
+byte read costs 8 long nets from the decoder to the four lanes and a term in
+each lane's data select for each bit. A read of the whole 26-bit field would
+have needed about 10 mm of wire across the middle of the spine, its most
+crowded part, and was not taken.
+
+The ECO stage runs on the rebuilt top of release 1.1 in these steps:
+
+#. The patched top is synthesized as release 1.1's was, and the released
+   scan chains are stitched into it in the order that release 1.1's
+   placement recorded, so that every scan connection of the routed top
+   still serves.
+#. The router's netlist update takes the routed top to the patched netlist.
+   It keeps every cell whose signals are unchanged, and brings in the new
+   cones of the changed signals near their pins.
+#. Every start cell and every untouched net is held, and repair buffers the
+   long answer nets and mends the edges of the new cells alone.
+#. The new cells are placed on free sites with every start cell fixed.
+#. The new and changed nets are routed with double spacing, which keeps a
+   free track between them and the leaf wires of the clock tree.
+#. The stage extracts the routed wires and stops if any clock pin is over
+   40 ps or any signal pin over 70 ps at the slow corner, since the frozen
+   clock tree allows no repair there.
+
+The ECO top has its own sign-off configuration, with the top's limits
+unchanged and a frozen table against the rebuilt top of release 1.1. Its
+figures and the trial that set its bounds are in the run records.
