@@ -144,3 +144,14 @@ include eco/readback/netlist_resets.mk
 # netlists, which make signoff runs with the project's checks.
 .PHONY: readback-test
 readback-test: readback-bench readback-bench-sim readback-reset-netlist
+
+# the ECO's cells and their wires over the spine's middle, for the run record
+.PHONY: readback-picture
+readback-picture: runs/tsc_top_readback_eco.png
+
+runs/tsc_top_readback_eco.png: $(READBACK_FINAL)/tsc_top.def eco/readback/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(TOP_SLICE_LEF)" PICTURE_DEF=$< \
+	PICTURE_CELLS=$(READBACK_ECO_REPORTS)/cells_added.txt PICTURE_PNG=$(abspath $@) \
+	PICTURE_AREA="210 80 390 160" PICTURE_WIDTH=900 \
+	openroad -no_splash -exit eco/readback/picture.tcl > $(READBACK_BUILD)/picture.log 2>&1 \
+	  || (tail -20 $(READBACK_BUILD)/picture.log; exit 1)

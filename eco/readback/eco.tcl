@@ -102,7 +102,8 @@ global_route -start_incremental
 
 # Bring in the patched netlist: the cells that still serve stay, the new
 # cones of the changed signals come in near their pins.
-set changed [update_netlist $::env(ECO_NETLIST)]
+source $::env(ECO_EDIT_TCL)
+set changed [update_to_netlist $::env(ECO_NETLIST)]
 puts "eco: the patched netlist changes $changed nets"
 
 # list what came and went
@@ -265,7 +266,7 @@ puts "eco: [dict size $routed] nets to route"
 global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/congestion.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set ::env(REPORTS_DIR) $::env(ECO_REPORTS)
-detailed_route -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -verbose 1 -first_nets [dict keys $clock_wires]
+detailed_route_first [dict keys $clock_wires] -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -verbose 1
 source $::env(ECO_ROUTE_FINISH)
 check_antennas
 
