@@ -30,3 +30,19 @@ tsc_top,setup_slack_ns,0.087549
 tsc_top,synth_cells,33823
 tsc_top,timed_endpoints,46708
 tsc_top,wire_length_um,1.26467e+06
+tsc_top_readback,bench_cycles,20000
+tsc_top_readback,bench_ops_per_cycle,3.772
+tsc_top_readback,bench_pop_latency_cycles,9
+tsc_top_readback,cell_area_um2,11484.9
+tsc_top_readback,core_area_um2,133810
+tsc_top_readback,die_area_um2,134649
+tsc_top_readback,excepted_endpoints,40
+tsc_top_readback,exceptions,8
+tsc_top_readback,hold_slack_ns,0.006778
+tsc_top_readback,max_delays_ns,0.555
+tsc_top_readback,period_ns,1.111
+tsc_top_readback,power_mw,262.27
+tsc_top_readback,setup_slack_ns,0.087802
+tsc_top_readback,synth_cells,33914
+tsc_top_readback,timed_endpoints,46708
+tsc_top_readback,wire_length_um,1.26777e+06
