@@ -4,7 +4,10 @@ Runs
 This table gives the runs that decided something at each level, with the
 stage they reached. Setup is at the slow corner and hold at the fast corner,
 in functional mode. Overflow counts the global-route gcell edges over the
-adjusted capacity, and DRC counts the router's violations. Area is the
+adjusted capacity, and DRC counts the router's violations. For the ECO
+top, overflow is that of the ECO's incremental global route, and the
+figures marked stage are the ECO stage's own, on the open tool's
+extraction. Area is the
 standard-cell area with taps, without macros or slices. The tables in
 ``tsc_slice.rst`` and ``tsc_top.rst`` give every run, and the records named
 there give the causes and fixes.
@@ -165,6 +168,78 @@ there give the causes and fixes.
      - 0
      - 11,598.3
      - release_1.1.rst
+   * - ECO top E1
+     - routed, ECO, clock edge 40.3 ps
+     - +84.3 (stage)
+     - 0
+     - +6.8 (stage)
+     - 531
+     - 0
+     - not measured
+     - tsc_top_readback.rst
+   * - ECO top E2
+     - routed, ECO, signal edge 90.5 ps
+     - +84.6 (stage)
+     - 0
+     - +6.8 (stage)
+     - 910
+     - not recorded
+     - not measured
+     - tsc_top_readback.rst
+   * - ECO top E3
+     - routed, ECO
+     - +83.9 (stage)
+     - 0
+     - +6.8 (stage)
+     - 282
+     - not recorded
+     - not measured
+     - tsc_top_readback.rst
+   * - ECO top E4
+     - routed, ECO, signal edge 80.0 ps
+     - +84.9 (stage)
+     - 0
+     - +6.8 (stage)
+     - 91
+     - not recorded
+     - not measured
+     - tsc_top_readback.rst
+   * - ECO top E5
+     - routed, ECO
+     - +84.7 (stage)
+     - 0
+     - +6.8 (stage)
+     - 74
+     - not recorded
+     - not measured
+     - tsc_top_readback.rst
+   * - ECO top E6
+     - routed, ECO, 4 start cells moved
+     - +85.1 (stage)
+     - 0
+     - +6.8 (stage)
+     - 0
+     - 0
+     - not measured
+     - tsc_top_readback.rst
+   * - ECO top E7
+     - routed, ECO
+     - +85.0 (stage)
+     - 0
+     - +6.8 (stage)
+     - 0
+     - 0
+     - not measured
+     - tsc_top_readback.rst
+   * - ECO top E8
+     - routed, ECO, E7 rebuilt
+     - +85.0 (stage)
+     - 0
+     - +6.8 (stage)
+     - 0
+     - 0
+     - not measured
+     - tsc_top_readback.rst
 
 ``signoff.csv`` holds the figures that sign-off's record check compares,
 written by ``signoff run --record``.
