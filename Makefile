@@ -106,7 +106,8 @@ pictures: runs/tsc_slice_routed.png runs/tsc_top_routed.png
 runs/tsc_slice_routed.png: build/tsc_slice/final/tsc_slice.def scripts/layout_picture.tcl
 	$(call picture,$(PICTURE_LEFS),$<,$@,600)
 
-runs/tsc_top_routed.png: build/tsc_top/final/tsc_top.def build/tsc_slice/views/tsc_slice.lef scripts/layout_picture.tcl
+# the top of the README is the ECO top of release 1.2
+runs/tsc_top_routed.png: $(READBACK_FINAL)/tsc_top.def build/tsc_slice/views/tsc_slice.lef scripts/layout_picture.tcl
 	$(call picture,$(PICTURE_LEFS) build/tsc_slice/views/tsc_slice.lef,$<,$@,800)
 
 # worst paths into the slice's macro pins and around its stage E loop
