@@ -949,6 +949,21 @@ The ECO stage runs on the rebuilt top of release 1.1 in these steps:
    40 ps or any signal pin over 70 ps at the slow corner, since the frozen
    clock tree allows no repair there.
 
+The patched testbench checks the read in ``test=config``, which sign-off
+runs, and in ``test=readback``, which make runs with the other runs. Every
+byte is read after the power-up reset against the interface's reset values,
+after writes of each register (spill base bits 4:0 set, and read as absent),
+and after each refused write. Select 7 and the ignored value bits are
+tried, and every lane answers its own reads. ``test=readback`` reads every
+byte after warm resets of the shortest and longest length and a cold reset
+with stacks in flight, takes a read and a write in the same cycle on pairs
+of lanes in both orders and four config ops at once, reads right behind
+pops that refill, and reads among pushes that spill and pops that refill,
+checking every answer against the reference model and against bytes worked
+out from the interface alone. On the patched bench the workload gives 3.772
+ops a cycle and an uncontended pop 9 cycles, as before. The released RTL
+fails both runs.
+
 The ECO top has its own sign-off configuration, with the top's limits
 unchanged and a frozen table against the rebuilt top of release 1.1. Its
 figures and the trial that set its bounds are in the run records.
