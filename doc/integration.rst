@@ -149,9 +149,9 @@ sign-off bars, into ``tsc_top_budgets.txt``, read from the constraints and
 the sign-off configuration.
 
 To place your registers against these budgets you need the block's own
-insertion delay. In the closing run of release 1.1 (run R14 of the top)
+insertion delay. In the closing run of release 1.2 (the ECO top, run E7)
 the late clock arrival at the registers of ``clk``, slices included, was
-398.2 to 463.9 ps after the pin at SS and 241.0 to 285.7 ps at FF, and at
+398.4 to 464.1 ps after the pin at SS and 241.2 to 285.8 ps at FF, and at
 those of ``bus_clk`` 271.7 to 283.0 ps and 165.3 to 182.6 ps, with the
 sign-off derates and a ``BUFx4_ASAP7_75t_L`` driving each clock pin (the
 project's flat-timing check). The slice's Liberty views give its clock
@@ -356,6 +356,6 @@ the LEF views, which sign-off runs on the merged GDS instead.
 Open items
 ----------
 
-None. Both levels are signed off in the closing run of release 1.1, and
-``signoff/pending`` is empty. After each rebuild, run ``make handoff``
-again and take the views with their new manifest.
+None. The slice and the ECO top are signed off in the closing run of
+release 1.2, and ``signoff/pending`` is empty. After each rebuild, run
+``make handoff`` again and take the views with their new manifest.
