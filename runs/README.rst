@@ -241,6 +241,25 @@ there give the causes and fixes.
      - not measured
      - tsc_top_readback.rst
 
+   * - closing run 1.2, slice
+     - routed, SIGNOFF PASS
+     - +15.0 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 3,233.3
+     - release_1.2.rst
+   * - closing run 1.2, ECO top (E7)
+     - routed, SIGNOFF PASS
+     - +87.8 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0 added by the ECO
+     - 0
+     - 11,610.2
+     - release_1.2.rst
+
 ``signoff.csv`` holds the figures that sign-off's record check compares,
 written by ``signoff run --record``.
 
