@@ -14,7 +14,8 @@ extracts. On the start it read:
    eco: start setup 85.1 ps, tns 0.0 ps, hold 6.8 ps
    eco: start worst clock edge 39.4 ps at clkbuf_2_0_0__12372_/A, worst signal edge 58.7 ps at load_slew99666/A
 
-Sign-off read +87.5 ps, +6.8 ps, 39.4 ps and 58.8 ps on the same layout.
+Sign-off read setup +87.5 ps, hold +6.8 ps and a worst signal edge of
+58.8 ps on the same layout, and the project's clock-slew check 39.35 ps.
 
 What the patch is
 -----------------
