@@ -55,6 +55,14 @@ module tsc_cfg_decode
   logic        disable_legal;
   logic        allowed;
 
+  // Config target 3 reads the registers back (interface, "Configuration
+  // registers"). The constant stands here rather than in the package, which
+  // the slice reads too, so that the slice's sources stay as released.
+  localparam logic [1:0] CFG_READ = 2'd3;
+  logic        read_legal;
+  logic [55:0] read_word;
+  logic [7:0]  read_byte;
+
   assign all_drained = &slice_drained;
   assign all_idle = &slice_idle;
   assign width0 = value[4:0];
@@ -82,6 +90,27 @@ module tsc_cfg_decode
     endcase
   end
 
+  // The registers read as one word, width table lowest, and a read returns
+  // the byte that value bits 2:0 select. Select 7 is refused.
+  assign read_legal = target == CFG_READ && value[2:0] != 3'd7;
+  assign read_word = 56'({enables, spill_base[L1_ADDR_BITS-1:5], widths});
+
+  always_comb begin
+    read_byte = 8'd0;
+    if (target == CFG_READ) begin
+      case (value[2:0])
+        3'd0: read_byte = read_word[7:0];
+        3'd1: read_byte = read_word[15:8];
+        3'd2: read_byte = read_word[23:16];
+        3'd3: read_byte = read_word[31:24];
+        3'd4: read_byte = read_word[39:32];
+        3'd5: read_byte = read_word[47:40];
+        3'd6: read_byte = read_word[55:48];
+        default: read_byte = 8'd0;
+      endcase
+    end
+  end
+
   // sequence one config op
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
@@ -106,7 +135,7 @@ module tsc_cfg_decode
             drained_count <= drained_count + 3'd1;
           end else begin
             state <= STATE_ANSWER;
-            write_done <= allowed;
+            write_done <= allowed | read_legal;
             if (allowed && target == CFG_WIDTHS) begin
               widths <= value[WIDTH_TABLE_BITS-1:0];
             end
@@ -143,6 +172,6 @@ module tsc_cfg_decode
 
   assign busy = state != STATE_IDLE;
   assign answer_valid = state == STATE_ANSWER;
-  assign answer_data = {STATUS_CONFIG, 9'd0, 26'd0, target, write_done};
+  assign answer_data = {STATUS_CONFIG, 9'd0, 18'd0, read_byte, target, write_done};
 
 endmodule

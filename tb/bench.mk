@@ -13,9 +13,11 @@ BENCH_DESIGN := rtl/tsc_pkg.sv $(sort $(filter-out rtl/tsc_pkg.sv,$(wildcard rtl
   macros/fakeram7_128x64.sv macros/fakeregfile_64x64.sv
 BENCH_SOURCES := tb/cells/ICGx1_ASAP7_75t_L.sv tb/tsc_tb_pkg.sv tb/tsc_ref_model.sv \
   tb/tsc_l1_model.sv tb/tsc_bench.sv tb/tsc_tb.sv
-BENCH_INCLUDES := tb/tsc_tb_tests.svh tb/tsc_tb_reset_tests.svh
+BENCH_INCLUDES := tb/tsc_tb_tests.svh tb/tsc_tb_reset_tests.svh tb/tsc_tb_readback_tests.svh
 BENCH_DEFINE := +define+TSC_NUM_SLICES=$(BENCH_SLICES)
 
+# The sign-off bench list holds the first twelve runs; make adds the
+# configuration read-back.
 BENCH_RUNS := \
   test=workload \
   test=latency \
@@ -28,7 +30,8 @@ BENCH_RUNS := \
   test=backpressure \
   test=same_ray \
   test=review \
-  test=codec
+  test=codec \
+  test=readback
 
 # Reset runs beyond the sign-off list: bus resets with their pin edges on
 # either side of a bus_clk edge, and core and bus resets of the shortest

@@ -27,6 +27,14 @@ package tsc_bench_pkg;
     bit refill;
   } accept_record_t;
 
+  // a config answer as it left its lane
+  typedef struct {
+    int lane;
+    logic [79:0] op;
+    answer_t answer;
+    longint accepted;
+  } config_record_t;
+
   function automatic logic [79:0] op_resume(int id, logic [28:0] base);
     return make_op(OP_RESUME, id, base, '0);
   endfunction
@@ -107,6 +115,9 @@ package tsc_bench_pkg;
     int expected_events;
     bit config_waiting;
     longint config_accepted;
+    config_record_t config_log [$];
+    longint last_accept [4];
+    int count_busy_reads;
     longint rsp_first_seen [4];
 
     // resets
@@ -209,11 +220,13 @@ package tsc_bench_pkg;
         rsp_first_seen[lane] = -1;
         last_rsp_data[lane] = '0;
         count_accepted_lane[lane] = 0;
+        last_accept[lane] = -1;
       end
       expected_answers = 0;
       expected_events = 0;
       config_waiting = 0;
       config_accepted = 0;
+      count_busy_reads = 0;
       flushed = 0;
       reset_cold = 1;
       epoch = 0;
@@ -400,6 +413,13 @@ package tsc_bench_pkg;
       return count;
     endfunction
 
+    function int configs_pending();
+      int count;
+      count = 0;
+      for (int lane = 0; lane < 4; lane++) count += expected_config[lane].size();
+      return count;
+    endfunction
+
     function bit quiet();
       return pending_lane_ops() == 0 && expected_answers == 0 && expected_events == 0 &&
              l1.outstanding.size() == 0 && !config_waiting;
@@ -441,6 +461,10 @@ package tsc_bench_pkg;
                  model.bit_offset[id], model.dropped ? ", dropped" : "");
       count_accepted++;
       count_accepted_lane[lane]++;
+      last_accept[lane] = cycle;
+      if (op[79:77] == OP_CONFIG && op[76:75] == CONFIG_READ &&
+          (l1.outstanding.size() != 0 || expected_events != 0 || expected_answers != 0))
+        count_busy_reads++;
       if (release_cycle >= 0 && first_accept[lane] < 0) first_accept[lane] = cycle;
       if (record_lanes[lane]) begin
         record.cycle = cycle;
@@ -485,7 +509,8 @@ package tsc_bench_pkg;
           return;
         end
         item = expected_config[lane].pop_front();
-        config_waiting = 0;
+        config_waiting = configs_pending() != 0;
+        config_log.push_back('{lane, item.op, answer, item.accepted});
       end else begin
         if (expected[lane][id].size() == 0) begin
           fail($sformatf("lane %0d unexpected answer %s", lane, answer_text(answer)));

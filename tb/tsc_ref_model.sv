@@ -259,10 +259,31 @@ package tsc_ref_model_pkg;
 
     // configuration
 
+    // The registers as one word: width table in bits 14:0, spill base bits
+    // 34:5 in bits 44:15, slice enables from bit 45 up. Bits above the last
+    // slice's enable read 0.
+    function logic [55:0] config_word();
+      logic [55:0] word;
+      word = '0;
+      word[4:0] = 5'(width[0]);
+      word[9:5] = 5'(width[1]);
+      word[14:10] = 5'(width[2]);
+      word[44:15] = spill_base[34:5];
+      word[45+:NUM_SLICES] = enables;
+      return word;
+    endfunction
+
+    function logic [7:0] config_byte(int select);
+      logic [55:0] word;
+      word = config_word();
+      return word[8*select+:8];
+    endfunction
+
     function void apply_config(logic [79:0] op);
       logic [1:0] target;
       logic [34:0] value;
       logic [NUM_SLICES-1:0] new_enables;
+      logic [7:0] read_byte;
       int w0;
       int w1;
       int w2;
@@ -270,6 +291,7 @@ package tsc_ref_model_pkg;
       target = op[76:75];
       value = op[34:0];
       done = 0;
+      read_byte = '0;
       case (target)
         CFG_WIDTHS: begin
           w0 = int'(value[4:0]);
@@ -295,14 +317,20 @@ package tsc_ref_model_pkg;
             if (!new_enables[slice] && !slice_idle(slice)) done = 0;
           if (done) enables = new_enables;
         end
-        default: done = 0;
+        default: begin
+          // select 7 is refused, and value bits 34:3 are ignored
+          if (value[2:0] != 3'd7) begin
+            read_byte = config_byte(int'(value[2:0]));
+            done = 1;
+          end
+        end
       endcase
       if (done) count_configs_done++;
       else count_configs_refused++;
       has_answer = 1;
       answer.status = STATUS_CONFIG;
       answer.ray_id = '0;
-      answer.offset = {26'd0, target, done};
+      answer.offset = {18'd0, read_byte, target, done};
     endfunction
 
     // take one accepted op, in acceptance order

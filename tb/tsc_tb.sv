@@ -340,6 +340,129 @@ module tsc_tb;
     write_config(0, CFG_WIDTHS, width_value(w0, w1, w2), 1);
   endtask
 
+  // read-back bytes after any core reset, as the interface lists them for
+  // eight slices; select 6 holds enables 7:3
+  function automatic logic [7:0] reset_byte(int select);
+    logic [7:0] bytes [7] = '{8'h86, 8'h51, 8'h00, 8'h00, 8'h00, 8'he0, 8'h1f};
+    if (select == 6 && NUM_SLICES < 8) return 8'((1 << (NUM_SLICES - 3)) - 1);
+    if (select > 6) return 8'h00;
+    return bytes[select];
+  endfunction
+
+  // one byte of the registers, field by field as the select table places them
+  function automatic logic [7:0] expected_byte(int select, logic [14:0] widths, logic [34:0] spill_base,
+                                               logic [7:0] enables);
+    logic [4:0] w0;
+    logic [4:0] w1;
+    logic [4:0] w2;
+    logic [7:0] present;
+    w0 = widths[4:0];
+    w1 = widths[9:5];
+    w2 = widths[14:10];
+    present = 8'((1 << NUM_SLICES) - 1);
+    enables &= present;
+    case (select)
+      0: return {w1[2:0], w0};
+      1: return {spill_base[5], w2, w1[4:3]};
+      2: return spill_base[13:6];
+      3: return spill_base[21:14];
+      4: return spill_base[29:22];
+      5: return {enables[2:0], spill_base[34:30]};
+      6: return {3'b000, enables[7:3]};
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  // the answer's offset field for a read of the select
+  function automatic logic [28:0] read_answer(int select, logic [7:0] value);
+    if (select == 7) return {26'd0, CONFIG_READ, 1'b0};
+    return {18'd0, value, CONFIG_READ, 1'b1};
+  endfunction
+
+  function automatic logic [34:0] read_value(int select, logic [31:0] ignored = '0);
+    return {ignored, 3'(select)};
+  endfunction
+
+  function automatic logic [34:0] enables_value(logic [7:0] enables);
+    logic [34:0] value;
+    value = '0;
+    value[NUM_SLICES-1:0] = enables[NUM_SLICES-1:0];
+    return value;
+  endfunction
+
+  // Check every read answer logged from the index on against the register
+  // values given, and return how many there were.
+  function automatic int check_read_log(int from, logic [14:0] widths, logic [34:0] spill_base,
+                                        logic [7:0] enables, string what);
+    config_record_t record;
+    answer_t wanted;
+    int select;
+    int reads;
+    reads = 0;
+    for (int i = from; i < bench.config_log.size(); i++) begin
+      record = bench.config_log[i];
+      if (record.op[76:75] != CONFIG_READ) continue;
+      select = int'(record.op[2:0]);
+      wanted.status = STATUS_CONFIG;
+      wanted.ray_id = '0;
+      wanted.offset = read_answer(select, expected_byte(select, widths, spill_base, enables));
+      if (record.answer !== wanted)
+        fail($sformatf("%s: lane %0d read of select %0d (value 0x%09h) accepted at cycle %0d answered %s, expected %s",
+                       what, record.lane, select, record.op[34:0], record.accepted, answer_text(record.answer),
+                       answer_text(wanted)));
+      reads++;
+    end
+    return reads;
+  endfunction
+
+  // Read selects 0 to 7 one at a time, on lanes from the first one up, with
+  // the ignored value bits random in half of them. Return the log index of
+  // the first answer.
+  task automatic read_every_select(int first_lane, string what, output int from);
+    from = bench.config_log.size();
+    for (int select = 0; select < 8; select++) begin
+      send((first_lane + select) % 4, make_config(CONFIG_READ, read_value(select, random.chance(50) ? random.bits32() : '0)));
+      wait_quiet();
+    end
+    if (bench.config_log.size() != from + 8)
+      fail($sformatf("%s: %0d of 8 reads answered", what, bench.config_log.size() - from));
+  endtask
+
+  // every byte against the register values given
+  task automatic check_registers(int first_lane, logic [14:0] widths, logic [34:0] spill_base,
+                                 logic [7:0] enables, string what);
+    int from;
+    read_every_select(first_lane, what, from);
+    void'(check_read_log(from, widths, spill_base, enables, what));
+  endtask
+
+  // every read answer logged from the index on against the reset values of
+  // the interface's list, returning how many there were
+  function automatic int check_reset_log(int from, string what);
+    config_record_t record;
+    answer_t wanted;
+    int select;
+    int reads;
+    reads = 0;
+    for (int i = from; i < bench.config_log.size(); i++) begin
+      record = bench.config_log[i];
+      if (record.op[76:75] != CONFIG_READ) continue;
+      select = int'(record.op[2:0]);
+      wanted = {STATUS_CONFIG, 9'd0, read_answer(select, reset_byte(select))};
+      if (record.answer !== wanted)
+        fail($sformatf("%s: lane %0d read of select %0d answered %s, expected %s for the reset value 0x%02h", what,
+                       record.lane, select, answer_text(record.answer), answer_text(wanted), reset_byte(select)));
+      reads++;
+    end
+    return reads;
+  endfunction
+
+  task automatic check_reset_bytes(int first_lane, string what);
+    int from;
+    read_every_select(first_lane, what, from);
+    void'(check_reset_log(from, what));
+  endtask
+
   // rst_n low from phase_ps after the last rising edge of clk, for length_ps;
   // the L1 is reset with the block in a cold reset
   task automatic core_reset_pin(bit cold, longint phase_ps, longint length_ps);
@@ -410,6 +533,7 @@ module tsc_tb;
   // tests
   `include "tsc_tb_tests.svh"
   `include "tsc_tb_reset_tests.svh"
+  `include "tsc_tb_readback_tests.svh"
 
   // watchdog
   initial begin
@@ -460,6 +584,7 @@ module tsc_tb;
       "same_ray": test_same_ray();
       "review": test_review();
       "codec": test_codec();
+      "readback": test_readback();
       "reset_length": test_reset_length();
       "l1_withdraw": test_l1_withdraw();
       "reset_bus_edges": test_reset_bus_edges();

@@ -13,6 +13,9 @@ package tsc_tb_pkg;
   // bus reset length at the bus_rst_n pin, in bus_clk cycles
   localparam int RESET_BUS_MIN_CYCLES = 4;
 
+  // config target of the register read-back
+  localparam logic [1:0] CONFIG_READ = 2'd3;
+
   // answer as it leaves a response lane
   typedef struct packed {
     logic [1:0] status;

@@ -283,17 +283,68 @@
     empty_all_rays();
   endtask
 
+  // writes of every register with all rays idle, each read back whole
+  task automatic config_read_after_writes(output logic [14:0] widths, output logic [34:0] spill_base,
+                                          output logic [7:0] enables);
+    int tables [4][3] = '{'{1, 2, 3}, '{9, 22, 27}, '{1, 27, 28}, '{13, 14, 28}};
+    logic [34:0] spill_values [8] = '{35'h5_5555_555F, 35'h2_AAAA_AAA0, 35'h7_FFFF_FFFF, 35'h0_0000_001F,
+                                      35'h0_0000_0020, 35'h4_0000_0000, 35'h1_2345_6789, 35'h6_DCBA_9876};
+    logic [7:0] enable_values [7] = '{8'h55, 8'hAA, 8'h01, 8'h80, 8'h00, 8'hFF, 8'h00};
+    int from;
+    widths = width_value(6, 12, 20);
+    spill_base = '0;
+    enables = '1;
+    enable_values[6] = 8'(enables_without(NUM_SLICES - 1));
+    foreach (tables[i]) begin
+      widths = width_value(tables[i][0], tables[i][1], tables[i][2]);
+      write_config(i % 4, CFG_WIDTHS, widths, 1);
+      check_registers(i, widths, spill_base, enables,
+                      $sformatf("after width table %0d %0d %0d", tables[i][0], tables[i][1], tables[i][2]));
+    end
+    foreach (spill_values[i]) begin
+      spill_base = spill_values[i];
+      write_config(i % 4, CFG_SPILL_BASE, spill_base, 1);
+      check_registers(i + 1, widths, spill_base, enables, $sformatf("after spill base 0x%09h", spill_base));
+    end
+    foreach (enable_values[i]) begin
+      enables = enable_values[i];
+      write_config(i % 4, CFG_ENABLES, enables_value(enables), 1);
+      check_registers(i + 2, widths, spill_base, enables, $sformatf("after slice enables 0x%02h", enables));
+    end
+
+    // every ignored value bit set
+    from = bench.config_log.size();
+    for (int select = 0; select < 8; select++) send(3 - select % 4, make_config(CONFIG_READ, read_value(select, '1)));
+    wait_quiet();
+    if (check_read_log(from, widths, spill_base, enables, "reads with value bits 34:3 set") != 8)
+      fail("reads with value bits 34:3 set were not all answered");
+  endtask
+
   // configuration writes against rays in every state
   task automatic test_config();
     int rays [4];
     int id;
     int lane;
     int length;
+    int from;
     logic [1:0] target;
     logic [34:0] value;
+    logic [14:0] old_widths;
+    logic [34:0] old_spill;
+    logic [7:0] old_enables;
     length = plusarg_int("cycles", 3000);
     bench.set_l1(4, 30, 90, 90);
     bench.set_rsp_ready(100);
+
+    $display("config: every byte read back on every lane after the power-up reset");
+    for (int select = 0; select < 7; select++)
+      if (expected_byte(select, width_value(6, 12, 20), '0, '1) !== reset_byte(select))
+        fail($sformatf("bench: the select table gives 0x%02h for select %0d of the reset values",
+                       expected_byte(select, width_value(6, 12, 20), '0, '1), select));
+    for (int k = 0; k < 4; k++) check_reset_bytes(k, $sformatf("after the power-up reset, lane %0d first", k));
+
+    $display("config: every byte read back after writes");
+    config_read_after_writes(old_widths, old_spill, old_enables);
 
     $display("config: refusals with active, suspended and spilled rays");
     for (int k = 0; k < 4; k++) begin
@@ -314,12 +365,14 @@
     write_config(1, CFG_WIDTHS, width_value(4, 9, 18), 0);
     write_config(2, CFG_SPILL_BASE, 35'h1_0000_0000, 0);
     for (int k = 0; k < 4; k++) write_config(k, CFG_ENABLES, enables_without(k % NUM_SLICES), 0);
+    check_registers(0, old_widths, old_spill, old_enables, "after writes refused with active rays");
     send(0, op_suspend(rays[0]));
     send(1, op_suspend(rays[1]));
     wait_quiet();
     write_config(3, CFG_WIDTHS, width_value(4, 9, 18), 0);
     write_config(0, CFG_SPILL_BASE, 35'h1_0000_0000, 0);
     write_config(1, CFG_ENABLES, enables_without(0), 0);
+    check_registers(1, old_widths, old_spill, old_enables, "after writes refused with suspended rays");
 
     $display("config: a disabled slice drops every op");
     id = ray_of(4 % NUM_SLICES, 2);
@@ -332,8 +385,13 @@
     send(0, op_pop(id));
     wait_quiet();
     write_config(2, CFG_ENABLES, all_enables(), 1);
+    old_enables = '1;
     send(0, op_pop(id));
-    write_config(3, 2'd3, 35'h5_5555_5555, 0);
+    from = bench.config_log.size();
+    write_config(3, CONFIG_READ, 35'h5_5555_5555, 1);
+    write_config(0, CONFIG_READ, 35'h7_FFFF_FFFF, 0);
+    if (check_read_log(from, old_widths, old_spill, old_enables, "reads with alternating and with all value bits set") != 2)
+      fail("reads with alternating and with all value bits set were not answered");
     for (int k = 0; k < 4; k++) send(k, op_resume(rays[k], '0));
     empty_all_rays();
 
@@ -345,6 +403,7 @@
     write_config(0, CFG_WIDTHS, width_value(3, 9, 31), 0);
     write_config(1, CFG_WIDTHS, width_value(9, 5, 20), 0);
     write_config(2, CFG_WIDTHS, width_value(3, 2, 20), 0);
+    check_registers(2, old_widths, old_spill, old_enables, "after width tables out of range");
     write_config(3, CFG_WIDTHS, width_value(1, 27, 28), 1);
 
     $display("config: traffic under a new width table");
