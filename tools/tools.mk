@@ -40,10 +40,6 @@ CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
 # trunks to their layers net by net.
 export NET_LAYERS_TCL = $(TOOLS_DIR)/net_layers.tcl
 
-# Functional ECO: laypnr's update_netlist takes a routed design to a new
-# netlist, and its detailed router routes a given list of nets first.
-export ECO_EDIT_TCL = $(TOOLS_DIR)/eco_edit.tcl
-
 # Hold repair on a routed database: laypnr pads every end that meets hold
 # narrowly, for crosstalk that no limit asks for (500 buffers on the slice),
 # unless -hold_missed_only keeps it to the ends under the margin.
