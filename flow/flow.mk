@@ -18,10 +18,17 @@ FORCE:
 # content changes, so a stage is redone only when an input really changed.
 # Each stage also copies its inputs back into the flow's folder, which an
 # earlier stage may have emptied.
+# Paths count from the project's root, and a file list's own paths too, so
+# that a checkout elsewhere with an old build/ redoes nothing.
 define checksum
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@echo "$(1)" >> $@.new
+	@for input in $(filter-out FORCE,$^); do \
+	  case $$input in \
+	    *.f) echo "$$(sed 's|$(PROJECT_DIR)/||g' $$input | sha256sum | cut -d' ' -f1)  $$input" ;; \
+	    *) sha256sum $$input ;; \
+	  esac; \
+	done | sed 's|  $(PROJECT_DIR)/|  |' > $@.new
+	@echo "$(patsubst $(PROJECT_DIR)/%,%,$(1))" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(notdir $@) changed"; fi
 endef
 

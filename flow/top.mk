@@ -13,7 +13,8 @@ TOP_SDC := $(PROJECT_DIR)/constraints/tsc_top_func.sdc
 TOP_ORFS_HOME := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS_HOME)/results/asap7/tsc_top/base
 TOP_REPORTS := $(TOP_ORFS_HOME)/reports/asap7/tsc_top/base
-TOP_SCRIPTS := $(filter-out %/place_report.tcl,$(wildcard $(PROJECT_DIR)/flow/tsc_top/*.tcl))
+TOP_FLOORPLAN_SCRIPTS := $(addprefix $(PROJECT_DIR)/flow/tsc_top/,floorplan.tcl bus_stages.tcl pin_place.tcl \
+  macro_place.tcl pdn.tcl crossings.tcl) $(PROJECT_DIR)/flow/common/scan_swap.tcl
 
 # Slice views: the placed slice's once written, else the placeholder outline.
 SLICE_VIEWS ?= $(PROJECT_DIR)/build/tsc_slice/views
@@ -35,6 +36,11 @@ ifeq ($(wildcard $(PROJECT_DIR)/rtl/tsc_slice.sv),)
 TOP_RTL += build/tsc_top/tsc_slice_ports.sv
 endif
 
+# inputs of every stage from the floorplan on: settings, tools, the kit and
+# the slice's views
+TOP_STAGE_INPUTS = $(TOP_CONFIG) $(TOOLS_DIR)/tools.mk $(PROJECT_DIR)/flow/common/kit.mk $(DONT_USE_FILE) \
+  $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST)
+
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ORFS_HOME) TOP_BUILD=$(TOP_BUILD) \
   DONT_USE_CELLS="$(DONT_USE_PATTERNS)" SLICE_LEF=$(TOP_SLICE_LEF) \
@@ -55,22 +61,25 @@ $(TOP_BUILD)/tsc_slice_placeholder.lef $(TOP_BUILD)/tsc_slice_ports.sv: $(PROJEC
 # die, core, slice origins and spine from the slice outline and the channels
 SIDE_CHANNEL ?= 6
 SLICE_GAP ?= 8
-$(TOP_BUILD)/outline.mk: $(PROJECT_DIR)/flow/tsc_top/outline.tcl $(TOP_SLICE_LEF) $(TOP_BUILD)/channels.txt
-	SIDE_CHANNEL=$(SIDE_CHANNEL) SLICE_GAP=$(SLICE_GAP) tclsh $< $(TOP_SLICE_LEF) $@
+$(TOP_BUILD)/outline.sum: $(PROJECT_DIR)/flow/tsc_top/outline.tcl $(TOP_SLICE_LEF) FORCE
+	$(call checksum,$(SIDE_CHANNEL) $(SLICE_GAP))
 
-$(TOP_BUILD)/channels.txt: FORCE
-	@mkdir -p $(@D)
-	@echo "$(SIDE_CHANNEL) $(SLICE_GAP)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(TOP_BUILD)/outline.mk: $(TOP_BUILD)/outline.sum
+	SIDE_CHANNEL=$(SIDE_CHANNEL) SLICE_GAP=$(SLICE_GAP) tclsh $(PROJECT_DIR)/flow/tsc_top/outline.tcl $(TOP_SLICE_LEF) $@
 
 top-outline: $(TOP_BUILD)/outline.mk
 
 # synthesis, with the slice as a black box until its timing view exists
-$(TOP_BUILD)/files.f: $(addprefix $(PROJECT_DIR)/,$(TOP_RTL))
+$(TOP_BUILD)/files.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(addprefix $(PROJECT_DIR)/,$(TOP_RTL)) > $@
+	@printf '%s\n' $(addprefix $(PROJECT_DIR)/,$(TOP_RTL)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP_BUILD)/synth/tsc_top.v: $(TOP_BUILD)/files.f $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(DONT_USE_FILE) $(TOP_SLICE_LIB_SLOW)
+$(TOP_BUILD)/synth.sum: $(TOP_BUILD)/files.f $(addprefix $(PROJECT_DIR)/,$(TOP_RTL)) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl \
+    $(DONT_USE_FILE) $(TOP_SLICE_LIB_SLOW) FORCE
+	$(call checksum,$(ASAP7_SLOW_LIBS))
+
+$(TOP_BUILD)/synth/tsc_top.v: $(TOP_BUILD)/synth.sum
 	@echo "flow: synthesizing tsc_top"
 	SYNTH_TOP=tsc_top SYNTH_FILES=$(TOP_BUILD)/files.f SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(ASAP7_SLOW_LIBS) $(TOP_SLICE_LIB_SLOW)" \
@@ -83,23 +92,32 @@ $(TOP_BUILD)/synth/tsc_top.v: $(TOP_BUILD)/files.f $(TOP_SDC) $(TOOLS_DIR)/synth
 top-synth: $(TOP_BUILD)/synth/tsc_top.v
 
 # floorplan, slices, pins, taps, power grid, scan swap and bus stage fences
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth/tsc_top.v $(TOP_BUILD)/outline.mk $(TOP_SDC) $(TOP_CONFIG) \
-    $(TOP_SCRIPTS) $(PROJECT_DIR)/flow/common/scan_swap.tcl
+$(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth/tsc_top.v $(TOP_BUILD)/outline.mk $(TOP_SDC) $(TOP_STAGE_INPUTS) \
+    $(TOP_FLOORPLAN_SCRIPTS) FORCE
+	$(call checksum)
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sum
 	@echo "flow: floorplan of tsc_top"
 	rm -rf $(TOP_ORFS_HOME)
 	$(TOP_ORFS) synth
 	$(TOP_ORFS) do-floorplan
+	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_BUILD)/floorplan.sdc
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 
 # first global placement, scan stitch, placement and repair
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+$(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.odb $(TOP_STAGE_INPUTS) $(PROJECT_DIR)/flow/common/scan_stitch.tcl \
+    $(PROJECT_DIR)/flow/tsc_top/global_place.tcl $(PROJECT_DIR)/flow/tsc_top/pin_place.tcl FORCE
+	$(call checksum)
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sum
 	@echo "flow: placement of tsc_top"
-	cp $< $(TOP_RESULTS)/2_floorplan.odb
+	$(call top_restore,floorplan,2_floorplan)
 	$(TOP_ORFS) do-place
-	cp $(TOP_RESULTS)/3_place.odb $@
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/place.sdc
 	cp $(TOP_REPORTS)/scan_chains.txt $(TOP_BUILD)/scan_chains.txt
+	cp $(TOP_RESULTS)/3_place.odb $@
 
 top-place: $(TOP_BUILD)/place.odb
 
@@ -122,7 +140,7 @@ TOP_ROUTE_CONFIG := $(PROJECT_DIR)/flow/tsc_top/route.mk
 TOP_LOGS := $(TOP_ORFS_HOME)/logs/asap7/tsc_top/base
 TOP_FINAL := $(TOP_BUILD)/final
 TOP_SLICE_GDS := $(PROJECT_DIR)/build/tsc_slice/final/tsc_slice.gds
-TOP_ROUTE_INPUTS := $(TOP_ROUTE_CONFIG) $(TOP_CONFIG) $(TOOLS_DIR)/tools.mk $(PROJECT_DIR)/flow/common/kit.mk
+TOP_ROUTE_INPUTS := $(TOP_ROUTE_CONFIG) $(TOP_STAGE_INPUTS)
 TOP_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROUTE_CONFIG) WORK_HOME=$(TOP_ORFS_HOME) TOP_BUILD=$(TOP_BUILD) \
   DONT_USE_CELLS="$(DONT_USE_PATTERNS)" SLICE_LEF=$(TOP_SLICE_LEF) \
@@ -140,13 +158,12 @@ define top_restore
 	cp $(TOP_BUILD)/$(1).sdc $(TOP_RESULTS)/$(2).sdc
 endef
 
-# The placement stage keeps its constraints in the flow's folder only.
-$(TOP_BUILD)/place.sdc: $(TOP_BUILD)/place.odb
-	cp $(TOP_RESULTS)/3_place.sdc $@
-
 # trunk and H-tree, the trees below them, the balance and repair
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.sdc $(TOP_ROUTE_INPUTS) \
-    $(PROJECT_DIR)/flow/tsc_top/clock_tree.tcl $(PROJECT_DIR)/flow/tsc_top/clock_balance.tcl
+$(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.odb $(TOP_ROUTE_INPUTS) \
+    $(PROJECT_DIR)/flow/tsc_top/clock_tree.tcl $(PROJECT_DIR)/flow/tsc_top/clock_balance.tcl FORCE
+	$(call checksum)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sum
 	@echo "flow: clock tree of tsc_top"
 	$(call top_restore,place,3_place)
 	$(TOP_ROUTE_ORFS) do-cts
@@ -157,20 +174,28 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.sdc $(TOP_ROUTE_
 top-cts: $(TOP_BUILD)/cts.odb
 
 # global route, with repair on its parasitics
-$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_ROUTE_INPUTS) $(PROJECT_DIR)/flow/common/route_prepare.tcl
+$(TOP_BUILD)/grt.sum: $(TOP_BUILD)/cts.odb $(TOP_ROUTE_INPUTS) $(PROJECT_DIR)/flow/common/route_prepare.tcl FORCE
+	$(call checksum)
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.sum
 	@echo "flow: global route of tsc_top"
 	$(call top_restore,cts,4_cts)
 	$(TOP_ROUTE_ORFS) do-grt
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_BUILD)/grt.sdc
+	cp $(TOP_RESULTS)/route.guide $(TOP_BUILD)/grt.guide
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 	@grep -E 'Total|^M[0-9]' $(TOP_LOGS)/5_1_grt.log | tail -9
 
 top-grt: $(TOP_BUILD)/grt.odb
 
 # detailed route, antenna repair and filler cells
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb $(TOP_ROUTE_INPUTS) $(PROJECT_DIR)/flow/tsc_top/route_finish.tcl
+$(TOP_BUILD)/route.sum: $(TOP_BUILD)/grt.odb $(TOP_ROUTE_INPUTS) $(PROJECT_DIR)/flow/tsc_top/route_finish.tcl FORCE
+	$(call checksum)
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum
 	@echo "flow: detailed route of tsc_top"
 	$(call top_restore,grt,5_1_grt)
+	cp $(TOP_BUILD)/grt.guide $(TOP_RESULTS)/route.guide
 	$(TOP_ROUTE_ORFS) do-route
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
@@ -188,7 +213,10 @@ TOP_ECO_HOLD_MARGIN ?= 10
 TOP_ECO_CLOCK_SLEW ?= 40
 TOP_ECO_SLEW_MARGIN ?= 15
 TOP_ECO_SCRIPTS := $(PROJECT_DIR)/flow/tsc_top/eco.tcl $(PROJECT_DIR)/flow/tsc_top/route_finish.tcl $(EXTRACT_TCL)
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_ROUTE_INPUTS) $(TOP_ECO_SCRIPTS)
+$(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb $(TOP_ROUTE_INPUTS) $(TOP_ECO_SCRIPTS) FORCE
+	$(call checksum,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_SLEW_MARGIN))
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sum
 	@echo "flow: repair of the routed tsc_top"
 	@mkdir -p $(TOP_BUILD)/reports_eco
 	ECO_SLOW_LIBS="$(TOP_LAYOUT_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_LAYOUT_FAST_LIBS)" \
@@ -214,8 +242,11 @@ top-eco: $(TOP_BUILD)/eco.odb
 TOP_RC_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_SLICE_LEF)
 
 # final database, DEF, netlist, parasitics and GDS with the slices merged in
-$(TOP_FINAL)/tsc_top.def: $(TOP_BUILD)/eco.odb $(TOP_ROUTE_INPUTS) $(TOP_SLICE_GDS) $(PROJECT_DIR)/flow/tsc_top/final_report.tcl \
-    $(EXTRACT_TCL)
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/eco.odb $(TOP_ROUTE_INPUTS) $(TOP_SLICE_GDS) $(PROJECT_DIR)/flow/tsc_top/final_report.tcl \
+    $(EXTRACT_TCL) FORCE
+	$(call checksum)
+
+$(TOP_FINAL)/tsc_top.def: $(TOP_BUILD)/final.sum
 	@echo "flow: final views of tsc_top"
 	$(call top_restore,eco,5_route)
 	$(TOP_ROUTE_ORFS) do-finish
