@@ -49,7 +49,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: FORCE
 FORCE:
 
-.PHONY: top-outline top-synth top-floorplan top-place top-report top-early
+.PHONY: top-outline top-synth top-floorplan top-place top-spares top-report top-early
 
 # placeholder slice outline and ports, in the outline of the slice's floorplan
 SLICE_OUTLINE := $(shell sed -n 's/^SLICE_\(WIDTH\|HEIGHT\) ?= *//p' $(PROJECT_DIR)/flow/tsc_slice/config.mk)
@@ -121,6 +121,21 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sum
 
 top-place: $(TOP_BUILD)/place.odb
 
+# spare groups over the spine and the bus stage columns
+$(TOP_BUILD)/spares.sum: $(TOP_BUILD)/place.odb $(TOP_STAGE_INPUTS) $(PROJECT_DIR)/flow/tsc_top/spares.tcl FORCE
+	$(call checksum)
+
+$(TOP_BUILD)/spares.odb: $(TOP_BUILD)/spares.sum
+	@echo "flow: spare groups of tsc_top"
+	$(call top_restore,place,3_place)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tsc_top/spares.tcl > $(TOP_BUILD)/spares.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/spares.log; exit 1)
+	cp $(TOP_BUILD)/place.sdc $(TOP_BUILD)/spares.sdc
+	cp $(TOP_RESULTS)/3_spares.odb $@
+	@grep -E '^spares: [0-9]+ groups' $(TOP_BUILD)/spares.log
+
+top-spares: $(TOP_BUILD)/spares.odb
+
 # placed timing by clock, worst paths and global-route overflow
 top-report: $(TOP_BUILD)/place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tsc_top/place_report.tcl > $(TOP_BUILD)/place_report.log 2>&1
@@ -159,13 +174,13 @@ define top_restore
 endef
 
 # trunk and H-tree, the trees below them, the balance and repair
-$(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.odb $(TOP_ROUTE_INPUTS) \
+$(TOP_BUILD)/cts.sum: $(TOP_BUILD)/spares.odb $(TOP_ROUTE_INPUTS) \
     $(PROJECT_DIR)/flow/tsc_top/clock_tree.tcl $(PROJECT_DIR)/flow/tsc_top/clock_balance.tcl FORCE
 	$(call checksum)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sum
 	@echo "flow: clock tree of tsc_top"
-	$(call top_restore,place,3_place)
+	$(call top_restore,spares,3_place)
 	$(TOP_ROUTE_ORFS) do-cts
 	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_BUILD)/cts.sdc
 	cp $(TOP_RESULTS)/4_cts.odb $@

@@ -41,8 +41,8 @@ set first [bus_registers {bus_in*} forward]
 set second [bus_registers {bus_out*} backward]
 
 # fence each stage in a column of the spine
-set column_width 12.0
-set margin 3.0
+set column_width $::env(BUS_COLUMN_WIDTH)
+set margin $::env(BUS_COLUMN_MARGIN)
 foreach {name insts centre} [list bus_stage1 $first [expr {$die_width / 4}] bus_stage2 $second [expr {3 * $die_width / 4}]] {
   if {[llength $insts] != 288} { error "$name has [llength $insts] registers, expected 288" }
   set region [odb::dbRegion_create $block $name]

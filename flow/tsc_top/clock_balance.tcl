@@ -185,6 +185,16 @@ report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# hold the spare flops, balanced with their trees, against repair
+set spare_flops 0
+foreach inst [$clock_balance::block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "balance: $spare_flops spare flops held"
+
 # Free the test controls, so that hold is repaired on the scan paths too,
 # which functional mode holds still. Their setup to the scan flops counts
 # only in shift, at a tenth of the rate.

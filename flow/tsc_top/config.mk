@@ -42,6 +42,10 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 # placement needs too
 export M9_STRAPS = 1.6 1.0 10.8 5.4
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
+# The bus stages' fenced columns, in um: width, and the margin at each end
+# of the spine.
+export BUS_COLUMN_WIDTH = 12.0
+export BUS_COLUMN_MARGIN = 3.0
 # the plan of the runs over the slices, and the M7 obstructions that hold
 # every other wire off the slices
 export CROSSING_PLAN = $(TOP_BUILD)/crossing_plan.txt
@@ -86,6 +90,16 @@ export TNS_END_PERCENT = 100
 # ended with the least overflow and total negative slack.
 PLACE_SEED ?= 9
 export GLOBAL_PLACEMENT_ARGS = -random_seed $(PLACE_SEED)
+
+# Spare groups after placement, within 50 um of every cell of the spine.
+# A group's cells spread up to about 5 um from its point once legalized.
+export SPARE_REACH = 50
+export SPARE_SPREAD = 5
+export SPARE_KINDS = inv:INVx1_ASAP7_75t_L:2 buf:BUFx2_ASAP7_75t_L:2 nand:NAND2x1_ASAP7_75t_L:2 \
+  nor:NOR2x1_ASAP7_75t_L:2 xor:XOR2x1_ASAP7_75t_L:1 andor:AO21x1_ASAP7_75t_L:1 aoi:AOI21x1_ASAP7_75t_L:1 \
+  oai:OAI21x1_ASAP7_75t_L:1 flop:SDFHx1_ASAP7_75t_L:2
+export CLOCK_PORT = clk
+export BUS_CLOCK_PORT = bus_clk
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
