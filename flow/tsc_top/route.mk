@@ -14,8 +14,6 @@ export EXTRA_CELL_PATTERN = *_ASAP7_75t_SL
 # tree builder, then the balance of the top's branches against the slices
 export PRE_CTS_TCL = $(TOP_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_DIR)/clock_balance.tcl
-export CLOCK_PORT = clk
-export BUS_CLOCK_PORT = bus_clk
 export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_SIZES = $(foreach size,2 3 4 5 6f 8 10 12f,BUFx$(size)_ASAP7_75t_L)
@@ -31,7 +29,13 @@ export CTS_MAX_SKEW = 25
 # New tree cells drive half their capacitance limit, for sharper edges
 # under the 40 ps clock slew limit on the routed wires.
 CTS_CAP_DERATE ?= 0.5
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_buffer_max_cap_derate $(CTS_CAP_DERATE) $(CTS_TOOL_ARGS)
+# Tree cells stand at most 45 um apart: on the routed top, the tree's edges
+# over 60 um read 37 to 39.5 ps at the slow corner, and those under 45 um
+# from a strong driver at most 35 ps, which leaves a metal-only fix room
+# under the 40 ps limit.
+CTS_BUFFER_DISTANCE ?= 45
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_buffer_max_cap_derate $(CTS_CAP_DERATE) \
+  -distance_between_buffers $(CTS_BUFFER_DISTANCE) $(CTS_TOOL_ARGS)
 
 # Repair margins, in ps. Hold keeps 5 ps for the extraction to come. Slew
 # keeps 15% of its limit, because sign-off's timer reads long nets slower
