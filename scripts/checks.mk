@@ -11,8 +11,7 @@ CHECK_PNR = $(patsubst $(TOOL_THREADS),$(CHECK_THREADS),$(PNR))
 YOSYS ?= yosys
 TOP_FINAL ?= $(BUILD)/tsc_top/final
 
-# The top's checks read the final views in CHECK_TOP_FINAL, which make
-# signoff sets to those of the ECO top.
+# the final views that the top's checks read
 CHECK_TOP_FINAL ?= $(TOP_FINAL)
 
 # limits of the specification
@@ -60,13 +59,13 @@ signoff-checks: signoff-checks-tests slice-checks top-checks
 	@echo "checks: all passed"
 
 signoff-checks-tests: check-clock-slew-test check-flat-timing-test check-area-test check-clock-trunks-test \
-  check-supply-layers-test check-scan-test check-reset-test check-crossings-test
+  check-supply-layers-test check-scan-test check-reset-test check-crossings-test check-spares-test
 
 slice-checks: slice-check-clock-slew slice-check-flat-timing slice-check-area slice-check-clock-trunks \
   slice-check-supply-layers slice-check-scan slice-check-reset
 
 top-checks: top-check-clock-slew top-check-flat-timing top-check-area top-check-clock-trunks \
-  top-check-supply-layers top-check-scan top-check-reset top-check-crossings
+  top-check-supply-layers top-check-scan top-check-reset top-check-crossings top-check-spares
 
 # Run a check script; the log keeps its whole output and the console its
 # verdicts. A failed run leaves LOG.failed, so that the other runs of a
@@ -259,10 +258,10 @@ top-check-crossings:
 top-check-crossings-grt:
 	@mkdir -p $(CHECKS)/tsc_top
 	@echo "checks: connectivity of the global-routed top"
-	@WRITE_ODB=$(TOP_RESULTS)/5_1_grt.odb WRITE_DEF=$(CHECKS)/tsc_top/grt.def WRITE_VERILOG=$(CHECKS)/tsc_top/grt.v \
+	@WRITE_ODB=$(TOP_BUILD)/grt.odb WRITE_DEF=$(CHECKS)/tsc_top/grt.def WRITE_VERILOG=$(CHECKS)/tsc_top/grt.v \
 	  $(CROSSING_VIEW_PNR) $(PROJECT_DIR)/flow/common/write_views.tcl > $(CHECKS)/tsc_top/grt_def.log 2>&1 \
-	  || { tail -5 $(CHECKS)/tsc_top/grt_def.log; echo "checks: FAIL, $(TOP_RESULTS)/5_1_grt.odb could not be written as DEF"; exit 1; }
-	$(call run_check,$(CHECKS)/tsc_top/crossings_grt.log,$(call crossings_settings,grt,$(CHECKS)/tsc_top/grt.def,$(SLICE_VIEWS)/tsc_slice.lef,$(TOP_CROSSING_PLAN),$(CHECKS)/tsc_top/crossings_grt.txt,$(TOP_RESULTS)/route.guide),check_crossings.py)
+	  || { tail -5 $(CHECKS)/tsc_top/grt_def.log; echo "checks: FAIL, $(TOP_BUILD)/grt.odb could not be written as DEF"; exit 1; }
+	$(call run_check,$(CHECKS)/tsc_top/crossings_grt.log,$(call crossings_settings,grt,$(CHECKS)/tsc_top/grt.def,$(SLICE_VIEWS)/tsc_slice.lef,$(TOP_CROSSING_PLAN),$(CHECKS)/tsc_top/crossings_grt.txt,$(TOP_BUILD)/grt.guide),check_crossings.py)
 	$(call check_verdict,$(CHECKS)/tsc_top/crossings_grt.log)
 
 # The check must pass the small layout in tests/cases at both stages, and
