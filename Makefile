@@ -7,14 +7,18 @@ include flow/top.mk
 include tb/bench.mk
 include tb/slice_bench.mk
 include scripts/checks.mk
+include scripts/spares.mk
+include scripts/pins.mk
+include tb/netlist_resets.mk
 include flow/handoff.mk
+include flow/top_views.mk
 -include model/model.mk
-include eco/readback.mk
+include scripts/release.mk
 
 LINT_FILES := rtl/tsc_pkg.sv $(sort $(filter-out rtl/tsc_pkg.sv,$(wildcard rtl/*.sv))) \
   macros/fakeram7_128x64.sv macros/fakeregfile_64x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv
 
-.PHONY: help lint test ci ci-signoff ci-flow signoff signoff-slice signoff-top
+.PHONY: help lint test ci ci-signoff ci-flow signoff signoff-slice signoff-top signoff-release
 
 help:
 	@echo "make test        lint, and every testbench run in both simulators"
@@ -34,21 +38,22 @@ lint:
 
 test: lint bench bench-sim slice-bench slice-bench-sim
 
-# Sign-off's source checks of each configuration, in a folder of its own.
-# The three can run side by side (make -j 3 ci-signoff), five jobs each.
+# Sign-off's source checks of each level, in a folder of its own. The two
+# can run side by side (make -j 2 ci-signoff), seven jobs each.
 CI_SIGNOFF := build/signoff-ci
-CI_SIGNOFF_JOBS ?= 5
-CI_SIGNOFF_CONFIGS := tsc_slice tsc_top tsc_top_readback
+CI_SIGNOFF_JOBS ?= 7
+CI_SIGNOFF_CONFIGS := tsc_slice tsc_top
 .PHONY: $(addprefix ci-signoff-,$(CI_SIGNOFF_CONFIGS))
 ci-signoff: $(addprefix ci-signoff-,$(CI_SIGNOFF_CONFIGS))
 
-$(addprefix ci-signoff-,$(CI_SIGNOFF_CONFIGS)): ci-signoff-%: readback-source
+$(addprefix ci-signoff-,$(CI_SIGNOFF_CONFIGS)): ci-signoff-%:
+	@mkdir -p build
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_SIGNOFF)/$* \
 	  > $(CI_SIGNOFF)_$*.log 2>&1; status=$$?; tail -12 $(CI_SIGNOFF)_$*.log; exit $$status
 
 # the slice through global placement, its equivalence, early sign-off and
 # floorplan check, and the top's constraints on its synthesized netlist
-ci-flow: slice-place slice-equiv-placed slice-early slice-check-floorplan top-early-synth readback-early-synth
+ci-flow: slice-place slice-equiv-placed slice-early slice-check-floorplan top-early-synth
 
 .PHONY: top-early-synth
 top-early-synth: top-synth
@@ -63,37 +68,27 @@ SIGNOFF_FLAGS ?=
 signoff-slice: slice-final slice-views
 	signoff run signoff/tsc_slice.toml -j 8 $(SIGNOFF_FLAGS)
 
-# Release 1.1's top, signed off whole. make signoff no longer runs it: its
-# rebuild is checked byte for byte, and the ECO top is signed off instead.
 # The top's levels check reads the slice's whole run, which make signoff
 # runs first.
 signoff-top: slice-views top-final
 	signoff run signoff/tsc_top.toml -j 8 $(SIGNOFF_FLAGS)
 
-# the ECO top of release 1.2, whole
-.PHONY: signoff-readback
-signoff-readback: slice-views readback-final
-	signoff run signoff/tsc_top_readback.toml -j 8 $(SIGNOFF_FLAGS)
-
-# the release bars at the slice and the ECO top, on the layouts that make
-# signoff built
-.PHONY: signoff-release
+# the release bars at both levels, on the layouts that make signoff built
 signoff-release:
 	signoff run signoff/tsc_slice.toml -j 8 --release --out build/signoff-release/tsc_slice
-	signoff run signoff/tsc_top_readback.toml -j 8 --release --out build/signoff-release/tsc_top_readback
+	signoff run signoff/tsc_top.toml -j 8 --release --out build/signoff-release/tsc_top
 
 # Each part runs in a make of its own, because the top's flow reads the
 # slice's views only if they exist when its makefile is read. A failed part
-# does not stop the next, and the target fails if any part did. The top of
-# release 1.1 is built as the ECO's start and compared with its release,
-# and the project's checks read the ECO top.
+# does not stop the next, and the target fails if any part did.
+SIGNOFF_CHECKS := signoff-checks-tests signoff-checks slice-release-check slice-release-check-test \
+  top-check-pins check-pins-test netlist-resets netlist-resets-must-fail
 signoff:
 	@$(MAKE) signoff-slice; slice=$$?; \
-	$(MAKE) readback-start-check; start=$$?; \
-	$(MAKE) signoff-readback; top=$$?; \
-	$(MAKE) signoff-checks-tests signoff-checks readback-test CHECK_TOP_FINAL=$(abspath $(READBACK_FINAL)); checks=$$?; \
-	echo "signoff: slice $$slice, release 1.1 top rebuilt $$start, ECO top $$top, own checks $$checks (0 is a pass)"; \
-	test $$slice = 0 && test $$start = 0 && test $$top = 0 && test $$checks = 0
+	$(MAKE) signoff-top; top=$$?; \
+	$(MAKE) -k $(SIGNOFF_CHECKS); checks=$$?; \
+	echo "signoff: slice $$slice, top $$top, own checks $$checks (0 is a pass)"; \
+	test $$slice = 0 && test $$top = 0 && test $$checks = 0
 
 # layout pictures for the README and the run records
 PICTURE_LEFS := $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(MACRO_LEFS)
@@ -106,8 +101,7 @@ pictures: runs/tsc_slice_routed.png runs/tsc_top_routed.png
 runs/tsc_slice_routed.png: build/tsc_slice/final/tsc_slice.def scripts/layout_picture.tcl
 	$(call picture,$(PICTURE_LEFS),$<,$@,600)
 
-# the top of the README is the ECO top of release 1.2
-runs/tsc_top_routed.png: $(READBACK_FINAL)/tsc_top.def build/tsc_slice/views/tsc_slice.lef scripts/layout_picture.tcl
+runs/tsc_top_routed.png: build/tsc_top/final/tsc_top.def build/tsc_slice/views/tsc_slice.lef scripts/layout_picture.tcl
 	$(call picture,$(PICTURE_LEFS) build/tsc_slice/views/tsc_slice.lef,$<,$@,800)
 
 # worst paths into the slice's macro pins and around its stage E loop

@@ -79,7 +79,8 @@
       "+test=backpressure",
       "+test=same_ray",
       "+test=review",
-      "+test=codec"
+      "+test=codec",
+      "+test=readback"
     ]
   },
   "spec": "doc/specification.rst",

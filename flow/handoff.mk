@@ -29,11 +29,9 @@ endef
 signed_gds = $(PROJECT_DIR)/$(shell $(PYTHON) -c 'import sys, tomllib; \
   print(tomllib.load(open(sys.argv[1], "rb"))["files"]["gds"])' $(PROJECT_DIR)/signoff/$(1).toml)
 
-# The top's views come from the ECO top of release 1.2 and its sign-off
-# configuration. HANDOFF_TOP_FINAL=build/tsc_top/final with
-# HANDOFF_TOP_CONFIG=tsc_top gives release 1.1's top instead.
-HANDOFF_TOP_FINAL ?= $(BUILD)/readback/final
-HANDOFF_TOP_CONFIG ?= tsc_top_readback
+# the top's final views and its sign-off configuration
+HANDOFF_TOP_FINAL ?= $(BUILD)/tsc_top/final
+HANDOFF_TOP_CONFIG ?= tsc_top
 SLICE_LAYOUT := $(SLICE_FINAL)/tsc_slice.odb
 SLICE_SIGNED_GDS := $(call signed_gds,tsc_slice)
 TOP_LAYOUT := $(HANDOFF_TOP_FINAL)/tsc_top.odb
@@ -46,7 +44,7 @@ handoff: handoff-slice handoff-top
 # The hand-off reads the final databases as they stand and never builds
 # them, so that a hand-off of one layout does not start the flow.
 $(SLICE_LAYOUT) $(SLICE_FINAL)/tsc_slice.spef $(SLICE_SIGNED_GDS) $(TOP_LAYOUT) $(HANDOFF_TOP_FINAL)/tsc_top.spef $(TOP_SIGNED_GDS):
-	@echo "handoff: $@ is missing; build it with make slice-final or make readback-final"
+	@echo "handoff: $@ is missing; build it with make slice-final or make top-final"
 	@exit 1
 
 # Check that a LEF holds both supplies as pins with shapes on a layer.
