@@ -300,3 +300,64 @@ plan was fixed before the work began.
        ``test=config`` and ``test=readback``: every byte read after writes
        and resets, with the registers read back unchanged and ops still
        served.
+
+Release 1.3: base layers ready for metal-only ECOs
+--------------------------------------------------
+
+The plan of release 1.3 was reviewed from the requirements, the plan and
+release 1.2's sources, flow and records. Four faults were shown, and the
+plan was fixed before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-1
+     - The port buffers stand under their pins at y 1.0 and 258.47 um, 86 um
+       from the spine. A 50 um reach over all of the top's own logic would
+       put about twelve groups with core-clock flops in the 6 um edge
+       channels, whose clock branch can only come down a channel without
+       rows for a repeater, about 80 um unbuffered. Any fix wire from there
+       would also cross a row of slices.
+     - serious
+     - The reach is measured over the spine and the bus stage columns only,
+       landing buffers included, no group stands in the edge channels, and
+       a port's logic is changed at its landing buffer.
+     - The project's spare check (reach, kinds, ties, open outputs, clocks,
+       regions, scan) with its must-fail cases, and the clock-slew check on
+       the new top, both in ``make signoff``.
+   * - R13-2
+     - The read-back patch added a constant to the package, and the bench
+       patch changed the testbench's package and reference model, all
+       sources of the slice. The slice is synthesized and signed off again,
+       and it is unchanged only if synthesis writes the same netlist, which
+       nothing checked.
+     - minor
+     - The constant stays in the decoder, so the slice's RTL is as
+       released, and ``make signoff`` compares the rebuilt slice's final
+       DEF, GDS, netlist, SPEF and views with release 1.2's digests.
+     - ``make slice-release-check`` with its must-fail records, and the
+       slice's whole sign-off run.
+   * - R13-3
+     - The bus stage columns hold only bus-clock registers. A core-clock
+       spare flop there cannot carry a bus fix without a new crossing that
+       no list names.
+     - minor
+     - The groups in the bus columns carry bus-clock flops on the bus tree,
+       and core groups stand clear of the columns.
+     - The spare check's clock of each flop and region of each group, and
+       sign-off's crossings check.
+   * - R13-4
+     - The reset runs on the final netlists lived beside the ECO stage and
+       read its patched copy of the sources. Retiring the ECO would leave
+       the new top, with its spare flops, without any netlist reset run.
+     - minor
+     - The netlist reset runs and their probes move into the testbench and
+       run on the new top's final netlist in ``make signoff``.
+     - The seven netlist reset runs (``make netlist-resets``) and their
+       must-fail list in the closing run of release 1.3.

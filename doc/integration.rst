@@ -34,10 +34,8 @@ change that define in the parent's build.
      .scan_out  (dft_scan_out)
    );
 
-For RTL simulation of release 1.2, run ``make readback-source`` and compile
-the files of ``designs/tsc_top_readback.json``, the released RTL with the
-read-back patch applied, with the SRAM models in ``macros/``. The files of
-``designs/tsc_top.json`` are release 1.1's, without the read. For gate-level simulation and timing, use the
+For RTL simulation, compile the files of ``designs/tsc_top.json`` with the
+SRAM models in ``macros/``. For gate-level simulation and timing, use the
 hand-off netlists, ``tsc_top.v`` with ``tsc_slice.v``, which ``make handoff``
 writes from the final layouts into ``build/handoff`` (see `Views`_).
 
@@ -190,8 +188,8 @@ Bring-up runs as follows:
 4. While every ray is still idle, write the width table and the spill base
    if you need values other than their reset values. The spill base must
    point at 512 x 8 KiB = 4 MiB of L1 space that nothing else uses.
-5. From release 1.2 on, read the registers back with config ops of target
-   3, one byte a read, to confirm each write. Seven reads (selects 0 to 6)
+5. Read the registers back with config ops of target 3, one byte a read,
+   to confirm each write. Seven reads (selects 0 to 6)
    return the whole register word, as the section "Configuration
    registers" of the interface lays it out.
 
@@ -272,16 +270,15 @@ slices route on M1 to M6, and the top runs over them on M7. The block's LEF
 blocks every layer from M1 to M9 over the whole outline, so route nothing
 across the block. Your wires reach the pins from outside the outline: the
 op, response, L1, clock, reset and test control pins on M7, the bus pins on
-M4 and the scan pins on M5.
+M4 and the scan pins on M6.
 
 Views
 -----
 
 ``make handoff`` writes the views of both levels from their final databases
-into ``build/handoff/tsc_top`` and ``build/handoff/tsc_slice``. The top's
-views come from the ECO top of release 1.2 (``build/readback/final``), the
-one that its own sign-off configuration, ``signoff/tsc_top_readback.toml``,
-checks. The slice is the same in both releases. Each folder
+into ``build/handoff/tsc_top`` and ``build/handoff/tsc_slice``, from the
+layouts that ``signoff/tsc_top.toml`` and ``signoff/tsc_slice.toml`` sign
+off. The slice is the same as in releases 1.1 and 1.2. Each folder
 holds a manifest (``tsc_top_manifest.txt``, ``tsc_slice_manifest.txt``)
 with the step that wrote each file, its checksum, the commit and the run.
 In the top's views the slices are hard blocks, timed through the slice's
@@ -332,6 +329,42 @@ installation's ``sdc.tcl`` for ``at_mean_arrival``, so your timer needs that
 file, or a procedure of the same name that returns the clock and a
 reference pin, to read them.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.3 the top's base layers carry 28 groups of spare cells, so
+that a later logic fix can be made in metal and vias alone. The groups, their
+cells, their ties and their reach are listed in the specification, section
+"Spare cells". Each group holds two each of ``INVx1``, ``BUFx2``,
+``NAND2x1`` and ``NOR2x1``, one each of ``XOR2x1``, ``AO21x1``, ``AOI21x1``
+and ``OAI21x1``, two ``SDFHx1`` flops on the group's clock, and a tie-high
+and a tie-low. Every cell of the top's own logic in the spine has a whole
+group within 50 um.
+
+The spares can carry:
+
+* logic of a few gates, from the kinds above, within 50 um of the cells that
+  it changes;
+* up to a group's two flops, on the group's clock: ``clk`` for groups
+  ``spare_cNN`` in the spine, ``bus_clk`` for ``spare_bNN`` in the two bus
+  stage columns;
+* a change to a port's logic, made at the port's landing buffer in the
+  spine.
+
+They cannot carry:
+
+* a fix inside a slice, which changes every layer of the slice;
+* a new port, or a port's pin or shape, since the LEF stays as released;
+* a change to a clock, its tree or its gates, or a flop on the other clock
+  of its region;
+* logic at a port buffer under its pin in the edge channels, 86 um from the
+  nearest group.
+
+The base layers keep the worst clock-tree pin at 38.0 ps or less at SS
+(limit 40 ps) and no global-route edge over capacity, so that the new
+wires of a fix neither push a clock edge over its limit nor lack tracks.
+Run sign-off and the project's checks again on the fixed layout.
+
 What the views estimate
 -----------------------
 
@@ -349,7 +382,17 @@ flat timing at SS and FF. The top's views carry the derates in their clock
 tree paths too, but these cover the top's own registers only, not the
 slices'.
 
-Not checked: the top's Liberty views against flat timing, any view in the
+The top's Liberty views give their delay arcs (clock to output) without
+the derates, and their checks and clock tree paths with them. Time them
+with the sign-off derates of the constraints (1.1025 late and 0.95 early on
+cells), as ``make top-views-compare`` does: without the derates, a view
+reads the clock to output up to 80.6 ps early at SS. Read so, the views of
+release 1.2 gave every input's setup and hold and every output's clock to
+output within 1.3 ps of the top's own flat timing at SS and FF, never
+optimistic by more than that, and the top's register arrivals exactly. The
+reset inputs, which the top bounds as wires, are not compared.
+
+Not checked: any view in the
 shift mode (the Liberty views are functional only), and LVS or DRC against
 the LEF views, which sign-off runs on the merged GDS instead.
 

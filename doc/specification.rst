@@ -328,6 +328,19 @@ applied to them. The op lanes close on the edge after a config is accepted
 and open again two edges after its answer leaves the response port. Without this wait, a resume still inside a slice is missed: the
 slice would be disabled with an active ray in it.
 
+A config op with target 3 reads the registers back, one byte a read, as the
+interface's sections on the configuration registers and the response format
+give it. The registers read as one 53-bit word (width table in bits 14:0,
+spill base bits 34:5 in bits 44:15, slice enables in bits 52:45), value
+bits 2:0 select the byte, and the answer carries it in bits 10:3 with the
+done bit set. Select 7 is refused with the done bit clear. A read waits for
+the slices to drain as a write does, so it returns the registers as the
+next op will see them. The decoder already holds the op's target and value,
+so the read needs no new register, only a byte select in the decoder and
+a term in each response lane's data select. The check of a write and the
+write enables are those of release 1.1, which take target 3 as never
+allowed for a write.
+
 Latency and throughput
 ----------------------
 
@@ -701,6 +714,22 @@ in both simulators on the frozen RTL. Synchronizers entering reset one
 cycle apart are not tested, and the runs were not repeated on netlists or
 at six or seven slices.
 
+Read-back runs
+~~~~~~~~~~~~~~
+
+``test=config`` of the top's testbench, which sign-off runs, reads every
+byte after the power-up reset against the interface's reset values, after
+writes of each register (spill base bits 4:0 set, and read as absent) and
+after each refused write. It tries select 7 and the ignored value bits, and
+every lane answers its own reads. ``test=readback``, which make runs with
+the other runs, reads every byte after warm resets of the shortest and
+longest length and a cold reset with stacks in flight, takes a read and a
+write in the same cycle on pairs of lanes in both orders and four config ops
+at once, reads right behind pops that refill, and reads among pushes that
+spill and pops that refill. It checks every answer against the reference
+model and against bytes worked out from the interface alone. The RTL of
+release 1.1, which has no read, fails both runs.
+
 Mutants that no test reaches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -878,6 +907,16 @@ Coverage of lines and branches passes at both levels and runs in CI from
 the freeze on. A later RTL change needs a reason from a report, a review or
 a failing test, named in its commit.
 
+The one change since the freeze is the configuration read-back, the
+functional change of release 1.2. It first stood as patches applied to a
+copy of the sources, and release 1.3 carries it in the RTL and the
+testbench. Its target constant stands in the decoder rather than the
+package, which the slice reads too, so the slice's sources are as released
+and the slice is rebuilt byte for byte: ``make signoff`` compares its final
+DEF, GDS, netlist, SPEF and views with release 1.2's digests
+(``signoff/tsc_slice_release_1.2.sha256``; the GDS dates and the SPEF's
+date line are left out of the digest, because the writers stamp them).
+
 The outlines at the freeze, as measured on the routed layouts:
 
 .. list-table::
@@ -903,67 +942,103 @@ The outlines at the freeze, as measured on the routed layouts:
      - 66.5% routed, slices included (run R3: cells and taps
        11,255.6 um2, slices 77,686 um2)
 
-Release 1.2: configuration read-back
-------------------------------------
+Spare cells
+-----------
 
-Release 1.2 adds one function, the read of the configuration registers by
-a config op with target 3, as the interface's sections on the configuration
-registers and the response format give it. It is a functional ECO on the
-routed top of release 1.1. The RTL, the testbench, the constraints and the
-flow of release 1.1 are left as they are, so that make rebuilds that top
-byte for byte. The change to the RTL and to the testbench stands as patches
-in ``eco/readback/``, which make applies to a copy of the sources in
-``build/readback/src``. The slice is not changed.
+The top carries groups of spare cells, so that a later logic fix can be
+made in metal and vias alone, with the base layers as released. The slice
+has none: its routed utilization of 53.67% stands about 30 um2 below the top
+of its 52 to 54% window, so a slice fix changes every layer of the slice.
 
-The decoder already holds the op's target and value, and the answer word's
-bits 28:3 were constant 0 in release 1.1. A read therefore needs no new
-register. The patch selects one byte of the 53-bit register word by value
-bits 2:0 and puts it into answer bits 10:3. The done bit is set when the op
-is an allowed write, as before, or a read with a select below 7. The check
-of a write (``allowed``) and the write enables are unchanged, because the
-released netlist may build the enables from single target bits that assume
-that target 3 is never allowed.
+Each group holds the kinds that a small fix needs, taken from the top's own
+netlist, and a tie cell of each polarity.
 
-The answer word feeds the four response lanes, whose port registers stand
-under their pins along the south edge of the spine, about 390 um apart. A
-byte read costs 8 long nets from the decoder to the four lanes and a term in
-each lane's data select for each bit. A read of the whole 26-bit field would
-have needed about 10 mm of wire across the middle of the spine, its most
-crowded part, and was not taken.
+.. list-table::
+   :header-rows: 1
 
-The ECO stage runs on the rebuilt top of release 1.1 in these steps:
+   * - Cells in a group
+     - Count
+     - Instance names (group ``G``)
+   * - ``INVx1``, ``BUFx2``
+     - 2 each
+     - ``spare_G_inv_0``, ``spare_G_buf_0`` and so on
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - ``spare_G_nand_0``, ``spare_G_nor_0``
+   * - ``XOR2x1``, ``AO21x1``, ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - ``spare_G_xor_0``, ``spare_G_andor_0``, ``spare_G_aoi_0``,
+       ``spare_G_oai_0``
+   * - ``SDFHx1``, the top's register cell
+     - 2
+     - ``spare_G_flop_0``, ``spare_G_flop_1``
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - ``spare_G_tiehi``, ``spare_G_tielo``
 
-#. The patched top is synthesized as release 1.1's was, and the released
-   scan chains are stitched into it in the order that release 1.1's
-   placement recorded, so that every scan connection of the routed top
-   still serves.
-#. The router's netlist update takes the routed top to the patched netlist.
-   It keeps every cell whose signals are unchanged, and brings in the new
-   cones of the changed signals near their pins.
-#. Every start cell and every untouched net is held, and repair buffers the
-   long answer nets and mends the edges of the new cells alone.
-#. The new cells are placed on free sites with every start cell fixed.
-#. The new and changed nets are routed with double spacing, which keeps a
-   free track between them and the leaf wires of the clock tree.
-#. The stage extracts the routed wires and stops if any clock pin is over
-   40 ps or any signal pin over 70 ps at the slow corner, since the frozen
-   clock tree allows no repair there.
+All cells are the LVT flavour. Every input of a group, the flops' D, SE and
+SI included, is on the net ``spare_G_low`` from the group's tie-low cell,
+and every output is open, the tie-high's included, which a fix can use as a
+constant 1. The flops have no reset pin, since the top's resets are
+synchronous. They are sinks of their region's clock tree, placed before the
+tree is built, so that a fix that needs a register moves no clock wire, and
+they stay out of the scan chains. The gates and ties are held against
+repair and sizing from the moment they are placed, the flops once their
+tree is balanced.
 
-The patched testbench checks the read in ``test=config``, which sign-off
-runs, and in ``test=readback``, which make runs with the other runs. Every
-byte is read after the power-up reset against the interface's reset values,
-after writes of each register (spill base bits 4:0 set, and read as absent),
-and after each refused write. Select 7 and the ignored value bits are
-tried, and every lane answers its own reads. ``test=readback`` reads every
-byte after warm resets of the shortest and longest length and a cold reset
-with stacks in flight, takes a read and a write in the same cycle on pairs
-of lanes in both orders and four config ops at once, reads right behind
-pops that refill, and reads among pushes that spill and pops that refill,
-checking every answer against the reference model and against bytes worked
-out from the interface alone. On the patched bench the workload gives 3.772
-ops a cycle and an uncontended pop 9 cycles, as before. The released RTL
-fails both runs.
+Groups named ``spare_cNN`` carry core-clock flops and stand in the spine,
+clear of the two bus stage columns. Groups named ``spare_bNN`` carry
+bus-clock flops and stand inside a bus stage column, where every register
+is on ``bus_clk`` and a core-clock flop would make a crossing. No group
+stands in the edge channels: the port buffers under the pins there are
+86 um from the spine, a clock branch to flops there would cross a row of
+slices in a channel without rows, and so would any fix wire. A fix to a
+port's logic is made at its landing buffer in the spine.
 
-The ECO top has its own sign-off configuration, with the top's limits
-unchanged and a frozen table against the rebuilt top of release 1.1. Its
-figures and the trial that set its bounds are in the run records.
+The flow's spare stage, between placement and the clock tree, places the
+core groups in two rows at a quarter and three quarters of the spine's
+height, with 12 columns spread over its width, and two bus groups in each
+bus column at the same heights: 28 groups and 448 cells. Columns 43.2 um
+apart leave every point of the spine within 21.6 um across and 21.5 um up
+or down of a group, and 5 um for the spread of a group's cells once
+legalized. The stage then queries every cell of the top's own logic in the
+spine and adds a group for any cell that no whole group reaches.
+
+The reach is the figure that a fix depends on. A group reaches a cell when
+the Manhattan distance from the cell's centre to the centre of each of the
+group's cells is at most 50 um. Every standard cell of the top's own logic
+whose centre lies in the spine (landing buffers, clock-tree and repair
+buffers included; fill, taps and the spares themselves aside) must have a
+bus group within reach if it stands in a bus column, and a core group
+otherwise. The project's spare check (``make top-check-spares``) judges the
+routed top on this, on the kinds and counts of every group, the tie of
+every input, the open outputs, each flop's clock traced back to its port,
+the regions, and the scan chain list, and it fails on a layout with a group
+removed, an input untied, or a core flop on the bus clock.
+
+The fixes that the spares can carry, and those that they cannot, are listed
+in the integration notes.
+
+Margins for a metal-only fix
+----------------------------
+
+A metal-only fix cannot rebuffer the clock tree or resize a cell, and it
+needs free tracks near the spares. The top's base layers therefore keep two
+margins of their own beyond the limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Limit
+     - Base layers of the top
+   * - worst clock-tree pin slew at SS, both modes
+     - 40 ps
+     - at most 38.0 ps, as the project's clock-slew check reports it
+   * - gcell edges over capacity in the final global route
+     - none required
+     - none
+
+The top's ports, pins, pin order and outline stay exactly as released in
+release 1.2, since the parent has placed that LEF. ``signoff/tsc_top_pins.txt``
+records them, and ``make top-check-pins`` compares the new top's LEF with it.
