@@ -96,13 +96,20 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE
   PICTURE_WIDTH=$(4) openroad -no_splash -exit scripts/layout_picture.tcl > build/picture.log 2>&1
 
 .PHONY: pictures
-pictures: runs/tsc_slice_routed.png runs/tsc_top_routed.png
+pictures: runs/tsc_slice_routed.png runs/tsc_top_routed.png runs/tsc_top_spares.png
 
 runs/tsc_slice_routed.png: build/tsc_slice/final/tsc_slice.def scripts/layout_picture.tcl
 	$(call picture,$(PICTURE_LEFS),$<,$@,600)
 
 runs/tsc_top_routed.png: build/tsc_top/final/tsc_top.def build/tsc_slice/views/tsc_slice.lef scripts/layout_picture.tcl
 	$(call picture,$(PICTURE_LEFS) build/tsc_slice/views/tsc_slice.lef,$<,$@,800)
+
+# The spare groups on the floorplan, drawn with KLayout's Python module,
+# which PICTURE_PYTHON must hold.
+PICTURE_PYTHON ?= $(PYTHON_EXE)
+runs/tsc_top_spares.png: build/tsc_top/final/tsc_top.def build/tsc_slice/views/tsc_slice.lef scripts/spares_picture.py
+	$(PICTURE_PYTHON) scripts/spares_picture.py --def $< $(addprefix --lef ,$(ASAP7_CELL_LEFS) build/tsc_slice/views/tsc_slice.lef) \
+	  --spine "$$(sed -n 's/^export SPINE_AREA = *//p' build/tsc_top/outline.mk)" --out $@
 
 # worst paths into the slice's macro pins and around its stage E loop
 .PHONY: slice-report-macro-paths
