@@ -223,9 +223,13 @@ top-route: $(TOP_BUILD)/route.odb
 # hold positive through a rebuild: with 5 ps the flow read +3.0 ps where
 # sign-off read +0.4 ps.
 TOP_ECO_HOLD_MARGIN ?= 10
-# Clock nets are split only over the 40 ps limit itself: split at 38 ps,
-# three tree nets of 38 to 40 ps came out at 41 to 52 ps.
-TOP_ECO_CLOCK_SLEW ?= 40
+# Clock nets whose loads see an edge over 38 ps, the margin that a later
+# metal-only fix needs under the 40 ps limit, get repeaters toward their far
+# loads. The router detoured one two-load tree net by 37 um, which read
+# 39.7 ps; with its repeaters the worst clock pin read 34.9 ps. (Release
+# 1.0 split such nets with a copy of the driver instead, and three of them
+# came out at 41 to 52 ps.)
+TOP_ECO_CLOCK_SLEW ?= 38
 TOP_ECO_SLEW_MARGIN ?= 15
 TOP_ECO_SCRIPTS := $(PROJECT_DIR)/flow/tsc_top/eco.tcl $(PROJECT_DIR)/flow/tsc_top/route_finish.tcl $(EXTRACT_TCL)
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb $(TOP_ROUTE_INPUTS) $(TOP_ECO_SCRIPTS) FORCE
