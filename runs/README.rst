@@ -259,6 +259,15 @@ there give the causes and fixes.
      - 0
      - 11,610.2
      - release_1.2.rst
+   * - top R15
+     - routed, release 1.3 sources, global-route margin
+     - +94.4 (stage)
+     - 0
+     - +7.6 (stage)
+     - 1
+     - 0
+     - 11,397.2
+     - tsc_top_grt_margin.rst
 
 ``signoff.csv`` holds the figures that sign-off's record check compares,
 written by ``signoff run --record``.

@@ -277,6 +277,26 @@ were not timed. Figures that rest on the placeholder are estimates.
      - 221
      - 0
      - 11,598.3
+   * - G0
+     - eighth, with the read-back in the RTL
+     - the top of release 1.3 as first rebuilt
+     - +99.5
+     - 0.0
+     - +415.5
+     - +7.4
+     - 161
+     - 0
+     - 11,543.3
+   * - R15
+     - eighth
+     - pin bands without cells, routability aim 90%, spill merge gates and refill registers at heights by bit, clear gates in the bus stage fences, stacks two cuts tall
+     - +94.4
+     - 0.0
+     - +419.0
+     - +7.6
+     - 1
+     - 0
+     - 11,397.2
 
 From R5 on, the figures are the routed repair's, on the open tool's
 extraction, which equals sign-off's (``tsc_top_slew.rst``); overflow is
@@ -291,4 +311,5 @@ the slice's views* (runs P1 to P3), *Clock tree and routing of the top*
 wires over the slices* and *Global route, hold margin and the scan swap of
 the rebuilt top* (runs R5 to R9) give the causes and the fixes, and
 *Signal slew of the top's port wires over the slices* continues with the
-crossing plan (runs R10 to R14).
+crossing plan (runs R10 to R14), and *Global-route margin of the top*
+gives runs G0 to G24 and R15.
