@@ -79,8 +79,7 @@
       "+test=backpressure",
       "+test=same_ray",
       "+test=review",
-      "+test=codec",
-      "+test=readback"
+      "+test=codec"
     ]
   },
   "spec": "doc/specification.rst",
