@@ -91,19 +91,44 @@ bus stages' clear gates outside their fences. With those fixed, the top
 without spares left 1 edge over the adjusted capacity on the flow's
 placement draw and 1 to 6 on others, against 109.
 
-With the spare groups and the clock fixes in, the same flow leaves 4 edges
-after the first pass and 3 after the repair at global route, each over by
-one track and each with free tracks:
+With the spare groups and the clock fixes in (run G2), the same fixes left
+4 edges after the first pass and 3 after the repair at global route, each
+over by one track, among the reorder queue's entry registers:
 
 .. code-block:: text
 
    [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
    [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
-   comment: capacity:19 usage:20 congestion:1
-   bbox = (196.0800, 136.2300) - (196.6500, 136.8000) on Layer -
 
-They stand among the reorder queue's entry registers, which sit on eight
-gated clocks and take some 2,900 hold cells after the clock tree, as the
-last edges of the attempts did. The margin is missed by these three edges
-and stands in ``signoff/pending`` with this figure and cause. The run of
-the three edges is the one that release 1.3's closing run rebuilt.
+A first closing run on G2 then failed sign-off's clock check on port skew,
+which C5 had passed at 20.8 ps:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.062711 ns (at most 0.05555), u_refill_rob.g_entry[6].data[130]$_DFF_P_/CLK at 0.4481, mean 0.3854; 1 of 1814 port registers over
+
+The fixed heights of the refill registers had drawn the reorder queue's
+2,048 entry registers from y 135 to 165 um down to y 121 to 149 um, under
+the eight clock gates' branches, and the branch of entry 6 came 63 ps
+after the mean of the port registers. There was no time left in release
+1.3 for a fix of that branch that leaves the port skew checked, so the
+placement fixes were taken out again, and the release keeps C5's placement:
+178 edges after the first pass and 119 after the repair, all with free
+tracks, and detailed routing clean. The margin stays open in
+``signoff/pending`` with that figure and its cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Edges over the adjusted capacity, first pass / after repair
+     - Port skew at SS (limit 55.6 ps)
+   * - C0, before
+     - 161 / 109
+     - not run
+   * - C5
+     - 178 / 119
+     - 20.8 ps
+   * - G2, C5 with the placement fixes
+     - 4 / 3
+     - 62.7 ps, fails
