@@ -374,9 +374,9 @@ starts or ends at an SRAM, and the power and IR figures, are therefore
 estimates. No path across the slice boundary starts or ends at an SRAM.
 
 The slice's Liberty views time the boundary as flat timing does. On the
-layouts of release 1.1 every path between a top register and a slice
-register read within 1.6 ps of flat timing at SS and FF, and never more
-than 0.70 ps optimistic at a pin. Their clock tree paths carry the
+layouts of release 1.3 every path between a top register and a slice
+register read within 1.5 ps of flat timing at SS and FF, and never more
+than 0.62 ps optimistic at a pin. Their clock tree paths carry the
 sign-off derates and put the slices' latest register within 0.5 ps of
 flat timing at SS and FF. The top's views carry the derates in their clock
 tree paths too, but these cover the top's own registers only, not the
@@ -386,11 +386,12 @@ The top's Liberty views give their delay arcs (clock to output) without
 the derates, and their checks and clock tree paths with them. Time them
 with the sign-off derates of the constraints (1.1025 late and 0.95 early on
 cells), as ``make top-views-compare`` does: without the derates, a view
-reads the clock to output up to 80.6 ps early at SS. Read so, the views of
-release 1.2 gave every input's setup and hold and every output's clock to
-output within 1.3 ps of the top's own flat timing at SS and FF, never
-optimistic by more than that, and the top's register arrivals exactly. The
-reset inputs, which the top bounds as wires, are not compared.
+reads the clock to output up to 81.9 ps early at SS. Read so, the views of
+release 1.3 were optimistic by at most 1.05 ps on any input's setup (a
+scan input at SS) and 0.13 ps on its hold, by 0.33 ps on any output's
+earliest clock to output and never on its latest, and gave the top's
+register arrivals exactly, at SS and FF. The reset inputs, which the top
+bounds as wires, are not compared.
 
 Not checked: any view in the
 shift mode (the Liberty views are functional only), and LVS or DRC against
@@ -399,6 +400,13 @@ the LEF views, which sign-off runs on the merged GDS instead.
 Open items
 ----------
 
-None. The slice and the ECO top are signed off in the closing run of
-release 1.2, and ``signoff/pending`` is empty. After each rebuild, run
-``make handoff`` again and take the views with their new manifest.
+One margin of the top's base layers is open, and no limit: the final
+global route leaves 119 gcell edges over the adjusted capacity, where the
+margin for a metal-only fix asks for none (``signoff/pending``, and the run
+record of the margins). They lie along the spine's edges, where the spill
+and refill wires run beside the slices' pin groups. Each has free tracks,
+and detailed routing closes clean. A fix whose new wires run along the
+spine's edges may find those gcells full; the spare groups stand 21 um
+inside them. After each
+rebuild, run ``make handoff`` again and take the views with their new
+manifest.

@@ -269,6 +269,52 @@ there give the causes and fixes.
      - 11,397.2
      - tsc_top_grt_margin.rst
 
+   * - top C0
+     - routed, release 1.3 sources, release 1.2's settings
+     - not read
+     - not read
+     - not read
+     - 109
+     - 0
+     - not measured
+     - tsc_top_margins.rst
+   * - top C5
+     - routed, spares, clock margin
+     - +73.4 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 119
+     - 0
+     - 11,473.8 (sign-off, cells)
+     - tsc_top_margins.rst
+   * - top G2
+     - routed, C5 with the placement fixes; port skew failed
+     - +68.7 (stage)
+     - 0
+     - +10.1 (stage)
+     - 3
+     - 0
+     - not measured
+     - tsc_top_margins.rst
+   * - closing run 1.3, slice
+     - routed, SIGNOFF PASS
+     - +15.0 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 3,233.3
+     - release_1.3.rst
+   * - closing run 1.3, top (C5)
+     - routed, SIGNOFF PASS, trunk check fails
+     - +73.4 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 119
+     - 0
+     - 11,473.8 (sign-off, cells)
+     - release_1.3.rst
+
 ``signoff.csv`` holds the figures that sign-off's record check compares,
 written by ``signoff run --record``.
 
