@@ -147,10 +147,10 @@ sign-off bars, into ``tsc_top_budgets.txt``, read from the constraints and
 the sign-off configuration.
 
 To place your registers against these budgets you need the block's own
-insertion delay. In the closing run of release 1.2 (the ECO top, run E7)
-the late clock arrival at the registers of ``clk``, slices included, was
-398.4 to 464.1 ps after the pin at SS and 241.2 to 285.8 ps at FF, and at
-those of ``bus_clk`` 271.7 to 283.0 ps and 165.3 to 182.6 ps, with the
+insertion delay. In the closing run of release 1.3 the late clock arrival
+at the registers of ``clk``, slices included, was 381.3 to 447.2 ps after
+the pin at SS and 231.0 to 273.4 ps at FF, and at those of ``bus_clk``
+345.0 to 354.6 ps and 218.6 to 233.4 ps, with the
 sign-off derates and a ``BUFx4_ASAP7_75t_L`` driving each clock pin (the
 project's flat-timing check). The slice's Liberty views give its clock
 tree paths with the sign-off derates, within 0.5 ps of flat timing. The
