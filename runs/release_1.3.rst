@@ -114,12 +114,13 @@ timing, at most 0.62 ps optimistic at a pin, and the latest clock arrival
 CI
 --
 
-``.ci/run`` on a clean clone of 6079d6e, with ``CI=true`` and an empty
-HOME, passed in 922 s while the closing run shared the machine. The
-commits after it change the flow back to C5's placement and the records.
+``.ci/run`` on a clean clone of 170504f, with ``CI=true`` and an empty
+HOME, passed in 1,035 s, under the 20 minutes that CI may take; on 6079d6e
+it passed in 922 s while the closing run shared the machine. The commits
+after 170504f change only records, documents and ``signoff/pending``.
 
 Not run
 -------
 
-``make signoff-release``; CI on the final commit; netlist simulation with
+``make signoff-release``; netlist simulation with
 delays; the reset runs from a random start on netlists.
