@@ -472,9 +472,18 @@ of them is 1,570, and 319 rows of M2 add to that. Power takes one M1 and
 one M2 rail a row, and its straps run on M3 (vertical) and M8 and M9, off
 the horizontal signal layers. In the placed top 2,579 nets cross the
 middle, about 1,200 of them gate-driven nets of the bus behind its reset
-gates and of the spill merge, so the spine is fuller than planned, and
-global routing keeps edges over the adjusted capacity, each with free
-tracks (the run record of the top's margins).
+gates and of the spill merge, so the spine is fuller than planned.
+
+Placement therefore keeps the long buses off the spine's edges, where
+every slice pin turns into the spine. No cell stands within 5.4 um of
+either edge during global placement. Each spill merge gate and each refill
+data register is fixed at a height of its own by bit: the merge gates 6 to
+26 um from the spine's centre line on their row's side, the refill
+registers over the middle third. Each bus stage's fence holds the gates in
+front of its registers, and the grid's stacks from M3 to M8 are two cuts
+tall, so that a clock trunk on M6 finds its tracks beside them. Global
+routing then leaves one gcell edge over the adjusted capacity on the
+flow's placement draw, and up to six on others, each with free tracks.
 
 The op and response ports are on the south edge and the L1 port on the
 north edge, all on M7, and the bus on M4 at the west and east ends of the

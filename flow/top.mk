@@ -108,7 +108,8 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 
 # first global placement, scan stitch, placement and repair
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.odb $(TOP_STAGE_INPUTS) $(PROJECT_DIR)/flow/common/scan_stitch.tcl \
-    $(PROJECT_DIR)/flow/tsc_top/global_place.tcl $(PROJECT_DIR)/flow/tsc_top/pin_place.tcl FORCE
+    $(PROJECT_DIR)/flow/tsc_top/global_place.tcl $(PROJECT_DIR)/flow/tsc_top/spine_heights.tcl \
+    $(PROJECT_DIR)/flow/tsc_top/pin_place.tcl FORCE
 	$(call checksum)
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sum

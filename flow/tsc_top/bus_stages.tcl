@@ -40,17 +40,35 @@ proc bus_registers {port_pattern direction} {
 set first [bus_registers {bus_in*} forward]
 set second [bus_registers {bus_out*} backward]
 
-# fence each stage in a column of the spine
+# Find the gate in front of each register, the synchronous clear. Left
+# outside the fences, the gates of both stages stood at the west fence's
+# edge, those of the second stage 265 um from their registers, and with
+# the first stage's registers they took the tracks on which the west half's
+# wires cross the column.
+proc clear_gates {registers} {
+  set gates {}
+  foreach register $registers {
+    set net [[$register findITerm D] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} { lappend gates [$iterm getInst] }
+    }
+  }
+  return $gates
+}
+
+# fence each stage, its registers and their gates, in a column of the spine
 set column_width $::env(BUS_COLUMN_WIDTH)
 set margin $::env(BUS_COLUMN_MARGIN)
-foreach {name insts centre} [list bus_stage1 $first [expr {$die_width / 4}] bus_stage2 $second [expr {3 * $die_width / 4}]] {
-  if {[llength $insts] != 288} { error "$name has [llength $insts] registers, expected 288" }
+foreach {name registers centre} [list bus_stage1 $first [expr {$die_width / 4}] bus_stage2 $second [expr {3 * $die_width / 4}]] {
+  if {[llength $registers] != 288} { error "$name has [llength $registers] registers, expected 288" }
+  set gates [clear_gates $registers]
+  if {[llength $gates] != 288} { error "$name has [llength $gates] gates in front of its registers, expected 288" }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region \
     [expr {round(($centre - $column_width / 2) * $unit)}] [expr {round(($spine_y0 + $margin) * $unit)}] \
     [expr {round(($centre + $column_width / 2) * $unit)}] [expr {round(($spine_y1 - $margin) * $unit)}]
   set group [odb::dbGroup_create $region $name]
-  foreach inst $insts { $group addInst $inst }
-  puts [format "%s: %d registers in a %.1f um column at x = %.1f um" $name [llength $insts] $column_width $centre]
+  foreach inst [concat $registers $gates] { $group addInst $inst }
+  puts [format "%s: %d registers and their gates in a %.1f um column at x = %.1f um" $name [llength $registers] $column_width $centre]
 }

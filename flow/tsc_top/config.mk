@@ -89,7 +89,11 @@ export TNS_END_PERCENT = 100
 # than 100 ps and the global-route overflow from 4 to 28 edges, and this one
 # ended with the least overflow and total negative slack.
 PLACE_SEED ?= 9
-export GLOBAL_PLACEMENT_ARGS = -random_seed $(PLACE_SEED)
+# The clock tree, the repairs and the hold buffers add about 13% to the
+# wire after placement, so the placer's routability pass aims at 90% of the
+# routing capacity, not at all of it. At the full capacity the busiest rows
+# of the spine ended over the adjusted capacity at global route.
+export GLOBAL_PLACEMENT_ARGS = -random_seed $(PLACE_SEED) -routability_target_rc_metric 0.9
 
 # Spare groups after placement, within 50 um of every cell of the spine.
 # A group's cells spread up to about 5 um from its point once legalized.

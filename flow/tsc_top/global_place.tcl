@@ -151,6 +151,9 @@ foreach {name pin x y direction} $fixed_places {
 }
 puts "global_place: [expr {[llength $fixed_places] / 5}] port and landing buffers fixed, each with its wire's pin over its track"
 
+# set the heights of the long buses' cells
+source [file dirname [info script]]/spine_heights.tcl
+
 # Place the cells again around the fixed buffers. In the first placement the
 # logic beside each port was drawn toward the port's pin, across the row of
 # slices, and legalization put it into the edge channel, from where its wires

@@ -39,10 +39,14 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch 
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M3}
-# Keep the stacks from M3 up to M8 three cuts tall, so they close few of the
-# spine's M4 and M6 tracks. The cut pitch of 0.078 um keeps the cuts 46 nm
-# apart, where the deck asks for 45 and the LEF's default gives 34.
-add_pdn_connect -grid top -layers {M3 M8} -cut_pitch 0.078 -max_rows 3
+# Keep the stacks from M3 up to M8 two cuts tall, so they close few of the
+# spine's M4 and M6 tracks. Three cuts tall, a stack left the global router
+# too few M6 tracks beside it for a clock trunk, which runs on M6 with
+# double spacing, and a trunk along an M8 strap went over the adjusted
+# capacity at every stack that it passed. The cut pitch of 0.078 um keeps
+# the cuts 46 nm apart, where the deck asks for 45 and the LEF's default
+# gives 34.
+add_pdn_connect -grid top -layers {M3 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Join each slice's M6 pin straps to every M9 strap of their net that
