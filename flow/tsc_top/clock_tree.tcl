@@ -180,6 +180,31 @@ foreach iterm $top_sinks {
     lappend register_sinks $iterm
   }
 }
+# Move each clock gate to the centre of the registers that it gates. Placed
+# by its enable logic, each of the reorder queue's gates stood some 54 um
+# west of its registers' centre, and the tree builder, which starts at the
+# gate, ran each tree east to that centre and back, with up to two more
+# levels: the eight trees' insertion delays came out up to 90 ps apart.
+foreach iterm $gate_sinks {
+  set gate [$iterm getInst]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [clock_trunk::centre [$load getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {!$count} continue
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set site_width $clock_trunk::site_width
+  set row_height $clock_trunk::row_height
+  $gate setLocation [expr {round($x * $micron / $site_width) * $site_width}] [expr {round($y * $micron / $row_height) * $row_height}]
+  puts [format "clock: %s moved to its %d registers' centre, %.1f %.1f" [$gate getName] $count $x $y]
+}
 set top_net [clock_trunk::buffer top [expr {$tree_x + 1}] [expr {$spine_centre + 1}] $centre_net]
 foreach iterm $register_sinks { $iterm connect $top_net }
 set tree_nets [list [$top_net getName]]
