@@ -606,7 +606,11 @@ arrival at the slices' flops (slice pin arrival plus the slice's own
 insertion), not against the slice pins. The slice's insertion is its
 timing view's latest register arrival with the sign-off derates, which lies
 about 8 ps after the slice's mean, so the top's flops stand that much after
-the mean of the slices'.
+the mean of the slices'. Each of the reorder queue's eight clock gates gets a
+tree of its own, and the eight trees, each over the whole spine, come out
+with different insertion delays. The top delays the gates' common branch
+until its latest gate's registers reach the target, and then each gate that
+is still early, at the gate's clock input.
 
 The static IR drop limit of 3% is split as 2% at the top, fed at its M9
 pins, and 1% in a slice, fed at its M6 pins. The parent holds the top's M9

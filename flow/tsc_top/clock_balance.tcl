@@ -22,6 +22,21 @@ namespace eval clock_balance {
     return "NULL"
   }
 
+  # Return the clock gate that a clock pin hangs from, or NULL.
+  proc clock_gate {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver "NULL"
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+      }
+      if {$driver eq "NULL" || [string match clock_trunk_* [$driver getName]]} { return "NULL" }
+      if {[string match ICG* [[$driver getMaster] getName]]} { return $driver }
+      set net [[$driver findITerm A] getNet]
+    }
+    return "NULL"
+  }
+
   proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
@@ -59,15 +74,23 @@ namespace eval clock_balance {
     return [expr {[lindex $values $index-1] + $share * ([lindex $values $index] - [lindex $values $index-1])}]
   }
 
-  # Put one delay buffer in front of a trunk buffer, beside it.
-  proc add_delay {root index} {
+  # Put one delay buffer in front of a trunk buffer or a clock gate, beside
+  # it.
+  proc add_delay {root index {pin A}} {
     variable block
     variable delay_master
-    set name "[$root getName]_delay_$index"
-    set input [$root findITerm A]
+    if {$pin eq "A"} {
+      set name "[$root getName]_delay_$index"
+      set net_name [regsub {^clock_trunk_} $name clock_net_]
+    } else {
+      set gate [string trim [regsub -all {[^A-Za-z0-9]+} [$root getName] _] _]
+      set name "clock_gate_delay_${gate}_$index"
+      set net_name "clock_net_gate_delay_${gate}_$index"
+    }
+    set input [$root findITerm $pin]
     set feed [$input getNet]
     set inst [odb::dbInst_create $block $delay_master $name]
-    set net [odb::dbNet_create $block [regsub {^clock_trunk_} $name clock_net_]]
+    set net [odb::dbNet_create $block $net_name]
     $net setSigType CLOCK
     [$inst findITerm A] connect $feed
     [$inst findITerm Y] connect $net
@@ -87,9 +110,11 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# group the top's clock pins by the trunk buffer that they hang from
+# group the top's clock pins by the trunk buffer that they hang from, and
+# those behind a clock gate by their gate too
 set slice_pins {}
 set groups {}
+set ::clock_balance::gate_groups {}
 foreach inst [$clock_balance::block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -102,6 +127,25 @@ foreach inst [$clock_balance::block getInsts] {
   set root [clock_balance::trunk_root $iterm]
   if {$root eq "NULL" || [string match clock_trunk_leg* [$root getName]]} continue
   dict lappend groups [$root getName] [clock_balance::pin_name $iterm]
+  set gate [clock_balance::clock_gate $iterm]
+  if {$gate ne "NULL"} { dict lappend ::clock_balance::gate_groups [$gate getName] [clock_balance::pin_name $iterm] }
+}
+
+# The tree builder builds each clock gate's tree apart, and the reorder
+# queue's eight trees, each over the whole spine, came out with mean
+# arrivals up to 90 ps apart: in one layout entry 6's registers were clocked
+# 63 ps after the mean of the top's port registers, over the port skew
+# limit. A branch that holds gates is therefore judged by its latest gate,
+# and each gate is then delayed to the target on its own.
+proc branch_arrival {root_name members corner} {
+  set latest ""
+  dict for {gate pins} $::clock_balance::gate_groups {
+    if {[lsearch -exact $members [lindex $pins 0]] < 0} continue
+    set arrival [clock_balance::mean_arrival $pins $corner]
+    if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+  }
+  if {$latest ne ""} { return $latest }
+  clock_balance::mean_arrival $members $corner
 }
 
 # The slices' registers are clocked at the pin arrival plus the slice's own
@@ -130,50 +174,67 @@ proc report_balance {label} {
       append line [format ", %s %.1f ps" $root [clock_balance::mean_arrival $members $corner]]
     }
     puts $line
+    set line [format "balance: %s %s: gates" $label $corner]
+    dict for {gate members} $::clock_balance::gate_groups {
+      append line [format ", %s %.1f ps" $gate [clock_balance::mean_arrival $members $corner]]
+    }
+    puts $line
   }
 }
 report_balance "after the tree"
 
-# Delay each branch of the top's own registers to the slices' register
-# arrival at the slow corner: measure one delay buffer, add as many as the
-# gap takes, then measure again and add or take one.
-set target [slice_register_arrival slow $::env(SLICE_LIB_SLOW)]
-dict for {root_name members} $groups {
-  set root [$clock_balance::block findInst $root_name]
-  set gap [expr {$target - [clock_balance::mean_arrival $members slow]}]
+# Delay a branch, at the input pin of its trunk buffer or clock gate, to a
+# target arrival at the slow corner, as the command reads it: measure one
+# delay buffer, add as many as the gap takes, measure again and add or take
+# one, and size the last for the least gap.
+proc delay_to {inst pin target arrival} {
+  set name [$inst getName]
+  set gap [expr {$target - [eval $arrival]}]
   set added {}
-  set feed_name [[[$root findITerm A] getNet] getName]
-  unset_dont_touch [get_cells $root_name]
+  set feed_name [[[$inst findITerm $pin] getNet] getName]
+  unset_dont_touch [get_cells $name]
   unset_dont_touch [get_nets $feed_name]
   if {$gap > 0} {
-    lappend added [clock_balance::add_delay $root 0]
+    lappend added [clock_balance::add_delay $inst 0 $pin]
     estimate_parasitics -placement
-    set step [expr {$gap - ($target - [clock_balance::mean_arrival $members slow])}]
+    set step [expr {$gap - ($target - [eval $arrival])}]
     set count [expr {int(round($gap / $step))}]
     for {set index 1} {$index < $count} {incr index} {
-      lappend added [clock_balance::add_delay $root $index]
+      lappend added [clock_balance::add_delay $inst $index $pin]
     }
     estimate_parasitics -placement
-    set rest [expr {$target - [clock_balance::mean_arrival $members slow]}]
+    set rest [expr {$target - [eval $arrival]}]
     if {$rest > $step / 2} {
-      lappend added [clock_balance::add_delay $root [llength $added]]
+      lappend added [clock_balance::add_delay $inst [llength $added] $pin]
     }
-
-    # size the last delay buffer for the least gap
     set last [lindex $added end]
     set best ""
-    foreach name $::env(CLOCK_DELAY_SIZES) {
-      $last swapMaster [$clock_balance::db findMaster $name]
+    foreach size $::env(CLOCK_DELAY_SIZES) {
+      $last swapMaster [$clock_balance::db findMaster $size]
       estimate_parasitics -placement
-      set rest [expr {$target - [clock_balance::mean_arrival $members slow]}]
-      if {$best eq "" || abs($rest) < abs([lindex $best 1])} { set best [list $name $rest] }
+      set rest [expr {$target - [eval $arrival]}]
+      if {$best eq "" || abs($rest) < abs([lindex $best 1])} { set best [list $size $rest] }
     }
     $last swapMaster [$clock_balance::db findMaster [lindex $best 0]]
     puts [format "balance: %s %.1f ps early, %d delay buffers of %.1f ps, the last %s, %.1f ps left" \
-      $root_name $gap [llength $added] $step {*}$best]
+      $name $gap [llength $added] $step {*}$best]
+  } else {
+    puts [format "balance: %s %.1f ps late, no delay" $name [expr {-$gap}]]
   }
-  set_dont_touch [get_cells [concat $root_name [lmap inst $added { $inst getName }]]]
-  set_dont_touch [get_nets [concat $feed_name [lmap inst $added { [[$inst findITerm Y] getNet] getName }]]]
+  set_dont_touch [get_cells [concat $name [lmap item $added { $item getName }]]]
+  set_dont_touch [get_nets [concat $feed_name [lmap item $added { [[$item findITerm Y] getNet] getName }]]]
+}
+
+# Delay each branch of the top's own registers to the slices' register
+# arrival at the slow corner, a branch of clock gates by its latest gate,
+# and then each gate that is still early on its own.
+set target [slice_register_arrival slow $::env(SLICE_LIB_SLOW)]
+dict for {root_name members} $groups {
+  delay_to [$clock_balance::block findInst $root_name] A $target [list branch_arrival $root_name $members slow]
+}
+estimate_parasitics -placement
+dict for {gate members} $::clock_balance::gate_groups {
+  delay_to [$clock_balance::block findInst $gate] CLK $target [list clock_balance::mean_arrival $members slow]
 }
 set_placement_padding -global -left 0 -right 0
 detailed_placement
