@@ -78,7 +78,9 @@ mended nets over 40 ps before. The routed repair measures on the same
 extraction as the check: it read the detoured net at 39.677 ps, the check
 at 39.68 ps. Sign-off on C5 (``--only slack,electrical,clocks``) passed
 with setup +73.4 ps at SS, hold +9.1 ps at FF, skew 60.3 ps and port skew
-20.8 ps.
+20.8 ps. The release's layout, G5 below, reads 36.6 ps at
+``clock_trunk_spine_west_east_0/A``, a buffer of the hand-built H-tree,
+within the margin.
 
 Global-route overflow
 ---------------------
@@ -107,15 +109,89 @@ which C5 had passed at 20.8 ps:
 
    fail port_skew/func/SS/clk: 0.062711 ns (at most 0.05555), u_refill_rob.g_entry[6].data[130]$_DFF_P_/CLK at 0.4481, mean 0.3854; 1 of 1814 port registers over
 
-The fixed heights of the refill registers had drawn the reorder queue's
-2,048 entry registers from y 135 to 165 um down to y 121 to 149 um, under
-the eight clock gates' branches, and the branch of entry 6 came 63 ps
-after the mean of the port registers. There was no time left in release
-1.3 for a fix of that branch that leaves the port skew checked, so the
-placement fixes were taken out again, and the release keeps C5's placement:
-178 edges after the first pass and 119 after the repair, all with free
-tracks, and detailed routing clean. The margin stays open in
-``signoff/pending`` with that figure and its cause.
+That register is the last of a scan chain, so it counts as a port register
+through ``scan_out[85]``. All 256 registers of entry 6 were late, at 447.0
+to 453.3 ps, where the other seven entries stood at 360 to 402 ps. Each
+entry has a clock gate of its own, whose tree the tree builder builds
+apart, and the clock balance delayed the eight gates' branch as one, by
+its mean. Entry 6's tree had one or two levels more than the others
+below its gate: the gates stood at x 238 to 241 um, beside their enable
+logic, while each entry's registers spread over x 142 to 437 um with their
+centre at x 295 um, so each tree ran east from its gate to that centre and
+back west. Release 1.3 first left that layout and took the placement
+fixes out; the runs below mend the gates' trees instead and keep the
+fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Edges over the adjusted capacity, first pass / after repair
+     - Result
+   * - G3
+     - G2, each clock gate's branch delayed to the target on its own
+       (``flow/tsc_top/clock_balance.tcl``), the common branch by its latest
+       gate
+     - 4 / 2
+     - port skew 46.8 ps at sign-off (``--only clocks``), clock skew 66.6 ps;
+       entry 6's tree still 54 ps late at the tree stage, since the balance
+       only adds delay; worst clock pin 35.5 ps; trunk check passes
+   * - G4
+     - G3, double spacing on the upper half of the tree levels only
+       (``-apply_ndr half``; the tree builder spaces every level but the
+       last where blocks with clock tree paths cover over a quarter of the
+       core)
+     - 1 / 1
+     - rejected: the trunk check failed, 9 pieces on M4 and M5 on
+       ``clknet_1_0_0__12368_``, and the worst clock pin rose to 36.6 ps
+   * - G5
+     - G3, each clock gate moved to the centre of its registers before the
+       tree (``flow/tsc_top/clock_tree.tcl``)
+     - 4 / 3
+     - kept: the eight gates' branches 376 to 433 ps after the tree and
+       413 to 424 ps balanced (the flow's estimate, SS), against 386 to 482
+       and 413 to 477 in G3; port skew 13.7 ps, clock skew 30.2 ps, setup
+       +93.4 ps, hold +8.5 ps at sign-off (``--only slack,electrical`` and
+       ``--only clocks``); worst clock pin 36.6 ps; 4,821 hold cells
+       against 5,069; every project check passes
+   * - G6
+     - G5, the eight gates in a column 3.24 um apart over the centre
+     - 5 / 3
+     - rejected: two of G5's three edges, beside the eight gates, were
+       gone, three others came; the trunk check failed, 13 pieces on
+       ``clknet_4_1_0__12368_`` and ``clknet_5_1__f__12372_``
+
+   * - G7
+     - G5, double spacing on the upper half of the tree levels only, as in
+       G4 (run at 4 and 6 threads, not at the flow's 8)
+     - 2 / 0
+     - rejected: the margin met, but the trunk check failed, 9 pieces on
+       ``clknet_2_1_0__12368_``, a jog on M5 and M4 5 um from its nearest
+       pin beside the eight clock gates; routed again alone, with double
+       spacing, it came back the same; routed again with the 85 nets
+       within 1 um of the jog, in a trial session, it passed the check; as
+       a step of the routed repair, the same reroute made new jogs
+       elsewhere (the check then failed with 11 pieces)
+   * - G8
+     - G6, double spacing on the upper half of the tree levels only
+     - 1 / 1
+     - rejected: the trunk check failed, 19 pieces
+
+Release 1.3 is G5. The router's report puts its last three edges, over
+by three tracks in all, in two places side by side beside the eight clock
+gates, at x 295 um and y 132 to 133 um, where the gates' trees' first
+wires leave together. Of the first pass's four, two stood at gcells whose
+capacity the grid's M3 to M8 stacks lower to 16 tracks, and the repair
+cleared them. G6 spread the gates and cleared the edges beside them, but
+edges at two such stacks stayed and two more came at x 174 um. G7 met the
+margin, with no edge after the repair; but with fewer spaced tree levels
+the router took trunk nets off M6 and M7 in each of G4, G7 and G8, and the
+trunk check failed. G4 and G6 each removed some edges and brought others,
+and on the draws of ``tsc_top_grt_margin.rst`` such layouts gave 1 to 6
+edges: the figure moves by that much with any change of the tree or the
+placement. The margin stays open in ``signoff/pending`` with G5's
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +208,28 @@ tracks, and detailed routing clean. The margin stays open in
    * - G2, C5 with the placement fixes
      - 4 / 3
      - 62.7 ps, fails
+   * - G3, G2 with each gate balanced on its own
+     - 4 / 2
+     - 46.8 ps
+   * - G5, G3 with each gate at its registers' centre
+     - 4 / 3
+     - 13.7 ps
+
+Clock trunks
+------------
+
+On C5 the project's trunk check failed on ``clknet_1_0_0__12372_``, the
+two-load net that the routed repair gave two repeaters, with M4 and M5
+pieces 3.4 to 4.4 um from the repeaters' pins. The cause first given, a net
+that the repair left free, was wrong: the net already fed only buffers, so the routing step had held it to M6 and M7,
+and the router, which keeps to held layers only as far as it can, said so
+(``DRT-9860``, 1 net misses the layers of set_net_routing). Holding it
+once more in the repair changed nothing; the repaired database came out
+byte for byte equal. The pieces are single-track jogs: an M6 wire that
+changes track drops to M5 and M4 for about 0.1 um. On G5 the routed repair
+gave one net a repeater (``clkbuf_2_0_0__12369_``, 38.4 ps), and the router
+missed the held layers on 4 nets, all within the check's 2 um of pin
+access: the check passes, as on G3. G4, G6, G7 and G8 failed it in the
+same way on nets of the tree builder's. The check stays as it is, so each
+rebuild is judged; the router's misses are listed as a weakness in the
+integration notes.
