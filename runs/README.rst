@@ -296,6 +296,69 @@ there give the causes and fixes.
      - 0
      - not measured
      - tsc_top_margins.rst
+   * - top G3
+     - routed, G2 with each clock gate balanced on its own
+     - +78.7 (stage)
+     - 0
+     - +10.2 (stage)
+     - 2
+     - 0
+     - not measured
+     - tsc_top_margins.rst
+   * - top G4
+     - routed, G3 with fewer spaced tree levels; trunk check failed
+     - +73.4 (stage)
+     - 0
+     - +10.1 (stage)
+     - 1
+     - 0
+     - not measured
+     - tsc_top_margins.rst
+   * - top G5
+     - routed, G3 with each clock gate at its registers' centre
+     - +93.4 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 3
+     - 0
+     - not measured
+     - tsc_top_margins.rst
+   * - top G6
+     - routed, G5 with the gates in a column; trunk check failed
+     - +84.2 (stage)
+     - 0
+     - +9.9 (stage)
+     - 3
+     - 0
+     - not measured
+     - tsc_top_margins.rst
+   * - top G7
+     - routed, G5 with fewer spaced tree levels; trunk check failed
+     - +75.0 (stage)
+     - 0
+     - +10.1 (stage)
+     - 0
+     - 0
+     - not measured
+     - tsc_top_margins.rst
+   * - top G8
+     - routed, G6 with fewer spaced tree levels; trunk check failed
+     - +84.3 (stage)
+     - 0
+     - +10.1 (stage)
+     - 1
+     - 0
+     - not measured
+     - tsc_top_margins.rst
+   * - first closing run 1.3, top (C5, 170504f)
+     - routed, SIGNOFF PASS, trunk check fails
+     - +73.4 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 119
+     - 0
+     - 11,473.8 (sign-off, cells)
+     - tsc_top_margins.rst
    * - closing run 1.3, slice
      - routed, SIGNOFF PASS
      - +15.0 (sign-off)
@@ -305,14 +368,14 @@ there give the causes and fixes.
      - 0
      - 3,233.3
      - release_1.3.rst
-   * - closing run 1.3, top (C5)
-     - routed, SIGNOFF PASS, trunk check fails
-     - +73.4 (sign-off)
+   * - closing run 1.3, top (G5, d09258f)
+     - routed, SIGNOFF PASS, every project check passes
+     - +93.4 (sign-off)
      - 0
-     - +9.1 (sign-off)
-     - 119
+     - +8.5 (sign-off)
+     - 3
      - 0
-     - 11,473.8 (sign-off, cells)
+     - 11,430.8 (sign-off, cells)
      - release_1.3.rst
 
 ``signoff.csv`` holds the figures that sign-off's record check compares,
