@@ -287,7 +287,7 @@ there give the causes and fixes.
      - 0
      - 11,473.8 (sign-off, cells)
      - tsc_top_margins.rst
-   * - top G2
+   * - top K2
      - routed, C5 with the placement fixes; port skew failed
      - +68.7 (stage)
      - 0
@@ -296,8 +296,8 @@ there give the causes and fixes.
      - 0
      - not measured
      - tsc_top_margins.rst
-   * - top G3
-     - routed, G2 with each clock gate balanced on its own
+   * - top K3
+     - routed, K2 with each clock gate balanced on its own
      - +78.7 (stage)
      - 0
      - +10.2 (stage)
@@ -305,8 +305,8 @@ there give the causes and fixes.
      - 0
      - not measured
      - tsc_top_margins.rst
-   * - top G4
-     - routed, G3 with fewer spaced tree levels; trunk check failed
+   * - top K4
+     - routed, K3 with fewer spaced tree levels; trunk check failed
      - +73.4 (stage)
      - 0
      - +10.1 (stage)
@@ -314,8 +314,8 @@ there give the causes and fixes.
      - 0
      - not measured
      - tsc_top_margins.rst
-   * - top G5
-     - routed, G3 with each clock gate at its registers' centre
+   * - top K5
+     - routed, K3 with each clock gate at its registers' centre
      - +93.4 (sign-off)
      - 0
      - +8.5 (sign-off)
@@ -323,8 +323,8 @@ there give the causes and fixes.
      - 0
      - not measured
      - tsc_top_margins.rst
-   * - top G6
-     - routed, G5 with the gates in a column; trunk check failed
+   * - top K6
+     - routed, K5 with the gates in a column; trunk check failed
      - +84.2 (stage)
      - 0
      - +9.9 (stage)
@@ -332,8 +332,8 @@ there give the causes and fixes.
      - 0
      - not measured
      - tsc_top_margins.rst
-   * - top G7
-     - routed, G5 with fewer spaced tree levels; trunk check failed
+   * - top K7
+     - routed, K5 with fewer spaced tree levels; trunk check failed
      - +75.0 (stage)
      - 0
      - +10.1 (stage)
@@ -341,8 +341,8 @@ there give the causes and fixes.
      - 0
      - not measured
      - tsc_top_margins.rst
-   * - top G8
-     - routed, G6 with fewer spaced tree levels; trunk check failed
+   * - top K8
+     - routed, K6 with fewer spaced tree levels; trunk check failed
      - +84.3 (stage)
      - 0
      - +10.1 (stage)
@@ -368,7 +368,7 @@ there give the causes and fixes.
      - 0
      - 3,233.3
      - release_1.3.rst
-   * - closing run 1.3, top (G5, d09258f)
+   * - closing run 1.3, top (K5, d09258f)
      - routed, SIGNOFF PASS, every project check passes
      - +93.4 (sign-off)
      - 0

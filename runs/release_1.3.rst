@@ -16,7 +16,7 @@ A first closing run, on commit 170504f (the layout of run C5 in
 project's clock-trunk check failed on one net and the final global route
 kept 119 edges over the adjusted capacity. Commit d09258f puts back the
 placement fixes that had been taken out for a port-skew failure, and
-mends that failure at its cause, the clock gates' trees (runs G2 to G8 in
+mends that failure at its cause, the clock gates' trees (runs K2 to K8 in
 ``tsc_top_margins.rst``).
 
 Closing run
@@ -33,7 +33,7 @@ Closing run
    netlist-resets: 7 passed, 0 failed
    signoff: slice 0, top 0, own checks 0 (0 is a pass)
 
-Its top is the layout of run G5, built again: the final DEF equals G5's
+Its top is the layout of run K5, built again: the final DEF equals K5's
 byte for byte. ``runs/signoff.csv`` holds the figures that this run
 recorded.
 
@@ -43,7 +43,7 @@ recorded.
    * - Sign-off figure (top)
      - Release 1.2 (ECO top)
      - First closing run (C5)
-     - Release 1.3 (G5)
+     - Release 1.3 (K5)
    * - setup at SS / hold at FF (ps)
      - +87.8 / +6.8
      - +73.4 / +9.1

@@ -78,7 +78,7 @@ mended nets over 40 ps before. The routed repair measures on the same
 extraction as the check: it read the detoured net at 39.677 ps, the check
 at 39.68 ps. Sign-off on C5 (``--only slack,electrical,clocks``) passed
 with setup +73.4 ps at SS, hold +9.1 ps at FF, skew 60.3 ps and port skew
-20.8 ps. The release's layout, G5 below, reads 36.6 ps at
+20.8 ps. The release's layout, K5 below, reads 36.6 ps at
 ``clock_trunk_spine_west_east_0/A``, a buffer of the hand-built H-tree,
 within the margin.
 
@@ -93,7 +93,8 @@ bus stages' clear gates outside their fences. With those fixed, the top
 without spares left 1 edge over the adjusted capacity on the flow's
 placement draw and 1 to 6 on others, against 109.
 
-With the spare groups and the clock fixes in (run G2), the same fixes left
+With the spare groups and the clock fixes in (run K2; the K runs are named
+apart from the G runs of ``tsc_top_grt_margin.rst``), the same fixes left
 4 edges after the first pass and 3 after the repair at global route, each
 over by one track, among the reorder queue's entry registers:
 
@@ -102,7 +103,7 @@ over by one track, among the reorder queue's entry registers:
    [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
    [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
 
-A first closing run on G2 then failed sign-off's clock check on port skew,
+A first closing run on K2 then failed sign-off's clock check on port skew,
 which C5 had passed at 20.8 ps:
 
 .. code-block:: text
@@ -129,42 +130,42 @@ fixes.
      - Change
      - Edges over the adjusted capacity, first pass / after repair
      - Result
-   * - G3
-     - G2, each clock gate's branch delayed to the target on its own
+   * - K3
+     - K2, each clock gate's branch delayed to the target on its own
        (``flow/tsc_top/clock_balance.tcl``), the common branch by its latest
        gate
      - 4 / 2
      - port skew 46.8 ps at sign-off (``--only clocks``), clock skew 66.6 ps;
        entry 6's tree still 54 ps late at the tree stage, since the balance
        only adds delay; worst clock pin 35.5 ps; trunk check passes
-   * - G4
-     - G3, double spacing on the upper half of the tree levels only
+   * - K4
+     - K3, double spacing on the upper half of the tree levels only
        (``-apply_ndr half``; the tree builder spaces every level but the
        last where blocks with clock tree paths cover over a quarter of the
        core)
      - 1 / 1
      - rejected: the trunk check failed, 9 pieces on M4 and M5 on
        ``clknet_1_0_0__12368_``, and the worst clock pin rose to 36.6 ps
-   * - G5
-     - G3, each clock gate moved to the centre of its registers before the
+   * - K5
+     - K3, each clock gate moved to the centre of its registers before the
        tree (``flow/tsc_top/clock_tree.tcl``)
      - 4 / 3
      - kept: the eight gates' branches 376 to 433 ps after the tree and
        413 to 424 ps balanced (the flow's estimate, SS), against 386 to 482
-       and 413 to 477 in G3; port skew 13.7 ps, clock skew 30.2 ps, setup
+       and 413 to 477 in K3; port skew 13.7 ps, clock skew 30.2 ps, setup
        +93.4 ps, hold +8.5 ps at sign-off (``--only slack,electrical`` and
        ``--only clocks``); worst clock pin 36.6 ps; 4,821 hold cells
        against 5,069; every project check passes
-   * - G6
-     - G5, the eight gates in a column 3.24 um apart over the centre
+   * - K6
+     - K5, the eight gates in a column 3.24 um apart over the centre
      - 5 / 3
-     - rejected: two of G5's three edges, beside the eight gates, were
+     - rejected: two of K5's three edges, beside the eight gates, were
        gone, three others came; the trunk check failed, 13 pieces on
        ``clknet_4_1_0__12368_`` and ``clknet_5_1__f__12372_``
 
-   * - G7
-     - G5, double spacing on the upper half of the tree levels only, as in
-       G4 (run at 4 and 6 threads, not at the flow's 8)
+   * - K7
+     - K5, double spacing on the upper half of the tree levels only, as in
+       K4 (run at 4 and 6 threads, not at the flow's 8)
      - 2 / 0
      - rejected: the margin met, but the trunk check failed, 9 pieces on
        ``clknet_2_1_0__12368_``, a jog on M5 and M4 5 um from its nearest
@@ -173,24 +174,24 @@ fixes.
        within 1 um of the jog, in a trial session, it passed the check; as
        a step of the routed repair, the same reroute made new jogs
        elsewhere (the check then failed with 11 pieces)
-   * - G8
-     - G6, double spacing on the upper half of the tree levels only
+   * - K8
+     - K6, double spacing on the upper half of the tree levels only
      - 1 / 1
      - rejected: the trunk check failed, 19 pieces
 
-Release 1.3 is G5. The router's report puts its last three edges, over
+Release 1.3 is K5. The router's report puts its last three edges, over
 by three tracks in all, in two places side by side beside the eight clock
 gates, at x 295 um and y 132 to 133 um, where the gates' trees' first
 wires leave together. Of the first pass's four, two stood at gcells whose
 capacity the grid's M3 to M8 stacks lower to 16 tracks, and the repair
-cleared them. G6 spread the gates and cleared the edges beside them, but
-edges at two such stacks stayed and two more came at x 174 um. G7 met the
+cleared them. K6 spread the gates and cleared the edges beside them, but
+edges at two such stacks stayed and two more came at x 174 um. K7 met the
 margin, with no edge after the repair; but with fewer spaced tree levels
-the router took trunk nets off M6 and M7 in each of G4, G7 and G8, and the
-trunk check failed. G4 and G6 each removed some edges and brought others,
+the router took trunk nets off M6 and M7 in each of K4, K7 and K8, and the
+trunk check failed. K4 and K6 each removed some edges and brought others,
 and on the draws of ``tsc_top_grt_margin.rst`` such layouts gave 1 to 6
 edges: the figure moves by that much with any change of the tree or the
-placement. The margin stays open in ``signoff/pending`` with G5's
+placement. The margin stays open in ``signoff/pending`` with K5's
 figure.
 
 .. list-table::
@@ -205,13 +206,13 @@ figure.
    * - C5
      - 178 / 119
      - 20.8 ps
-   * - G2, C5 with the placement fixes
+   * - K2, C5 with the placement fixes
      - 4 / 3
      - 62.7 ps, fails
-   * - G3, G2 with each gate balanced on its own
+   * - K3, K2 with each gate balanced on its own
      - 4 / 2
      - 46.8 ps
-   * - G5, G3 with each gate at its registers' centre
+   * - K5, K3 with each gate at its registers' centre
      - 4 / 3
      - 13.7 ps
 
@@ -226,10 +227,10 @@ and the router, which keeps to held layers only as far as it can, said so
 (``DRT-9860``, 1 net misses the layers of set_net_routing). Holding it
 once more in the repair changed nothing; the repaired database came out
 byte for byte equal. The pieces are single-track jogs: an M6 wire that
-changes track drops to M5 and M4 for about 0.1 um. On G5 the routed repair
+changes track drops to M5 and M4 for about 0.1 um. On K5 the routed repair
 gave one net a repeater (``clkbuf_2_0_0__12369_``, 38.4 ps), and the router
 missed the held layers on 4 nets, all within the check's 2 um of pin
-access: the check passes, as on G3. G4, G6, G7 and G8 failed it in the
+access: the check passes, as on K3. K4, K6, K7 and K8 failed it in the
 same way on nets of the tree builder's. The check stays as it is, so each
 rebuild is judged; the router's misses are listed as a weakness in the
 integration notes.
