@@ -144,10 +144,10 @@ must-fail view failed at +19.64 ps.
 CI
 --
 
-``.ci/run`` on a clean clone of 170504f, with ``CI=true`` and an empty
-HOME, passed in 1,035 s, under the 20 minutes that CI may take; on 6079d6e
-it passed in 922 s while the closing run shared the machine. The commits
-after 170504f change only records, documents and ``signoff/pending``.
+``.ci/run`` on a clean clone of 75a4912, the records commit after
+d09258f, with ``CI=true`` and an empty HOME, passed in 1,020 s, under the
+20 minutes that CI may take. The commits after d09258f change only
+records, documents and ``signoff/pending``.
 
 Not run
 -------
