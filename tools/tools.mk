@@ -44,3 +44,10 @@ export NET_LAYERS_TCL = $(TOOLS_DIR)/net_layers.tcl
 # narrowly, for crosstalk that no limit asks for (500 buffers on the slice),
 # unless -hold_missed_only keeps it to the ends under the margin.
 ECO_HOLD_TOOL_ARGS = -hold_missed_only
+
+# Global route: laypnr's message for gcell edges over the adjusted capacity,
+# as a pattern whose groups are the edges and the tracks, and one such line
+# for the check's must-fail case. No message follows a route that leaves
+# none.
+GRT_OVER_CAPACITY_RE := GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks
+GRT_OVER_CAPACITY_SAMPLE := [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
