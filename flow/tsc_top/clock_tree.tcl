@@ -185,8 +185,10 @@ foreach iterm $top_sinks {
 # west of its registers' centre, and the tree builder, which starts at the
 # gate, ran each tree east to that centre and back, with up to two more
 # levels: the eight trees' insertion delays came out up to 90 ps apart.
+# A gate that placement already fixed at its registers' centre stays.
 foreach iterm $gate_sinks {
   set gate [$iterm getInst]
+  if {[$gate getPlacementStatus] eq "FIRM"} continue
   set sum_x 0.0
   set sum_y 0.0
   set count 0

@@ -90,10 +90,11 @@ export TNS_END_PERCENT = 100
 # ended with the least overflow and total negative slack.
 PLACE_SEED ?= 9
 # The clock tree, the repairs and the hold buffers add about 13% to the
-# wire after placement, so the placer's routability pass aims at 90% of the
+# wire after placement, so the placer's routability pass aims at 80% of the
 # routing capacity, not at all of it. At the full capacity the busiest rows
-# of the spine ended over the adjusted capacity at global route.
-export GLOBAL_PLACEMENT_ARGS = -random_seed $(PLACE_SEED) -routability_target_rc_metric 0.9
+# of the spine ended over the adjusted capacity at global route; at 90%,
+# 3 to 12 edges still did on each of four draws, at 80% none to three.
+export GLOBAL_PLACEMENT_ARGS = -random_seed $(PLACE_SEED) -routability_target_rc_metric 0.8
 
 # Spare groups after placement, within 50 um of every cell of the spine.
 # A group's cells spread up to about 5 um from its point once legalized.

@@ -154,6 +154,33 @@ puts "global_place: [expr {[llength $fixed_places] / 5}] port and landing buffer
 # set the heights of the long buses' cells
 source [file dirname [info script]]/spine_heights.tcl
 
+# Fix each clock gate at the centre of the registers that it gates, from
+# the first placement, so that the second placement spreads the logic
+# around it. Moved there only at the clock tree stage, the reorder queue's
+# eight gates and their trees' first buffers were legalized into the
+# densest part of its read multiplexer, where the global route then ended
+# over the adjusted capacity on the edges beside them.
+set gates_fixed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    set box [[$load getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+    incr count
+  }
+  if {!$count} continue
+  # clear of fixed cells and of the M3 supply straps, which block its pins
+  $inst setLocation [expr {round($sum_x / $count * $unit)}] [lindex [$inst getLocation] 1]
+  place_at_height $inst [expr {$sum_y / $count}]
+  incr gates_fixed
+}
+puts "global_place: $gates_fixed clock gates fixed at their registers' centre"
+
 # Place the cells again around the fixed buffers. In the first placement the
 # logic beside each port was drawn toward the port's pin, across the row of
 # slices, and legalization put it into the edge channel, from where its wires
