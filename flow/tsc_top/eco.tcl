@@ -128,6 +128,10 @@ proc mend_clock_drivers {slow_drivers {round ""} {mode split}} {
     # of a two-load net kept the whole wire to its one load, and the copy of
     # a 44.8 ps driver came out at 64.3 ps.
     if {[llength $loads] == 2 || $mode eq "repeat"} {
+      if {[$output isDoNotTouch]} {
+        puts [format "eco: %s is a trunk net, left with an edge of %.1f ps" $name $slew]
+        continue
+      }
       lassign [$driver getLocation] driver_x driver_y
       set index 0
       foreach item $loads {

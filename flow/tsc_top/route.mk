@@ -17,9 +17,11 @@ export POST_CTS_TCL = $(TOP_DIR)/clock_balance.tcl
 export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_SIZES = $(foreach size,2 3 4 5 6f 8 10 12f,BUFx$(size)_ASAP7_75t_L)
-# Repeaters stand at most 65 um apart, which keeps the trunk's edges under
-# the 40 ps limit at the slow corner where a net feeds four buffers.
-export CLOCK_TRUNK_SPAN = 65
+# Repeaters stand at most 45 um apart, as the tree builder's cells do. At
+# 65 um the spine's 64 um steps to a pair of buffers read 36.6 ps on one
+# placement and 39.6 ps on the next, with other wires beside them, over the
+# 38 ps that a metal-only fix needs to keep under the 40 ps limit.
+export CLOCK_TRUNK_SPAN = 45
 export CLOCK_TRUNK_LAYERS = M6-M7
 export SLICE_LIB_SLOW
 export SLICE_LIB_FAST
