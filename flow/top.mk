@@ -232,9 +232,14 @@ TOP_ECO_HOLD_MARGIN ?= 10
 # came out at 41 to 52 ps.)
 TOP_ECO_CLOCK_SLEW ?= 38
 TOP_ECO_SLEW_MARGIN ?= 15
-TOP_ECO_SCRIPTS := $(PROJECT_DIR)/flow/tsc_top/eco.tcl $(PROJECT_DIR)/flow/tsc_top/route_finish.tcl $(EXTRACT_TCL)
+# A trunk's wire off its layers within this many um of one of its pins is
+# the way into the pin, as the project's trunk check counts it; further
+# out, the repair routes the trunk again.
+TOP_ECO_TRUNK_PIN_UM ?= 2
+TOP_ECO_SCRIPTS := $(PROJECT_DIR)/flow/tsc_top/eco.tcl $(PROJECT_DIR)/flow/tsc_top/route_finish.tcl \
+  $(PROJECT_DIR)/flow/tsc_top/trunk_mend.tcl $(NET_LAYERS_TCL) $(EXTRACT_TCL)
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb $(TOP_ROUTE_INPUTS) $(TOP_ECO_SCRIPTS) FORCE
-	$(call checksum,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_SLEW_MARGIN))
+	$(call checksum,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_TRUNK_PIN_UM))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sum
 	@echo "flow: repair of the routed tsc_top"
@@ -243,6 +248,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sum
 	ECO_ODB=$(TOP_BUILD)/route.odb ECO_SDC=$(TOP_BUILD)/route.sdc ECO_OUT=$@ \
 	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_HOLD_ARGS="$(ECO_HOLD_TOOL_ARGS)" \
 	ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_TRUNK_LAYERS=M6-M7 \
+	ECO_TRUNK_PIN_UM=$(TOP_ECO_TRUNK_PIN_UM) ECO_TRUNK_MEND=$(PROJECT_DIR)/flow/tsc_top/trunk_mend.tcl \
 	ECO_CLOCK_REPEATER=BUFx12f_ASAP7_75t_L \
 	ECO_ROUTE_FINISH=$(PROJECT_DIR)/flow/tsc_top/route_finish.tcl ECO_RULES=$(PLATFORM_DIR_ASAP7)/rcx_patterns.rules \
 	ECO_REPORTS=$(TOP_BUILD)/reports_eco PLATFORM_DIR=$(PLATFORM_DIR_ASAP7) \

@@ -74,6 +74,13 @@ proc eco_slack {label} {
   puts [format "eco: %d signal nets with an edge over %.1f ps" [llength $::slow_nets] $target]
   return $slow
 }
+# Route again the trunks that the router took off their layers beyond the
+# way into a pin, with the nets beside their stray pieces, before the
+# repair, which then sees their wires.
+source $::env(NET_LAYERS_TCL)
+source $::env(ECO_TRUNK_MEND)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+mend_trunk_layers $::env(ECO_TRUNK_LAYERS) $::env(ECO_TRUNK_PIN_UM) 1.0 4 $::env(ECO_REPORTS)/trunks_start
 set slow_drivers [eco_slack "routed"]
 
 # Free the HB delay cells for hold, as after the tree, and take the filler
@@ -242,6 +249,12 @@ if {[worst_slack -min] < 0 || [dict size $slow_drivers]} {
   check_placement -verbose
   route_again $before
   eco_slack "after the second round"
+}
+
+# The repair's routes may have taken a trunk off its layers again: mend
+# those too, and report the slack once more if that changed any wire.
+if {[mend_trunk_layers $::env(ECO_TRUNK_LAYERS) $::env(ECO_TRUNK_PIN_UM) 1.0 4 $::env(ECO_REPORTS)/trunks_end] >= 0} {
+  eco_slack "after the trunk mend"
 }
 
 write_db $::env(ECO_OUT)
