@@ -110,7 +110,7 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.odb $(TOP_STAGE_INPUTS) $(PROJECT_DIR)/flow/common/scan_stitch.tcl \
     $(PROJECT_DIR)/flow/tsc_top/global_place.tcl $(PROJECT_DIR)/flow/tsc_top/spine_heights.tcl \
     $(PROJECT_DIR)/flow/tsc_top/pin_place.tcl FORCE
-	$(call checksum)
+	$(call checksum,$(PLACE_SEED))
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sum
 	@echo "flow: placement of tsc_top"
@@ -140,7 +140,7 @@ top-spares: $(TOP_BUILD)/spares.odb
 # placed timing by clock, worst paths and global-route overflow
 top-report: $(TOP_BUILD)/place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tsc_top/place_report.tcl > $(TOP_BUILD)/place_report.log 2>&1
-	@grep -E '^placed|^routed estimate|GRT-9010' $(TOP_BUILD)/place_report.log
+	@grep -E '^placed|^routed estimate|$(GRT_OVER_CAPACITY_RE)' $(TOP_BUILD)/place_report.log
 
 # placed DEF and netlist, for sign-off's early run
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.odb $(PROJECT_DIR)/flow/common/write_views.tcl
@@ -200,6 +200,7 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.sum
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_BUILD)/grt.sdc
 	cp $(TOP_RESULTS)/route.guide $(TOP_BUILD)/grt.guide
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
+	cp $(TOP_LOGS)/5_1_grt.log $(TOP_BUILD)/grt.log
 	@grep -E 'Total|^M[0-9]' $(TOP_LOGS)/5_1_grt.log | tail -9
 
 top-grt: $(TOP_BUILD)/grt.odb

@@ -53,19 +53,22 @@ top_corner_libs = $(call corner_libs,$(1)) $(SLICE_VIEWS)/tsc_slice_$(1).lib
   slice-check-supply-layers top-check-supply-layers check-supply-layers-test \
   slice-check-scan top-check-scan check-scan-test \
   slice-check-reset top-check-reset check-reset-test \
-  top-check-crossings top-check-crossings-grt check-crossings-test
+  top-check-crossings top-check-crossings-grt check-crossings-test \
+  top-check-grt-margin check-grt-margin-test
 
 signoff-checks: signoff-checks-tests slice-checks top-checks
 	@echo "checks: all passed"
 
 signoff-checks-tests: check-clock-slew-test check-flat-timing-test check-area-test check-clock-trunks-test \
-  check-supply-layers-test check-scan-test check-reset-test check-crossings-test check-spares-test
+  check-supply-layers-test check-scan-test check-reset-test check-crossings-test check-spares-test \
+  check-grt-margin-test
 
 slice-checks: slice-check-clock-slew slice-check-flat-timing slice-check-area slice-check-clock-trunks \
   slice-check-supply-layers slice-check-scan slice-check-reset
 
 top-checks: top-check-clock-slew top-check-flat-timing top-check-area top-check-clock-trunks \
-  top-check-supply-layers top-check-scan top-check-reset top-check-crossings top-check-spares
+  top-check-supply-layers top-check-scan top-check-reset top-check-crossings top-check-spares \
+  top-check-grt-margin
 
 # Run a check script; the log keeps its whole output and the console its
 # verdicts. A failed run leaves LOG.failed, so that the other runs of a
@@ -397,3 +400,24 @@ check-reset-test: $(CHECKS)/bad/cut_all_idle.v $(CELL_MODELS)
 .PHONY: reset-bad-run
 reset-bad-run:
 	$(call reset_run,$(CHECKS)/bad/reset,slice_reset_bench,$(CHECKS)/bad/cut_all_idle.v)
+
+# ---------------------------------------------------------------------------
+# global-route margin: no gcell edge over the adjusted capacity in the top's
+# final global route, the last route of its global route stage
+
+TOP_GRT_LOG := $(BUILD)/tsc_top/grt.log
+grt_margin_settings = CHECK_GRT_LOG=$(1) CHECK_GRT_OVER_RE='$(GRT_OVER_CAPACITY_RE)'
+
+top-check-grt-margin:
+	$(call run_check,$(CHECKS)/tsc_top/grt_margin.log,$(call grt_margin_settings,$(TOP_GRT_LOG)),check_grt_margin.tcl)
+	$(call check_verdict,$(CHECKS)/tsc_top/grt_margin.log)
+
+# The check must fail on the top's log with edges over the capacity after
+# its last route.
+$(CHECKS)/bad/grt_over.log: $(TOP_GRT_LOG)
+	@mkdir -p $(@D)
+	last=$$(grep -n '^global_route -end_incremental' $< | tail -1 | cut -d: -f1); test -n "$$last"; \
+	  awk -v last=$$last -v line='$(GRT_OVER_CAPACITY_SAMPLE)' '{ print } NR == last { print line }' $< > $@
+
+check-grt-margin-test: $(CHECKS)/bad/grt_over.log
+	$(call run_check_bad,$(CHECKS)/bad/grt_margin.log,$(call grt_margin_settings,$<),check_grt_margin.tcl,FAIL final global route: [0-9]+ gcell edges)
