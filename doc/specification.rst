@@ -595,6 +595,13 @@ Clocks, power and layers
 Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the top's
 power grid, and the slices take power on M6 pins. Clock trunks above the
 last-level buffers run on M5 and M6 in a slice and on M6 and M7 at the top.
+The router keeps a trunk to its layers only as far as it can: where it
+takes a piece of a top trunk off M6 and M7 beyond the way into a pin, the
+routed repair routes that trunk again, first, with the nets whose wires
+pass within a micron of the piece. The top's hand-built trunk and H-tree
+have repeaters at most 45 um apart, as the tree builder's cells are, which
+keeps their edges under the 38 ps of the base layers' margin whatever
+wires run beside them.
 
 The insertion delay through the hierarchy must stay within 595 ps to every
 flop and the skew within 100 ps per domain, both read with the sign-off
@@ -606,7 +613,9 @@ arrival at the slices' flops (slice pin arrival plus the slice's own
 insertion), not against the slice pins. The slice's insertion is its
 timing view's latest register arrival with the sign-off derates, which lies
 about 8 ps after the slice's mean, so the top's flops stand that much after
-the mean of the slices'. Each of the reorder queue's eight clock gates gets a
+the mean of the slices'. Each of the reorder queue's eight clock gates is
+fixed at the centre of the registers that it gates before the second
+global placement, which places the other logic around it, and gets a
 tree of its own, and the eight trees, each over the whole spine, come out
 with different insertion delays. The top delays the gates' common branch
 until its latest gate's registers reach the target, and then each gate that
@@ -1051,6 +1060,13 @@ margins of their own beyond the limits:
    * - gcell edges over capacity in the final global route
      - none required
      - none
+
+The project's clock-slew check reports the worst pin and fails over 40 ps.
+``make top-check-grt-margin``, part of ``make signoff``, reads the log of
+the top's global route stage and fails where its final route, the last
+one, after the repair on the global routes' parasitics, leaves any gcell
+edge over the adjusted capacity; it fails as well on a log cut short or
+without a full route.
 
 The top's ports, pins, pin order and outline stay exactly as released in
 release 1.2, since the parent has placed that LEF. ``signoff/tsc_top_pins.txt``
