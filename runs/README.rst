@@ -350,6 +350,78 @@ there give the causes and fixes.
      - 0
      - not measured
      - tsc_top_margins.rst
+   * - top K9
+     - routed to global route, K5 with the clock gates fixed at their registers' centre in placement
+     - not read
+     - not read
+     - not read
+     - 7
+     - not routed
+     - not measured
+     - tsc_top_margins.rst
+   * - top K10
+     - routed to global route, K5 with the routability aim at 80%
+     - not read
+     - not read
+     - not read
+     - 2
+     - not routed
+     - not measured
+     - tsc_top_margins.rst
+   * - top K11
+     - routed, K9 and K10; the routed repair stopped on a trunk net
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not measured
+     - tsc_top_margins.rst
+   * - top K12
+     - routed, K11 with trunk repeaters at most 45 um apart; trunk check failed
+     - +70.2 (stage)
+     - 0
+     - +9.9 (stage)
+     - 0
+     - 0
+     - not measured
+     - tsc_top_margins.rst
+   * - top K13
+     - routed, K12 with the trunks routed first; trunk check failed
+     - +70.2 (stage)
+     - 0
+     - +9.9 (stage)
+     - 0
+     - not read
+     - not measured
+     - tsc_top_margins.rst
+   * - top K14
+     - routed, K13 routed without timing; trunk check failed
+     - +66.0 (stage)
+     - 0
+     - +10.0 (stage)
+     - 0
+     - 0
+     - not measured
+     - tsc_top_margins.rst
+   * - top K15
+     - routed, K12 with the trunk mend after the repair
+     - +70.2 (stage)
+     - 0
+     - +4.9 (stage)
+     - 0
+     - 0
+     - not measured
+     - tsc_top_margins.rst
+   * - top K16
+     - routed, K15 with the trunk mend before the repair too
+     - +71.8 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - not measured
+     - tsc_top_margins.rst
    * - first closing run 1.3, top (C5, 170504f)
      - routed, SIGNOFF PASS, trunk check fails
      - +73.4 (sign-off)

@@ -45,7 +45,8 @@ three straps (2.7 um, and also 2.16 and 1.89 um, which all gave the same
 placement) the context macro's two clock buffers joined the east bank's on
 one feed net, and the slew at ``clock_macro_0/A`` rose to 44.3 ps at the
 slow corner, over the 40 ps clock limit. Five straps kept it at 38.2 ps.
-A grid with M5 straps over the banks as well stopped pdngen (PDN-0179).
+A grid with M5 straps over the banks as well stopped the grid generator (its message is in the tools' log excerpts,
+section "Static IR drop of the slice").
 The flow is deterministic and independent of the thread count: R4's grid
 rebuilt with 4 threads gave R4's DEF again.
 

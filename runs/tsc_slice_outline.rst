@@ -6,10 +6,13 @@ The plan sizes the slice for 53% of the routed slice, held between 52 and
 trial clock tree on run 10, with the constraints read again after it and
 setup and hold repaired, showed how much the slice still grows:
 
+The tree read 167.3 to 173.8 ps of latency, 6.5 ps of skew and at most
+30.8 ps of slew at a register, and the repair inserted 1,214 hold buffers
+(the tools' lines are in the tools' log excerpts, section "Outline of the
+slice"); the floorplan check then read:
+
 .. code-block:: text
 
-   [INFO CTS-0901]  Latency 167.3 - 173.8 ps, skew 6.5 ps, largest slew at a register 30.8 ps
-   [INFO RSZ-0032] Inserted 1214 hold buffers.
    check: ok   utilization 53.73% (cells 3238.7 um2, macros 1678.7 um2, core 9152.9 um2)
 
 The tree and hold repair add about 1.5% of the core, so the outline places

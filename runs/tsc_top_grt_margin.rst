@@ -280,3 +280,16 @@ clock gates stood 54 um from their registers' centre. With each gate at
 that centre and balanced on its own (K5, the release), sign-off's port
 skew is 13.7 ps and clock skew 30.2 ps, and 3 edges are left, all beside
 the eight clock gates.
+
+Closed
+------
+
+K5's edges were a knot of the reorder queue's read multiplexer, whose
+cells the legalizer pushed aside when the clock tree stage moved the eight
+gates into their midst. With the gates fixed at their registers' centre
+before the second global placement, and the routability pass aiming at
+80%, the flow's draw leaves one edge after the first pass and none after
+the repair (K9 to K16 in the record "Margins of the top's base layers",
+section "Closing the global-route margin", where the other draws' figures
+stand too: 2, 3 and 2 edges on draws 3, 5 and 11). The project's
+global-route margin check now judges each rebuild in ``make signoff``.

@@ -96,12 +96,9 @@ placement draw and 1 to 6 on others, against 109.
 With the spare groups and the clock fixes in (run K2; the K runs are named
 apart from the G runs of ``tsc_top_grt_margin.rst``), the same fixes left
 4 edges after the first pass and 3 after the repair at global route, each
-over by one track, among the reorder queue's entry registers:
-
-.. code-block:: text
-
-   [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
-   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+over by one track, among the reorder queue's entry registers (the
+router's lines are in the tools' log excerpts, section "Margins of the
+top's base layers").
 
 A first closing run on K2 then failed sign-off's clock check on port skew,
 which C5 had passed at 20.8 ps:
@@ -179,20 +176,16 @@ fixes.
      - 1 / 1
      - rejected: the trunk check failed, 19 pieces
 
-Release 1.3 is K5. The router's report puts its last three edges, over
-by three tracks in all, in two places side by side beside the eight clock
-gates, at x 295 um and y 132 to 133 um, where the gates' trees' first
-wires leave together. Of the first pass's four, two stood at gcells whose
-capacity the grid's M3 to M8 stacks lower to 16 tracks, and the repair
-cleared them. K6 spread the gates and cleared the edges beside them, but
-edges at two such stacks stayed and two more came at x 174 um. K7 met the
-margin, with no edge after the repair; but with fewer spaced tree levels
-the router took trunk nets off M6 and M7 in each of K4, K7 and K8, and the
-trunk check failed. K4 and K6 each removed some edges and brought others,
-and on the draws of ``tsc_top_grt_margin.rst`` such layouts gave 1 to 6
-edges: the figure moves by that much with any change of the tree or the
-placement. The margin stays open in ``signoff/pending`` with K5's
-figure.
+Release 1.3's first signed-off layout was K5. The router's report put its
+last three edges, over by three tracks in all, in two places side by side
+beside the eight clock gates, at x 295 um and y 132 to 133 um. Of the
+first pass's four, two stood at gcells whose capacity the grid's M3 to M8
+stacks lower to 16 tracks, and the repair cleared them. K6 spread the
+gates and cleared the edges beside them, but edges at two such stacks
+stayed and two more came at x 174 um. K7 met the margin, with no edge
+after the repair; but with fewer spaced tree levels the router took trunk
+nets off M6 and M7 in each of K4, K7 and K8, and the trunk check failed.
+The runs K9 to K16 below close the margin.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +217,8 @@ two-load net that the routed repair gave two repeaters, with M4 and M5
 pieces 3.4 to 4.4 um from the repeaters' pins. The cause first given, a net
 that the repair left free, was wrong: the net already fed only buffers, so the routing step had held it to M6 and M7,
 and the router, which keeps to held layers only as far as it can, said so
-(``DRT-9860``, 1 net misses the layers of set_net_routing). Holding it
+in a warning that one net missed its held layers (the tools' log
+excerpts). Holding it
 once more in the repair changed nothing; the repaired database came out
 byte for byte equal. The pieces are single-track jogs: an M6 wire that
 changes track drops to M5 and M4 for about 0.1 um. On K5 the routed repair
@@ -233,4 +227,123 @@ missed the held layers on 4 nets, all within the check's 2 um of pin
 access: the check passes, as on K3. K4, K6, K7 and K8 failed it in the
 same way on nets of the tree builder's. The check stays as it is, so each
 rebuild is judged; the router's misses are listed as a weakness in the
-integration notes.
+integration notes. From K16 on, the routed repair routes such trunks again
+(``flow/tsc_top/trunk_mend.tcl``; see below).
+
+Closing the global-route margin
+-------------------------------
+
+K5's three edges lay beside the reorder queue's eight clock gates, at x
+295 um and y 132 to 134 um. The congestion report's nets there were long
+east-west signal wires of the queue's read multiplexer (its AO332 gates and
+their repeaters, 270 to 303 um), with one clock-tree net among 20 on M6
+and none among 24 on M4 and M2: the edges were a knot of the multiplexer's
+wires, not of the gates' trees. The gates came there only at the clock
+tree stage, which moved each to its 256 registers' centre, (295, 135) um,
+and the legalizer then pushed the multiplexer's cells aside for the eight
+gates and, after the tree, their eight first buffers. The router, which
+ends its rounds once every edge over the adjusted capacity still has free
+tracks, left the same four edges with 100 rounds as with 30.
+
+The runs below were rebuilt from the placement on, at 8 threads on the
+flow's draw 9, and judged at global route, then through the routed
+repair and the project's checks. Timing marked stage is the routed
+repair's own, on the open tool's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Edges over the adjusted capacity, first pass / after repair
+     - Result
+   * - K9
+     - K5, each clock gate fixed at its registers' centre from the first
+       placement before the second (``flow/tsc_top/global_place.tcl``)
+     - 8 / 7
+     - the edges beside the gates went; seven others, each over by one
+       track, came in the spine's busiest rows at x 168 to 263 um
+   * - K10
+     - K5, the placer's routability pass aiming at 80% of the capacity
+       instead of 90%
+     - 4 / 2
+     - not kept alone
+   * - K11
+     - K9 and K10
+     - 1 / 0
+     - the margin met; the routed repair stopped: the H-tree net
+       ``clock_net_spine_west_1``, 64 um to a pair of buffers, read
+       39.55 ps (36.6 ps in K5), and the repair tried to give that held
+       two-load net repeaters
+   * - K12
+     - K11, the hand-built trunk's repeaters at most 45 um apart instead of
+       65 (``CLOCK_TRUNK_SPAN``), and the repair leaving held two-load
+       trunk nets as it left one-load ones
+     - 1 / 0
+     - worst clock pin 37.8 ps; setup +70.2 ps, hold +9.9 ps (stage); the
+       trunk check failed, 9 pieces of ``clknet_4_0_0__12367_``, where an
+       M6 wire changed track at x 173.6 um through M5 and 0.096 um of M4
+   * - K13
+     - K12, the trunks routed first in the whole detailed route
+     - 1 / 0
+     - rejected: the same wires, the same miss
+   * - K14
+     - K13, the whole detailed route without timing
+     - 1 / 0
+     - rejected: the miss moved to ``clknet_6_2__f__12370_`` (the same
+       step at x 240.2 um), setup +66.0 ps (stage)
+   * - K15
+     - K12, the routed repair routing each trunk off its layers again, with
+       the nets within a micron of its stray pieces, after its own repair
+     - 1 / 0
+     - the trunk mended in one round (124 nets); hold fell from +9.9 to
+       +4.9 ps (stage), under the repair's 10 ps margin
+   * - K16
+     - K15, the trunk mend before the repair as well as after it
+       (``flow/tsc_top/trunk_mend.tcl``)
+     - 1 / 0
+     - kept: trunk check passes (mended in one round before the repair,
+       nothing left after it), setup +70.2 ps, hold +9.9 ps (stage); at
+       sign-off (``--only slack,electrical`` and ``--only clocks``) setup
+       +71.8 ps at SS, hold +8.2 ps at FF, port skew 15.4 ps, clock skew
+       42.7 ps, latency 404.4 ps; every project check passes, worst clock
+       pin 37.8 ps (``clkbuf_leaf_233_clock_net_top/A``)
+
+Routed again alone in a trial session, K14's stray trunk kept a step off
+its layers (0.13 um), as K7's had; with the 73 nets that pass within a
+micron of its stray pieces, the step went. In K7 such a reroute of the
+neighbours passed once in a trial session and, as a step of the routed
+repair, made new steps elsewhere (11 pieces); the mend now repeats until
+no trunk strays, four rounds at most, and in K15 and K16 one round
+sufficed each time.
+
+The same sources, rebuilt on other placement draws (``PLACE_SEED``) with
+the routability pass at 90% and at 80%, gave these edges after the repair.
+The flow's draw is 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - 90%
+     - 80%
+   * - 3
+     - 12
+     - 2
+   * - 5
+     - 6
+     - 3
+   * - 9
+     - 5
+     - 0
+   * - 11
+     - 3
+     - 2
+
+The aim of 80% lowers the count on every draw, but the other draws still
+leave two or three edges, each over by one track, at x 177 to 206 um and
+at x 303 um, among the spine's busiest rows; on G7 (the record "Global-route
+margin of the top") the same aim had raised it. The released layout, draw 9, has none; a
+rebuild that changes the placement can bring one to three back, and the
+project's global-route margin check (``make top-check-grt-margin``) then
+fails, so that each rebuild is judged.

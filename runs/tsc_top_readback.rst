@@ -168,12 +168,11 @@ a margin of 30% took the repair's aim to 49 ps, which held the worst
 signal edge at 60.7 ps. The last overflow was the double spacing on M2 and
 M3, where the clock nets do not run (their layers are M4 to M7). With the
 rule on M4 to M7 alone, the global route closed its first 18 tracks of
-overflow by rerouting them with their neighbours and ended with none:
-
-.. code-block:: text
-
-   [INFO GRT-0752] Incremental routing of 339 nets left an overflow of 18. Rerouting them with the nets around the congestion, in up to 3 passes.
-   [WARNING GRT-1279] This global route stored no congestion markers. The 17 markers in category "Global route" are from an earlier global route
+overflow by rerouting them with their neighbours and ended with none: the
+incremental route of 339 nets left 18 tracks of overflow, rerouted them
+with the nets around, and stored no congestion markers, keeping 17 from an
+earlier global route (the router's lines are in the tools' log excerpts,
+section "Configuration read-back as an ECO on the routed top").
 
 The 17 markers are those of release 1.1's own routed repair, which the
 database keeps. The 221 edges over capacity near slice 5's spill pins in

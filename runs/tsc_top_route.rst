@@ -64,18 +64,17 @@ as from R2, it added 30, so the flow leaves the setting out. Every run ends
 with 10 to 30 gcell edges over the capacity that the 25% reserve leaves,
 all with free tracks, near the reorder queue in the north half of the
 spine. No edge is over its real capacity, but the target of no overflow at
-the adjusted capacity is not met:
-
-.. code-block:: text
-
-   [INFO GRT-9010] 10 gcell edges exceed the adjusted capacity by 10 tracks; all have free tracks.
+the adjusted capacity is not met: the router reported 10 edges over it by 10
+tracks, all with free tracks (the tools' log excerpts, section "Clock tree
+and routing of the top").
 
 Detailed routing
 ----------------
 
 R1 and R2 each left one short on M2 after the router's last round. Both
 were at an ``OA332x1`` whose pins lie under one of the grid's M3 strap
-pairs, and extraction then refused the layout (``RCX-0577``). A second call
+pairs, and extraction then refused the layout (its message is in the tools' log
+excerpts). A second call
 of the router from its own result left three, and a larger drive of the
 cell kept the short. ``flow/tsc_top/route_finish.tcl`` moves such a cell a
 few sites along its row, takes the wires off every net of a moved cell and

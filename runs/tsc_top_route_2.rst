@@ -9,18 +9,12 @@ Global route
 
 Every top run ends global routing with gcell edges over the adjusted
 capacity (the platform's 25% reserve) in the north half of the spine. On
-R9 the router's first pass reported the lines below, and the last
-incremental pass of the repair at global route 80 edges by 80 tracks:
-
-.. code-block:: text
-
-   [INFO GRT-9010] 113 gcell edges exceed the adjusted capacity by 115 tracks; all have free tracks.
-
-   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   M2             1525062        348322           22.84%             1 /  0 / 36
-   M4             1524521        564797           37.05%             1 /  0 / 29
-   M6             1033073        398354           38.56%             2 /  0 / 47
-   M7             2458215        318413           12.95%             0 /  1 /  3
+R9 the router's first pass reported 113 edges over by 115 tracks, with
+usage of 22.8% on M2, 37.1% on M4, 38.6% on M6 and 13.0% on M7 and 36, 29,
+47 and 3 congested edges on them, and the last incremental pass of the
+repair at global route 80 edges by 80 tracks (the router's lines are in
+the tools' log excerpts, section "Global route, hold margin and the scan
+swap of the rebuilt top").
 
 The congestion report names the nets that cross each such edge. Most edges
 lie along the spine's north edge at x 140 to 200 um and 320 to 370 um,

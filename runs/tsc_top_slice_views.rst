@@ -33,8 +33,11 @@ parasitics:
    placed setup clk: WNS -11.0 ps, TNS -81.3 ps, 8 failing endpoints
    placed setup bus_clk: WNS 339.2 ps, TNS 0.0 ps, 0 failing endpoints
    placed hold at the fast corner, ideal clocks: WNS 15.0 ps
-   [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
    routed estimate setup clk: WNS 5.0 ps, TNS 0.0 ps, 0 failing endpoints
+
+Its global route left 4 gcell edges over the adjusted capacity by 4 tracks
+(the router's line is in the tools' log excerpts, section "Placement on the
+slice's views").
 
 The draw of the global placement moves these figures more than any setting
 tried. On the fourth netlist, draws 3, 4, 6, 7, 8 and 9 ended at -7.5,
