@@ -136,8 +136,11 @@ First review
      - Global-route overflow of the top: 322 gcell edges over the
        adjusted capacity at the first placement (run T1), 4 at run P3 and
        10 on the routed top (run R3), each with free tracks; the spine
-       carries 2,579 nets against 1,408 planned (open, see the
-       specification, section Floorplan)
+       carries 2,579 nets against 1,408 planned (see the specification,
+       section Floorplan). Release 1.3: none after the repair on the
+       released layout, and the project's global-route margin check in
+       ``make signoff`` judges each rebuild; two or three on other
+       placement draws
 
 Second review
 -------------

@@ -148,9 +148,9 @@ the sign-off configuration.
 
 To place your registers against these budgets you need the block's own
 insertion delay. In the closing run of release 1.3 the late clock arrival
-at the registers of ``clk``, slices included, was 399.7 to 436.6 ps after
-the pin at SS and 239.8 to 269.7 ps at FF, and at those of ``bus_clk``
-359.1 to 374.2 ps and 215.0 to 235.0 ps, with the
+at the registers of ``clk``, slices included, was 426.9 to 472.9 ps after
+the pin at SS and 259.0 to 292.2 ps at FF, and at those of ``bus_clk``
+311.7 to 320.8 ps and 195.8 to 205.5 ps, with the
 sign-off derates and a ``BUFx4_ASAP7_75t_L`` driving each clock pin (the
 project's flat-timing check). The slice's Liberty views give its clock
 tree paths with the sign-off derates, within 0.5 ps of flat timing. The
@@ -374,9 +374,9 @@ starts or ends at an SRAM, and the power and IR figures, are therefore
 estimates. No path across the slice boundary starts or ends at an SRAM.
 
 The slice's Liberty views time the boundary as flat timing does. On the
-layouts of release 1.3 every path between a top register and a slice
-register read within 1.6 ps of flat timing at SS and FF, and never more
-than 0.68 ps optimistic at a pin. Their clock tree paths carry the
+layouts of release 1.3 every class of path between a top register and a
+slice register read within 1.7 ps of flat timing at SS and FF, and every
+pin within 0.73 ps. Their clock tree paths carry the
 sign-off derates and put the slices' latest register within 0.5 ps of
 flat timing at SS and FF. The top's views carry the derates in their clock
 tree paths too, but these cover the top's own registers only, not the
@@ -386,9 +386,9 @@ The top's Liberty views give their delay arcs (clock to output) without
 the derates, and their checks and clock tree paths with them. Time them
 with the sign-off derates of the constraints (1.1025 late and 0.95 early on
 cells), as ``make top-views-compare`` does: without the derates, a view
-reads the clock to output up to 80.6 ps early at SS. Read so, the views of
-release 1.3 were optimistic by at most 1.26 ps on any input's setup (a
-scan input at SS) and 0.28 ps on its hold, by 0.31 ps on any output's
+reads the clock to output up to 84.8 ps early at SS. Read so, the views of
+release 1.3 were optimistic by at most 1.23 ps on any input's setup (a
+scan input at SS) and 0.19 ps on its hold, by 0.31 ps on any output's
 earliest clock to output and never on its latest, and gave the top's
 register arrivals exactly, at SS and FF. The reset inputs, which the top
 bounds as wires, are not compared.
@@ -400,18 +400,20 @@ the LEF views, which sign-off runs on the merged GDS instead.
 Open items
 ----------
 
-One margin of the top's base layers is open, and no limit: the final
-global route leaves 3 gcell edges over the adjusted capacity, where the
-margin for a metal-only fix asks for none (``signoff/pending``, and the run
-record of the margins). They lie in the middle of the spine, beside the
-reorder queue's eight clock gates at x 295 um and y 132 to 133 um. Each has
-free tracks, and detailed routing closes clean. A fix whose new wires pass
-there may find those gcells full.
+No item of the top or the slice is open. The base layers' margins hold on
+the released layout: the worst clock-tree pin reads 37.8 ps at SS, and the
+final global route leaves no gcell edge over the adjusted capacity. The
+latter holds on the flow's placement draw only; other draws of the same
+sources leave two or three edges, each over by one track, so a rebuild
+that moves the placement can lose it, and ``make signoff`` then fails on
+the project's global-route margin check.
 
 The router keeps the clock trunks to M6 and M7 only as far as it can: on
-some rebuilds it leaves a trunk net with a jog of about 0.1 um on M5 and
-M4, which the project's trunk check finds. On release 1.3 the check
-passes. A metal-only fix that reroutes a trunk net needs that check again.
+most rebuilds it leaves one trunk net with a step of about 0.1 um on M5
+and M4, where an M6 wire changes track. The routed repair routes such a
+trunk again, first, with the nets beside the step, and the project's trunk
+check then passes (on release 1.3, one trunk was mended so). A metal-only
+fix that reroutes a trunk net needs that check again.
 
 After each
 rebuild, run ``make handoff`` again and take the views with their new

@@ -481,9 +481,12 @@ data register is fixed at a height of its own by bit: the merge gates 6 to
 26 um from the spine's centre line on their row's side, the refill
 registers over the middle third. Each bus stage's fence holds the gates in
 front of its registers, and the grid's stacks from M3 to M8 are two cuts
-tall, so that a clock trunk on M6 finds its tracks beside them. Global
-routing then leaves one gcell edge over the adjusted capacity on the
-flow's placement draw, and up to six on others, each with free tracks.
+tall, so that a clock trunk on M6 finds its tracks beside them. The
+reorder queue's clock gates are fixed at their registers' centre before
+the second global placement, and the placer's routability pass aims at
+80% of the routing capacity. Global routing then leaves no gcell edge over
+the adjusted capacity on the flow's placement draw after the repair, and
+two or three on other draws, each with free tracks.
 
 The op and response ports are on the south edge and the L1 port on the
 north edge, all on M7, and the bus on M4 at the west and east ends of the

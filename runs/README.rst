@@ -431,7 +431,7 @@ there give the causes and fixes.
      - 0
      - 11,473.8 (sign-off, cells)
      - tsc_top_margins.rst
-   * - closing run 1.3, slice
+   * - second closing run 1.3, slice (d09258f)
      - routed, SIGNOFF PASS
      - +15.0 (sign-off)
      - 0
@@ -440,7 +440,7 @@ there give the causes and fixes.
      - 0
      - 3,233.3
      - release_1.3.rst
-   * - closing run 1.3, top (K5, d09258f)
+   * - second closing run 1.3, top (K5, d09258f)
      - routed, SIGNOFF PASS, every project check passes
      - +93.4 (sign-off)
      - 0
@@ -448,6 +448,24 @@ there give the causes and fixes.
      - 3
      - 0
      - 11,430.8 (sign-off, cells)
+     - release_1.3.rst
+   * - closing run 1.3, slice (e74a882)
+     - routed, SIGNOFF PASS, equal to release 1.2's
+     - +15.0 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 3,233.3
+     - release_1.3.rst
+   * - closing run 1.3, top (K16, e74a882)
+     - routed, SIGNOFF PASS, every project check passes
+     - +71.8 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 11,762.8 (sign-off, cells)
      - release_1.3.rst
 
 ``signoff.csv`` holds the figures that sign-off's record check compares,

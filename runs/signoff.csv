@@ -17,19 +17,19 @@ tsc_slice,wire_length_um,147553
 tsc_top,bench_cycles,20000
 tsc_top,bench_ops_per_cycle,3.772
 tsc_top,bench_pop_latency_cycles,9
-tsc_top,cell_area_um2,11430.8
+tsc_top,cell_area_um2,11762.8
 tsc_top,core_area_um2,133810
 tsc_top,die_area_um2,134649
 tsc_top,excepted_endpoints,40
 tsc_top,exceptions,8
-tsc_top,hold_slack_ns,0.008476
+tsc_top,hold_slack_ns,0.008175
 tsc_top,max_delays_ns,0.555
 tsc_top,period_ns,1.111
-tsc_top,power_mw,262.637
-tsc_top,setup_slack_ns,0.093376
+tsc_top,power_mw,263.188
+tsc_top,setup_slack_ns,0.071831
 tsc_top,synth_cells,33914
 tsc_top,timed_endpoints,46708
-tsc_top,wire_length_um,1.25898e+06
+tsc_top,wire_length_um,1.27757e+06
 tsc_top_readback,bench_cycles,20000
 tsc_top_readback,bench_ops_per_cycle,3.772
 tsc_top_readback,bench_pop_latency_cycles,9
