@@ -277,7 +277,7 @@ margin's tree settings (``tsc_top_margins.rst``, runs K2 to K6). There they
 left 4 edges after the first pass and 3 after the repair on the flow's
 draw, and sign-off's port skew first failed, because the reorder queue's
 clock gates stood 54 um from their registers' centre. With each gate at
-that centre and balanced on its own (K5, the release), sign-off's port
+that centre and balanced on its own (K5, the second closing run), sign-off's port
 skew is 13.7 ps and clock skew 30.2 ps, and 3 edges are left, all beside
 the eight clock gates.
 

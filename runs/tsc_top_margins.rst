@@ -78,9 +78,12 @@ mended nets over 40 ps before. The routed repair measures on the same
 extraction as the check: it read the detoured net at 39.677 ps, the check
 at 39.68 ps. Sign-off on C5 (``--only slack,electrical,clocks``) passed
 with setup +73.4 ps at SS, hold +9.1 ps at FF, skew 60.3 ps and port skew
-20.8 ps. The release's layout, K5 below, reads 36.6 ps at
+20.8 ps. The second closing run's layout, K5 below, read 36.6 ps at
 ``clock_trunk_spine_west_east_0/A``, a buffer of the hand-built H-tree,
-within the margin.
+within the margin. The same H-tree step read 39.55 ps on K11, and the
+release's layout, K16, with the trunk's repeaters at most 45 um apart,
+reads 37.8 ps at ``clkbuf_leaf_233_clock_net_top/A``, a leaf buffer of the
+tree builder's.
 
 Global-route overflow
 ---------------------
