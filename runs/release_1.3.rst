@@ -162,10 +162,10 @@ must-fail view failed at +19.64 ps.
 CI
 --
 
-``.ci/run`` on a clean clone of 75a4912, the records commit after
-d09258f, with ``CI=true`` and an empty HOME, passed in 1,020 s, under the
-20 minutes that CI may take. The commits after d09258f change only
-records, documents and ``signoff/pending``.
+``.ci/run`` on a clean clone of 25b1a5c, the records commit after
+e74a882, with ``CI=true`` and an empty HOME, passed in 1,081 s, under the
+20 minutes that CI may take. The commits after e74a882 change only
+records, documents, ``tools/log_excerpts.rst`` and ``signoff/pending``.
 
 Not run
 -------
