@@ -383,10 +383,19 @@ Configuration registers
 A width-table write is done only if ``1 <= w0 < w1 < w2 <= 28`` and every
 ray of every slice is idle. A spill-base write is done only if every ray of
 every slice is idle, and its bits 4:0 are written as 0. A slice-enable write
-is done only if no slice that it disables holds a ray that is not idle.
-Enabling a slice is always allowed. A refused write changes nothing. In
-each case the answer is CONFIG, with bit 0 telling whether the write was
-done and bits 10:3 at 0.
+is done only if no slice that it disables holds a ray that is not idle, and
+at least one of value bits ``NUM_SLICES - 1``:0 is 1. Enabling a slice is
+always allowed. A refused write changes nothing. In each case the answer is
+CONFIG, with bit 0 telling whether the write was done and bits 10:3 at 0.
+Value bits above ``NUM_SLICES - 1`` of a slice-enable write are ignored, so
+a write of 0x100 is refused like a write of 0.
+
+Release 1.3 lacks the second condition: it does a slice-enable write of all
+zeros whenever every slice is idle, and answers it with bit 0 at 1. From
+then on every op but a config op is dropped and every pop is answered
+ERROR, as for a ray of a disabled slice, so the traversal unit's driver sees
+the same answers as from a fault, until it writes the enables again.
+Release 1.4 refuses that write.
 
 Target 3 reads one byte of the registers, taken together as a word of 53
 bits: the width table in bits 14:0, spill base bits 34:5 in bits 44:15 and
