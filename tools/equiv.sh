@@ -79,6 +79,11 @@ quoted_list() {
     done
     echo "constants: {$pairs}"
   fi
+  # with several clocks the control rule is off: glitches and crossings
+  # stay unchecked here, and the crossing check covers the latter
+  if [ -n "${EQUIV_CONTROL_RULE:-}" ]; then
+    echo "control_rule: $EQUIV_CONTROL_RULE"
+  fi
   echo "hints: ['in/stages']"
   echo "threads: $threads"
   echo "budget_wall_s: $wall"
