@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import re
 import struct
 import sys
 from pathlib import Path
@@ -63,18 +64,57 @@ def read_record(path):
     return record
 
 
+def released_prefixes(pairs):
+    prefixes = {}
+    for pair in pairs:
+        name, _, prefix = pair.partition("=")
+        if not name or not re.fullmatch(r"[0-9a-f]{8,64}", prefix):
+            raise ValueError(f"--prefix {pair!r} is not NAME=HEX")
+        prefixes[name] = prefix
+    return prefixes
+
+
+def check_prefixes(root, prefixes):
+    """Count the files whose plain sha256 does not begin with the released prefix."""
+    failed = 0
+    for name, prefix in prefixes.items():
+        path = root / name
+        if not path.is_file():
+            print(f"digest: FAIL {name}: missing, so its released prefix {prefix} cannot be checked")
+            failed += 1
+            continue
+        found = hashlib.sha256(path.read_bytes()).hexdigest()
+        if found.startswith(prefix):
+            print(f"digest: ok {name} begins with the released prefix {prefix}")
+        else:
+            print(f"digest: FAIL {name}: sha256 {found[:len(prefix)]}..., released prefix {prefix}")
+            failed += 1
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("mode", choices=["write", "check"])
     parser.add_argument("--record", required=True, type=Path)
     parser.add_argument("--root", required=True, type=Path, help="folder that the names count from")
-    parser.add_argument("--note", default="", help="first comment line of a written record")
+    parser.add_argument("--note", action="append", default=[], help="comment line of a written record, first ones first")
+    parser.add_argument("--prefix", action="append", default=[], metavar="NAME=HEX",
+                        help="a file whose sha256 must begin with a released prefix, checked first")
     parser.add_argument("files", nargs="*", help="files to record, from the root")
     args = parser.parse_intermixed_args()
 
+    try:
+        prefixes = released_prefixes(args.prefix)
+    except ValueError as error:
+        print(f"digest: FAIL, {error}")
+        return 1
+    if check_prefixes(args.root, prefixes):
+        print("digest: FAIL, not the released build")
+        return 1
+
     if args.mode == "write":
-        lines = [f"# {args.note}" if args.note else "# release digests",
-                 "# written by scripts/release_digest.py: sha256, GDS dates and the SPEF's *DATE zeroed"]
+        lines = [f"# {note}" for note in args.note] or ["# release digests"]
+        lines += ["# written by scripts/release_digest.py: sha256, GDS dates and the SPEF's *DATE zeroed"]
         for name in args.files:
             print(f"digest: {name}")
             lines.append(f"{file_digest(args.root / name)}  {name}")
