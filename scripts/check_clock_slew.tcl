@@ -140,4 +140,75 @@ if {[llength $over]} {
 } else {
   check_pass "$label: every clock-tree pin at most $limit ps"
 }
+
+# Compare the worst pin with the base layout's, given as a figure or read
+# from the base's report of the same mode and corner, and give the share of
+# the base's margin under the limit that the change took.
+set base_given [expr {[info exists ::env(CHECK_BASE_SLEW_PS)] && [string trim $::env(CHECK_BASE_SLEW_PS)] ne ""}]
+set base_report [expr {[info exists ::env(CHECK_BASE_REPORT)] && [string trim $::env(CHECK_BASE_REPORT)] ne ""}]
+if {$base_given || $base_report} {
+  set margin [check_env CHECK_MARGIN_PS]
+  if {![string is double -strict $margin] || $margin <= 0} {
+    check_abort "CHECK_MARGIN_PS must be a margin in ps, not '$margin'"
+  }
+  if {$base_given} {
+    set base_slew [string trim $::env(CHECK_BASE_SLEW_PS)]
+    if {![string is double -strict $base_slew]} {
+      check_abort "CHECK_BASE_SLEW_PS must be a slew in ps, not '$base_slew'"
+    }
+    set base_text [format "the base's %.2f ps" $base_slew]
+  } else {
+    set path [check_files $::env(CHECK_BASE_REPORT)]
+    set file [open $path]
+    set base_slew ""
+    set base_pin ""
+    set number 0
+    while {[gets $file line] >= 0} {
+      incr number
+      if {$number == 1} {
+        if {![string match "# clock slew, $label, *" $line]} {
+          close $file
+          check_abort "[file tail $path] is not a report of $label: '$line'"
+        }
+        continue
+      }
+      set fields [split $line "\t"]
+      if {[llength $fields] != 3} {
+        close $file
+        check_abort "[file tail $path] line $number cannot be read: '$line'"
+      }
+      lassign $fields pin kind slew
+      if {![string is double -strict $slew]} continue
+      if {$base_slew eq "" || $slew > $base_slew} {
+        set base_slew $slew
+        set base_pin $pin
+      }
+    }
+    close $file
+    if {$base_slew eq ""} {
+      check_abort "[file tail $path] holds no clock-tree slew"
+    }
+    set base_text [format "the base's %.2f ps at %s" $base_slew $base_pin]
+  }
+  set worst_slew -1.0
+  set worst_pin ""
+  dict for {kind item} $worst {
+    lassign $item slew name
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin $name
+    }
+  }
+  if {$worst_pin eq ""} {
+    check_abort "no clock-tree pin has a slew to compare with the base"
+  }
+  set taken [expr {max(0.0, $worst_slew - $base_slew)}]
+  set message [format "margin: %s worst clock-tree pin %.2f ps at %s against %s, used %.2f ps of the %.2f ps margin (%.0f%%)" \
+    $label $worst_slew $worst_pin $base_text $taken $margin [expr {100.0 * $taken / $margin}]]
+  if {[llength $over]} {
+    check_info $message
+  } else {
+    check_pass $message
+  }
+}
 check_done

@@ -19,6 +19,42 @@ if {![string is double -strict $reach_limit]} {
   check_abort "CHECK_REACH_UM must be a distance in um, not '$reach_limit'"
 }
 
+# Read the used spares from the patch table, when one is given: rows of
+# instance, pin, net before and net after, "-" for no net.
+set used {}
+set eco 0
+if {[info exists ::env(CHECK_USED_SPARES)] && [string trim $::env(CHECK_USED_SPARES)] ne ""} {
+  set eco 1
+  set table_path [check_files $::env(CHECK_USED_SPARES)]
+  set file [open $table_path]
+  set number 0
+  set rows 0
+  while {[gets $file line] >= 0} {
+    incr number
+    set text [string trim $line]
+    if {$text eq "" || [string match "#*" $text]} continue
+    set fields [regexp -all -inline {\S+} $text]
+    if {[llength $fields] != 4} {
+      close $file
+      check_abort "[file tail $table_path] line $number cannot be read: '$line'"
+    }
+    incr rows
+    lassign $fields name pin from to
+    if {[string match spare_* $name]} {
+      if {[dict exists $used $name $pin]} {
+        close $file
+        check_abort "[file tail $table_path] line $number moves $name/$pin a second time"
+      }
+      dict set used $name $pin $to
+    }
+  }
+  close $file
+  if {$rows == 0} {
+    check_abort "[file tail $table_path] lists no changes"
+  }
+  check_info "used list [file tail $table_path]: $rows rows, [dict size $used] spare cells"
+}
+
 # The bus stage columns are 12 um wide, centred at a quarter and three
 # quarters of the die width, and stop 3 um short of the spine's edges.
 set die_x0 [expr {double([[$block getDieArea] xMin]) / $unit}]
@@ -210,6 +246,78 @@ foreach group [lsort [dict keys $groups]] {
     [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $clock_net]
 }
 
+# Name the pins of the later judgements: every spare's, or with a used list
+# those that it leaves as they were.
+set tie_kind [expr {$eco ? "spare inputs outside the used list" : "spare inputs"}]
+set output_kind [expr {$eco ? "unused spare outputs" : "spare outputs"}]
+
+# Check that each used spare is connected as the table says, the inputs that
+# it moves off the tie-low net, and its output connected to another pin. An
+# input that the table leaves out stays tied, as the ties check below wants.
+set used_groups {}
+if {$eco} {
+  set absent {}
+  set misplaced {}
+  set tied {}
+  set open {}
+  dict for {name pins} $used {
+    if {![regexp {^spare_([cb][0-9]{2})_(.+)$} $name -> group role] || ![dict exists $groups $group $role]} {
+      lappend absent $name
+      continue
+    }
+    dict lappend used_groups $group $role
+    set inst [dict get $groups $group $role]
+    set connections {}
+    dict for {pin to} $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        lappend misplaced "$name/$pin (no such pin on [[$inst getMaster] getName])"
+        continue
+      }
+      set net [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+      if {$net ne $to} { lappend misplaced "$name/$pin (on $net, $to expected)" }
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set net [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+      lappend connections "[$mterm getName] $net"
+      if {[$mterm getIoType] eq "INPUT"} {
+        if {[string match flop_* $role] && [$mterm getName] eq "CLK"} continue
+        set moved [expr {[dict exists $pins [$mterm getName]] && [dict get $pins [$mterm getName]] ne "spare_${group}_low"}]
+        if {$net eq "spare_${group}_low" && $moved} { lappend tied "$name/[$mterm getName]" }
+      } elseif {[$iterm isOutputSignal]} {
+        if {$net eq "-" || [llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]] == 0} {
+          lappend open "$name/[$mterm getName]"
+        }
+      }
+    }
+    check_info "used: $name ([[$inst getMaster] getName]) [join $connections {, }]"
+  }
+  if {[llength $absent]} {
+    check_fail "used: [llength $absent] spares of the used list not in the layout's groups, such as [such_as $absent]"
+  }
+  if {[llength $misplaced]} {
+    check_fail "used: [llength $misplaced] pins of used spares not on the used list's net, such as [such_as $misplaced]"
+  }
+  if {[llength $tied]} {
+    check_fail "used: [llength $tied] moved inputs of used spares still on their group's tie-low net, such as [such_as $tied]"
+  }
+  if {[llength $open]} {
+    check_fail "used: [llength $open] outputs of used spares open, such as [such_as $open]"
+  }
+  set left {}
+  foreach group [lsort [dict keys $groups]] {
+    if {![dict exists $used_groups $group]} { lappend left $group }
+  }
+  set used_text [join [lmap group [lsort [dict keys $used_groups]] {format "%s (%s)" $group [join [lsort [dict get $used_groups $group]] { }]}] ", "]
+  if {![llength $absent] && ![llength $misplaced] && ![llength $tied] && ![llength $open]} {
+    check_pass "used: each of [dict size $used] used spares connected as the used list says, its moved inputs off the tie-low net and its output connected"
+  }
+  check_pass "used groups: [dict size $used_groups], $used_text"
+  check_pass "whole groups: [llength $left], [join $left { }]"
+}
+
 if {[dict size $groups]} {
   # Check that every input but a flop's clock is on its group's tie-low net.
   set untied {}
@@ -219,6 +327,7 @@ if {[dict size $groups]} {
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+        if {[dict exists $used [$inst getName] [$mterm getName]]} continue
         if {[string match flop_* $role] && [$mterm getName] eq "CLK"} continue
         incr inputs
         set net [$iterm getNet]
@@ -231,9 +340,9 @@ if {[dict size $groups]} {
     }
   }
   if {[llength $untied]} {
-    check_fail "ties: [llength $untied] spare inputs off their group's tie-low net, such as [such_as $untied]"
+    check_fail "ties: [llength $untied] $tie_kind off their group's tie-low net, such as [such_as $untied]"
   } else {
-    check_pass "ties: each of $inputs spare inputs on its group's tie-low net"
+    check_pass "ties: each of $inputs $tie_kind on its group's tie-low net"
   }
 
   # Check that each tie-low net is driven by its group's TIELO and reaches no other cell.
@@ -270,7 +379,7 @@ if {[dict size $groups]} {
   set outputs 0
   dict for {group cells} $groups {
     dict for {role inst} $cells {
-      if {$role eq "tielo"} continue
+      if {$role eq "tielo" || [dict exists $used [$inst getName]]} continue
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         incr outputs
@@ -284,9 +393,9 @@ if {[dict size $groups]} {
     }
   }
   if {[llength $driven]} {
-    check_fail "outputs: [llength $driven] spare outputs not open, such as [such_as $driven]"
+    check_fail "outputs: [llength $driven] $output_kind not open, such as [such_as $driven]"
   } else {
-    check_pass "outputs: each of $outputs spare outputs open, the tie-high's included"
+    check_pass "outputs: each of $outputs $output_kind open, the tie-high's included"
   }
 
   # Trace each flop's clock to its port, clk for c groups and bus_clk for b groups.
@@ -435,6 +544,9 @@ set column_cells 0
 set unreached {}
 set worst -1.0
 set worst_cell ""
+set left_unreached 0
+set left_worst -1.0
+set left_worst_cell ""
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] || ![own_logic [$inst getMaster]]} continue
   lassign [centre $inst] x y
@@ -450,6 +562,8 @@ foreach inst [$block getInsts] {
   set diff [expr {$x - $y}]
   set best 1e9
   set best_group ""
+  set left_best 1e9
+  set left_group ""
   foreach item [dict get $extremes $kind] {
     lassign $item group sum_low sum_high diff_low diff_high
     set far [expr {max($sum_high - $sum, $sum - $sum_low, $diff_high - $diff, $diff - $diff_low)}]
@@ -457,7 +571,16 @@ foreach inst [$block getInsts] {
       set best $far
       set best_group $group
     }
+    if {$far < $left_best && ![dict exists $used_groups $group]} {
+      set left_best $far
+      set left_group $group
+    }
   }
+  if {$left_best > $left_worst} {
+    set left_worst $left_best
+    set left_worst_cell "[$inst getName] [format (%.2f,\ %.2f) $x $y] from $left_group"
+  }
+  if {$left_best > $reach_limit} { incr left_unreached }
   if {$best > $worst} {
     set worst $best
     set worst_cell "[$inst getName] [format (%.2f,\ %.2f) $x $y] from $best_group"
@@ -484,6 +607,14 @@ if {[llength $unreached]} {
 } else {
   check_pass [format "reach: each of %d spine cells (%d in the bus columns) has a whole group of its kind within %s um, worst %.1f um at %s" \
     $spine_cells $column_cells $reach_limit $worst $worst_cell]
+}
+
+# Report the reach that the unused groups leave for a later fix.
+if {$eco && $left_worst < 1e9} {
+  check_info [format "reach of the unused groups: %d of %d spine cells beyond %s um, worst %.1f um at %s" \
+    $left_unreached $spine_cells $reach_limit $left_worst $left_worst_cell]
+} elseif {$eco} {
+  check_info "reach of the unused groups: some spine cells have no unused group of their kind"
 }
 
 check_done
