@@ -29,9 +29,11 @@ endef
 signed_gds = $(PROJECT_DIR)/$(shell $(PYTHON) -c 'import sys, tomllib; \
   print(tomllib.load(open(sys.argv[1], "rb"))["files"]["gds"])' $(PROJECT_DIR)/signoff/$(1).toml)
 
-# the top's final views and its sign-off configuration
+# the top's final views and its sign-off configuration, and the mask list
+# when the top is a metal-only fix
 HANDOFF_TOP_FINAL ?= $(BUILD)/tsc_top/final
 HANDOFF_TOP_CONFIG ?= tsc_top
+HANDOFF_MASKS ?=
 SLICE_LAYOUT := $(SLICE_FINAL)/tsc_slice.odb
 SLICE_SIGNED_GDS := $(call signed_gds,tsc_slice)
 TOP_LAYOUT := $(HANDOFF_TOP_FINAL)/tsc_top.odb
@@ -221,9 +223,9 @@ $(W_TOP)/run.txt: FORCE
 	$(call handoff_value,$@,$(TOP_RUN))
 
 $(H_TOP)/tsc_top_manifest.txt: $(filter $(H_TOP)/%,$(H_TOP_FILES)) $(H_SLICE)/tsc_slice_manifest.txt $(W_TOP)/run.txt \
-    $(HANDOFF_SCRIPTS)/handoff_manifest.py
+    $(HANDOFF_SCRIPTS)/handoff_manifest.py $(HANDOFF_MASKS)
 	$(PYTHON) $(HANDOFF_SCRIPTS)/handoff_manifest.py --level tsc_top --root $(PROJECT_DIR) --layout $(TOP_LAYOUT) \
-	  --run "$(TOP_RUN)" \
+	  --run "$(TOP_RUN)" $(if $(HANDOFF_MASKS),--masks $(HANDOFF_MASKS)) \
 	  --note "The eight slices are hard blocks in every view of the top: the top's Liberty times them through the slice's Liberty, its netlist instantiates tsc_slice, and its LEF and GDS hold them placed. Their own views are in ../tsc_slice, listed in tsc_slice_manifest.txt (sha256 $$(sha256sum $(H_SLICE)/tsc_slice_manifest.txt | cut -c1-16))." \
 	  --note "$(HANDOFF_SPEF_NOTE)" --note "$(HANDOFF_SDC_NOTE)" --note "$(HANDOFF_SRAM_NOTE)" \
 	  --out $@ $(H_TOP_FILES)

@@ -43,6 +43,29 @@ def liberty_corner(path):
     return f"{float(found['nom_voltage'].group(1)):g} V, {float(found['nom_temperature'].group(1)):g} C"
 
 
+def mask_lines(path):
+    """The masks that a metal-only fix changed, from its mask list."""
+    path = Path(path)
+    if not path.is_file():
+        fail(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    found = dict(re.findall(r"^(changed masks|may change|result): (.*)$", "\n".join(lines), re.M))
+    compared = lines[0] if lines and lines[0].startswith("Masks of ") else ""
+    if not compared or set(found) != {"changed masks", "may change", "result"}:
+        fail(f"{path} holds no mask list")
+    if found["result"] != "pass":
+        fail(f"{path}: the mask comparison did not pass")
+    return [
+        "Masks",
+        "",
+        f"changed     {found['changed masks']}",
+        f"may change  {found['may change']}",
+        f"compared    {compared[len('Masks of '):]}",
+        f"list        {path.name}, sha256 {sha256(path)}",
+        "",
+    ]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -50,6 +73,7 @@ def main():
     parser.add_argument("--layout", required=True, help="the final database the views come from")
     parser.add_argument("--run", default="", help="name of the layout's run, if given")
     parser.add_argument("--note", action="append", default=[])
+    parser.add_argument("--masks", help="mask list of a metal-only fix against its start, if the layout is one")
     parser.add_argument("--out", required=True)
     parser.add_argument("files", nargs="*", help="pairs of FILE STEP")
     args = parser.parse_args()
@@ -86,6 +110,9 @@ def main():
         for note in args.note:
             lines += [f"- {note}"]
         lines += [""]
+
+    if args.masks:
+        lines += mask_lines(args.masks)
 
     # each file with its step and checksum
     lines += ["Files", ""]
