@@ -16,6 +16,7 @@ STYLES = {
     "bus": (4, 0x2a6a4a, 0x40c080),
     "core": (5, 0xffa020, 0xffd080),
     "bus_group": (6, 0x20e0ff, 0xa0f0ff),
+    "used": (7, 0xff3030, 0xffa0a0),
 }
 
 
@@ -68,8 +69,17 @@ def main():
     parser.add_argument("--bus-width", type=float, default=12.0)
     parser.add_argument("--bus-margin", type=float, default=3.0)
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--used", help="a patch table, whose spares are drawn as used")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    used = set()
+    if args.used:
+        with open(args.used) as stream:
+            for line in stream:
+                words = line.split()
+                if words and not words[0].startswith("#") and words[0].startswith("spare_"):
+                    used.add(words[0])
 
     sizes = read_sizes(args.lef)
     die, cells = read_def(args.def_path)
@@ -89,7 +99,7 @@ def main():
         centre = share * (die[2] - die[0])
         box("bus", centre - args.bus_width / 2, spine[1] + args.bus_margin,
             centre + args.bus_width / 2, spine[3] - args.bus_margin)
-    counts = {"core": 0, "bus_group": 0, "logic": 0}
+    counts = {"core": 0, "bus_group": 0, "logic": 0, "used": 0}
     for name, master, x, y, orient in cells:
         if master not in sizes:
             continue
@@ -99,7 +109,9 @@ def main():
         if master == "tsc_slice":
             box("slice", x, y, x + width, y + height)
             continue
-        if name.startswith("spare_b"):
+        if name in used:
+            kind = "used"
+        elif name.startswith("spare_b"):
             kind = "bus_group"
         elif name.startswith("spare_c"):
             kind = "core"
@@ -112,7 +124,10 @@ def main():
         box(kind, x - grow, y - grow, x + width + grow, y + height + grow)
         counts[kind] += 1
     print(f"picture: {counts['core']} core-group cells, {counts['bus_group']} bus-group cells, "
-          f"{counts['logic']} other cells")
+          f"{counts['used']} used spares, {counts['logic']} other cells")
+    if len(used) != counts["used"]:
+        print(f"picture: FAIL, {len(used) - counts['used']} spares of the table are not in the layout")
+        return 1
 
     view = lay.LayoutView()
     index = view.show_layout(layout, False)
