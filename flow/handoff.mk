@@ -29,11 +29,13 @@ endef
 signed_gds = $(PROJECT_DIR)/$(shell $(PYTHON) -c 'import sys, tomllib; \
   print(tomllib.load(open(sys.argv[1], "rb"))["files"]["gds"])' $(PROJECT_DIR)/signoff/$(1).toml)
 
-# the top's final views and its sign-off configuration, and the mask list
-# when the top is a metal-only fix
-HANDOFF_TOP_FINAL ?= $(BUILD)/tsc_top/final
-HANDOFF_TOP_CONFIG ?= tsc_top
-HANDOFF_MASKS ?=
+# The top's final views, its sign-off configuration and the list of masks
+# that its metal-only fix changed. Release 1.4 hands off the fixed top;
+# HANDOFF_TOP_FINAL=build/tsc_top/final HANDOFF_TOP_CONFIG=tsc_top
+# HANDOFF_MASKS= hands off release 1.3's top as make rebuilds it.
+HANDOFF_TOP_FINAL ?= $(BUILD)/enable_guard/final
+HANDOFF_TOP_CONFIG ?= tsc_top_enable_guard
+HANDOFF_MASKS ?= $(BUILD)/enable_guard/masks.txt
 SLICE_LAYOUT := $(SLICE_FINAL)/tsc_slice.odb
 SLICE_SIGNED_GDS := $(call signed_gds,tsc_slice)
 TOP_LAYOUT := $(HANDOFF_TOP_FINAL)/tsc_top.odb
@@ -46,7 +48,7 @@ handoff: handoff-slice handoff-top
 # The hand-off reads the final databases as they stand and never builds
 # them, so that a hand-off of one layout does not start the flow.
 $(SLICE_LAYOUT) $(SLICE_FINAL)/tsc_slice.spef $(SLICE_SIGNED_GDS) $(TOP_LAYOUT) $(HANDOFF_TOP_FINAL)/tsc_top.spef $(TOP_SIGNED_GDS):
-	@echo "handoff: $@ is missing; build it with make slice-final or make top-final"
+	@echo "handoff: $@ is missing; build it with make slice-final, make top-final or make enable-guard-final"
 	@exit 1
 
 # Check that a LEF holds both supplies as pins with shapes on a layer.

@@ -111,8 +111,14 @@ enable-guard-equiv: $(ENABLE_GUARD_ECO)/equiv.log
 ENABLE_GUARD_TOP_CHECKS := top-check-flat-timing top-check-area top-check-clock-trunks top-check-supply-layers \
   top-check-scan top-check-reset top-check-crossings
 
-# The fixed top's abstract must equal release 1.3's, written the same way.
+# The fixed top's abstract must equal release 1.3's, written the same way,
+# and the comparison must fail on a copy with one pin moved by a track.
 ENABLE_GUARD_LEFS_DIR := $(PROJECT_DIR)/build/enable_guard/abstract
+
+# $(call lef_compare,LEF,REFERENCE)
+lef_compare = grep -v '^\# generated-by' $(2) > $(ENABLE_GUARD_LEFS_DIR)/reference.body && \
+  grep -v '^\# generated-by' $(1) | cmp -s - $(ENABLE_GUARD_LEFS_DIR)/reference.body
+
 enable-guard-lef-check: $(ENABLE_GUARD_FINAL)/tsc_top.def $(TOP_FINAL)/tsc_top.odb $(PROJECT_DIR)/scripts/write_top_abstract.tcl
 	@mkdir -p $(ENABLE_GUARD_LEFS_DIR)
 	@for top in release:$(TOP_FINAL) fixed:$(ENABLE_GUARD_FINAL); do \
@@ -120,10 +126,14 @@ enable-guard-lef-check: $(ENABLE_GUARD_FINAL)/tsc_top.def $(TOP_FINAL)/tsc_top.o
 	    $(PNR) $(PROJECT_DIR)/scripts/write_top_abstract.tcl > $(ENABLE_GUARD_LEFS_DIR)/$${top%%:*}.log 2>&1 \
 	    || { tail -20 $(ENABLE_GUARD_LEFS_DIR)/$${top%%:*}.log; exit 1; }; \
 	done
-	@grep -v '^# generated-by' $(ENABLE_GUARD_LEFS_DIR)/release.lef > $(ENABLE_GUARD_LEFS_DIR)/release.body
-	@grep -v '^# generated-by' $(ENABLE_GUARD_LEFS_DIR)/fixed.lef | cmp -s - $(ENABLE_GUARD_LEFS_DIR)/release.body \
+	@$(call lef_compare,$(ENABLE_GUARD_LEFS_DIR)/fixed.lef,$(ENABLE_GUARD_LEFS_DIR)/release.lef) \
 	  && echo "enable_guard: the fixed top's abstract equals release 1.3's" \
 	  || { echo "enable_guard: FAIL, the fixed top's abstract differs from release 1.3's"; exit 1; }
+	@awk '$$1 == "PIN" {name = $$2} $$1 == "RECT" && name == "op0_valid" && !done {$$2 += 0.064; $$4 += 0.064; done = 1} 1' \
+	  $(ENABLE_GUARD_LEFS_DIR)/fixed.lef > $(ENABLE_GUARD_LEFS_DIR)/moved.lef
+	@if $(call lef_compare,$(ENABLE_GUARD_LEFS_DIR)/moved.lef,$(ENABLE_GUARD_LEFS_DIR)/release.lef); then \
+	  echo "enable_guard: FAIL, the comparison passed an abstract with op0_valid moved"; exit 1; fi
+	@echo "enable_guard: ok, the comparison fails on an abstract with op0_valid moved by one track"
 
 # The reset runs of the patched bench on the slice's and the fixed top's
 # final netlists, and its must-fail runs.
