@@ -364,3 +364,81 @@ plan was fixed before the work began.
        run on the new top's final netlist in ``make signoff``.
      - The seven netlist reset runs (``make netlist-resets``) and their
        must-fail list in the closing run of release 1.3.
+   * - R14-1
+     - The plan removed the touched nets' wires on the routed top and routed
+       them on M1 to M5. On a routed database a lowered top layer stops at
+       the old guides, and the read-back ECO moved clock nets in every
+       trial, so the clock-wiring rule, the bound on rerouted nets and the
+       M1 to M5 mask rule would all fail.
+     - serious
+     - The patch is routed in a scratch session from the start's DEF with
+       every other net held as special wire and M5 as the top layer, the
+       tapped nets' branches first and then the other nets with the
+       tapped nets held, and its nets are spliced into the start's DEF.
+     - The clock-wiring check with its must-fail copy (one clock wire
+       moved), sign-off's frozen layers, and the mask list of the fixed
+       top, all in ``make signoff``.
+   * - R14-2
+     - ``[frozen] layers`` names the layers that must stay unchanged. Listing
+       M1 to M5 there would fail a correct fix, and leaving the key out
+       would check nothing on M6 to M9.
+     - serious
+     - ``layers`` names M6 to M9 and V5 to V8; M1 to M5 and V1 to V4 are left
+       to the fix.
+     - The fixed top's sign-off run (frozen).
+   * - R14-3
+     - An x1 gate at SS reaches 70 ps at about 5 fF and nothing may be
+       repaired, so a long leg from an x1 spare, from a register's QN, or
+       from a spare that drives the enable registers' fan-out fails slew.
+     - serious
+     - Each leg's limit comes from the slow Liberty tables at the flow's
+       59.5 ps aim (``make enable-guard-leg-limits``: 15.8 um for
+       ``NAND2x1``, 42.9 um for ``BUFx2``, 14.9 um for ``SDFHx1``'s QN).
+       Every leg between a group and the decoder is driven by a ``BUFx2``
+       spare or by a buffer of the decoder, and the new rule enters on the
+       three pins where the decoder's write rule meets the enable
+       registers' load and the done bit, upstream of their fan-out.
+     - Sign-off's electrical check on the fixed top, and the run record's
+       table of legs (``make enable-guard-legs``).
+   * - R14-4
+     - No digest of release 1.3's top was committed, only its DEF's sha256
+       prefix, so digests written from a new rebuild would compare the
+       rebuild with itself.
+     - serious
+     - The rebuilt DEF must begin with the released prefix before anything
+       is patched; the full digests of that rebuild's DEF, GDS and
+       database are committed and checked in every ``make signoff``.
+     - ``make top-release-check`` with its must-fail cases (a changed
+       digest, a DEF one byte off).
+   * - R14-5
+     - The global-route margin check needs a full global route, which the
+       scratch route never writes, and against 38 ps the clock slew leaves
+       the fix 0.17 ps.
+     - serious
+     - The margin check judges release 1.3's top; the fix is judged by
+       sign-off's routing and DRC checks, and its clock slew against the
+       40 ps limit with the share of the 2 ps margin that it used.
+     - The fixed top's sign-off run, and the clock-slew check's margin line.
+   * - R14-6
+     - A zero write while a ray is active is refused by release 1.3 as
+       well, so a test of it tests nothing new.
+     - minor
+     - The directed run writes 0 and 0x100 with every slice idle, single
+       slices, and spill-base values with bits 7:0 at 0.
+     - The patched bench's ``test=enable_guard``, its run on release 1.3's
+       RTL, and the ``[[fault]]`` of the fixed top's configuration.
+   * - R14-7
+     - Each used group's tie net loses pins and counts as rerouted, so a
+       bound equal to the patch's new nets fails.
+     - minor
+     - The patch table names every net that it changes, the two tie nets
+       included: 27 in all, the bound of ``nets_rerouted``.
+     - The goal ``nets_rerouted`` in the fixed top's sign-off run.
+   * - R14-8
+     - From NOR2, NAND2 and inverters alone the OR of eight bits needs six
+       NOR2, so three groups and about eleven cells.
+     - minor
+     - The AOI21, OAI21 and AO21 cells take two pairs and the AND of the
+       OR tree, so the fix takes 14 cells of two groups (c05 and c17) and
+       leaves 26 groups whole.
+     - The patch table and the spare check's list of used cells.

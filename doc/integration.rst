@@ -34,8 +34,11 @@ change that define in the parent's build.
      .scan_out  (dft_scan_out)
    );
 
-For RTL simulation, compile the files of ``designs/tsc_top.json`` with the
-SRAM models in ``macros/``. For gate-level simulation and timing, use the
+For RTL simulation of release 1.4, run ``make enable-guard-source``, which
+applies the fix's patches to a copy of the sources, and compile the files
+of ``designs/tsc_top_enable_guard.json`` with the SRAM models in
+``macros/``. ``designs/tsc_top.json`` lists release 1.3's sources, which
+lack the slice-enable guard (see `Release 1.4: the slice-enable guard`_). For gate-level simulation and timing, use the
 hand-off netlists, ``tsc_top.v`` with ``tsc_slice.v``, which ``make handoff``
 writes from the final layouts into ``build/handoff`` (see `Views`_).
 
@@ -364,6 +367,30 @@ The base layers keep the worst clock-tree pin at 38.0 ps or less at SS
 (limit 40 ps) and no global-route edge over capacity, so that the new
 wires of a fix neither push a clock edge over its limit nor lack tracks.
 Run sign-off and the project's checks again on the fixed layout.
+
+Release 1.4: the slice-enable guard
+-----------------------------------
+
+Release 1.4 is release 1.3's top with one fix in metal and vias: a
+slice-enable write whose value bits 7:0 are all 0 is refused. Release 1.3
+does that write when every slice is idle and answers it as done, and from
+then on your driver sees every op dropped and every pop answered ERROR, as
+from a fault, until it writes the enables again. From release 1.4 the
+write is refused like any other refused config op: the answer is CONFIG
+with bit 0 at 0, the enables keep their value, and a read with select 6
+returns them unchanged. A write that leaves at least one slice enabled,
+and every other config op, behaves as before.
+
+Only these masks changed, as the comparison of the fixed top's GDS with
+release 1.3's lists them in the hand-off manifest: M1, V1, M2, V2, M3, V3,
+M4, V4 and M5. Every base layer, V5 and M6 to M9 are as released, and so
+are the ports, pins, LEF, clock tree and every cell's place. The fix used
+14 spare cells: ten of ``spare_c05`` (both NAND2 and NOR2, the AOI21,
+OAI21 and AO21, one inverter and both ``BUFx2``) and four of ``spare_c17``
+(one inverter, one NOR2, the AOI21 and one ``BUFx2``). The other 26 groups
+are whole, and every cell of the spine still has a whole group within
+45.3 um, so a later fix has what this section lists above, less those
+cells.
 
 What the views estimate
 -----------------------

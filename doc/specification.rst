@@ -1074,3 +1074,115 @@ without a full route.
 The top's ports, pins, pin order and outline stay exactly as released in
 release 1.2, since the parent has placed that LEF. ``signoff/tsc_top_pins.txt``
 records them, and ``make top-check-pins`` compares the new top's LEF with it.
+
+Slice-enable guard
+------------------
+
+Release 1.4 refuses a slice-enable write whose value bits 7:0 are all 0, as
+the interface's section "Configuration registers" gives it. Release 1.3 did
+that write whenever every slice was idle. The fix is made in metal and vias
+alone on release 1.3's top, whose base layers have gone into the SoC's
+masks: rtl/, tb/ and the flow's scripts stay those of release 1.3, so that
+make rebuilds its top as the fix's start, and the fix lives in
+``eco/enable_guard/``.
+
+The RTL change is one term in the decoder's write rule (``rtl.patch``): a
+slice-enable write is allowed only if ``disable_legal`` holds and one of
+value bits 7:0 is 1. In the netlist the rule is one net, the output of a
+``NAND2x2`` that serves every target, and it reaches the enable registers
+through the A2 input of their load gate and the done bit through both B
+inputs of an ``AO32x2``. The patch gives those three pins the AND of the rule
+with "not a slice-enable write with value bits 7:0 at 0", and leaves the
+rule's loads for the other targets as they are:
+
+.. code-block:: text
+
+   allow = allowed & ~(target == 2 & value[7:0] == 0)
+
+Fourteen spare cells of the two groups nearest the decoder make it, and no
+cell is added, removed, moved or resized:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Function
+   * - ``spare_c05``, 17 um below the decoder
+     - ``nand_0``, ``nand_1``, ``aoi_0``, ``oai_0``, ``nor_0``, ``nor_1``,
+       ``andor_0``, ``buf_0``
+     - value bits 7:0 all 0, from the registers' QN pairs (the AOI21 and
+       OAI21 with one input tied low serve as NAND2), sent north on a
+       ``BUFx2``
+   * - ``spare_c05``
+     - ``inv_0``, ``buf_1``
+     - the write rule, inverted and sent north
+   * - ``spare_c17``, 27 um above the decoder
+     - ``inv_0``, ``nor_0``, ``aoi_0``, ``buf_0``
+     - target 2 from the target registers' buffers, the AOI21 of
+       ``allow``, and the ``BUFx2`` that drives the three pins
+
+Left free are one inverter, the XOR2 and both flops of c05, and both
+NAND2, one NOR2, the XOR2, AO21, OAI21, one inverter, one ``BUFx2`` and both
+flops of c17. The other 26 groups are whole.
+
+The patch is a table (``patch.txt``): each line moves one pin from a net to
+another, so it names every net that the fix taps, cuts or unties, the tie
+nets of the two groups included, 27 nets in all. The ECO's stages
+(``eco.mk``) check the rebuilt start against release 1.3's digests, route
+the patch alone in a scratch session from the start's DEF, with every
+other net held as special wire and M5 as the top routing layer, splice the
+routed nets into the start's DEF, and write the final database, netlist,
+parasitics and GDS. A tapped net keeps its wiring and gains a branch: the
+branches are routed first, with the new nets waiting, and the new, cut and
+untied nets then route with the tapped nets held. The splice fails if a
+tapped net lost any piece of its wiring or if a net of the patch has wire
+above M5, and the final database must write the spliced DEF again.
+
+Slew binds, since the fix cannot repair. The leg limits come from the slow
+Liberty tables at the flow's 59.5 ps aim and 0.2 fF of wire a micron, the
+figure of the fix's long M5 legs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Load at 59.5 ps
+     - Wire with one input
+   * - ``NAND2x1``, ``OAI21x1``, ``AOI21x1``
+     - 4.1 to 4.3 fF
+     - 16 to 17 um
+   * - ``NOR2x1``, ``INVx1``, ``AO21x1``
+     - 4.6 to 4.7 fF
+     - 18 to 19 um
+   * - ``BUFx2``
+     - 9.5 fF
+     - 43 um
+   * - ``SDFHx1`` QN
+     - 3.9 fF
+     - 15 um
+   * - ``SDFHx2`` QN
+     - 7.0 fF
+     - 30 um
+
+Every leg between a group and the decoder, 17 um or more, is therefore
+driven by a ``BUFx2`` spare, by the ``SDFHx2`` QN of value bits 0 and 1, or
+by the buffers of the other value bits and of the target registers, whose
+own nets have room where the ``SDFHx1`` QN has not. The x1 spares drive
+only wires inside their group. The two legs between the groups, 46 to
+47 um, stand just over the ``BUFx2`` figure, and the run record gives each
+leg's slew.
+
+Only M1 to M5 and V1 to V4 may change. The fixed top's configuration
+(``signoff/tsc_top_enable_guard.toml``) keeps base layers, ports, pins, pin
+order, outline and the clock tree, names M6 to M9 and V5 to V8 as unchanged
+layers, and bounds the cells added, removed, resized and moved at 0 and the
+nets rerouted at 27. The project's checks compare every clock net's wiring
+with the start's, list the changed masks from a layer-by-layer comparison
+of the two GDS files, and require the fixed top's abstract to equal
+release 1.3's.
+
+A later fix still has 26 whole groups, every cell of the spine within
+45.3 um of one of them, and the free cells of c05 and c17. The clock-tree
+pins keep their 2 ps margin under the 40 ps limit, since the fix moved no
+clock wire.
