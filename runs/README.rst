@@ -467,6 +467,60 @@ there give the causes and fixes.
      - 0
      - 11,762.8 (sign-off, cells)
      - release_1.3.rst
+   * - fixed top G1
+     - ECO scratch route, one pass
+     - not timed
+     - not timed
+     - not timed
+     - none (scratch route)
+     - 3
+     - 11,762.8 (unchanged)
+     - "Slice-enable guard as a metal-only fix"
+   * - fixed top G2
+     - ECO scratch route, two passes
+     - not timed
+     - not timed
+     - not timed
+     - none (scratch route)
+     - 4
+     - 11,762.8 (unchanged)
+     - "Slice-enable guard as a metal-only fix"
+   * - fixed top G3
+     - ECO scratch route, AND3 leg 101.2 ps
+     - not timed
+     - not timed
+     - not timed
+     - none (scratch route)
+     - 0
+     - 11,762.8 (unchanged)
+     - "Slice-enable guard as a metal-only fix"
+   * - fixed top G4
+     - ECO scratch route, splice failed
+     - not timed
+     - not timed
+     - not timed
+     - none (scratch route)
+     - 0
+     - 11,762.8 (unchanged)
+     - "Slice-enable guard as a metal-only fix"
+   * - fixed top G5
+     - ECO scratch route, worst leg 66.7 ps
+     - not timed
+     - not timed
+     - not timed
+     - none (scratch route)
+     - 0
+     - 11,762.8 (unchanged)
+     - "Slice-enable guard as a metal-only fix"
+   * - fixed top G6
+     - routed, ECO, worst leg 64.8 ps
+     - +71.9 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - none (scratch route)
+     - 0
+     - 11,762.8 (sign-off, cells)
+     - "Slice-enable guard as a metal-only fix"
 
 ``signoff.csv`` holds the figures that sign-off's record check compares,
 written by ``signoff run --record``.
