@@ -51,7 +51,3 @@ ECO_HOLD_TOOL_ARGS = -hold_missed_only
 # none.
 GRT_OVER_CAPACITY_RE := GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks
 GRT_OVER_CAPACITY_SAMPLE := [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
-
-# Detailed route of an ECO's scratch session: laypnr's route without
-# timing, and its mending of the markers left.
-ECO_ROUTE_TCL := $(TOOLS_DIR)/eco_route.tcl
