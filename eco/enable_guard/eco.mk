@@ -10,6 +10,7 @@ ENABLE_GUARD_FINAL := $(PROJECT_DIR)/build/enable_guard/final
 ENABLE_GUARD_PATCH := $(ENABLE_GUARD_DIR)/patch.txt
 ENABLE_GUARD_PATCH_TCL := $(ENABLE_GUARD_DIR)/patch.tcl
 ENABLE_GUARD_LEFS = $(TOP_RC_LEFS)
+ENABLE_GUARD_ROUTE_TCL := $(TOOLS_DIR)/eco_route.tcl
 
 .PHONY: enable-guard-route enable-guard-final enable-guard-legs enable-guard-equiv
 
@@ -17,7 +18,7 @@ ENABLE_GUARD_LEFS = $(TOP_RC_LEFS)
 # the start equals release 1.3. The route is redone when the start, the
 # patch or a script changes.
 $(ENABLE_GUARD_ECO)/route.sum: $(TOP_FINAL)/tsc_top.def $(ENABLE_GUARD_PATCH) $(ENABLE_GUARD_PATCH_TCL) \
-    $(ENABLE_GUARD_DIR)/scratch_route.tcl $(TOP_SLICE_LEF) $(TOOLS_DIR)/tools.mk FORCE
+    $(ENABLE_GUARD_DIR)/scratch_route.tcl $(ENABLE_GUARD_ROUTE_TCL) $(TOP_SLICE_LEF) $(TOOLS_DIR)/tools.mk FORCE
 	$(call checksum)
 
 $(ENABLE_GUARD_ECO)/scratch.def: $(ENABLE_GUARD_ECO)/route.sum
@@ -27,7 +28,7 @@ $(ENABLE_GUARD_ECO)/scratch.def: $(ENABLE_GUARD_ECO)/route.sum
 	@mkdir -p $(ENABLE_GUARD_ECO)/reports
 	ECO_LEFS="$(ENABLE_GUARD_LEFS)" ECO_START_DEF=$(TOP_FINAL)/tsc_top.def ECO_PATCH=$(ENABLE_GUARD_PATCH) \
 	ECO_PATCH_TCL=$(ENABLE_GUARD_PATCH_TCL) ECO_NETS=$(ENABLE_GUARD_ECO)/nets.txt ECO_REPORTS=$(ENABLE_GUARD_ECO)/reports \
-	ECO_SCRATCH_DEF_TAPPED=$(ENABLE_GUARD_ECO)/scratch_tapped.def ECO_SCRATCH_DEF=$@.new \
+	ECO_SCRATCH_DEF_TAPPED=$(ENABLE_GUARD_ECO)/scratch_tapped.def ECO_SCRATCH_DEF=$@.new ECO_ROUTE_TCL=$(ENABLE_GUARD_ROUTE_TCL) \
 	$(PNR) $(ENABLE_GUARD_DIR)/scratch_route.tcl > $(ENABLE_GUARD_ECO)/route.log 2>&1 \
 	  || (tail -30 $(ENABLE_GUARD_ECO)/route.log; exit 1)
 	@grep -E '^(patch|scratch):' $(ENABLE_GUARD_ECO)/route.log | grep -E 'changes|held|violations'

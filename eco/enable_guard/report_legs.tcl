@@ -6,12 +6,7 @@ read_def $::env(ECO_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-if {[info exists ::env(ECO_SPEF)]} {
-  read_spef $::env(ECO_SPEF)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  extract_parasitics -for_timing -ext_model_file $::env(ECO_RULES)
-}
+read_spef $::env(ECO_SPEF)
 set block [ord::get_db_block]
 
 # one line a net: driver, wire, load, and the slowest edge at its pins

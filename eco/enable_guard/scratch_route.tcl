@@ -49,11 +49,10 @@ foreach net [$block getNets] {
 puts "scratch: $held nets held as special, $shapes shapes"
 
 # route on M2 to M5
+source $::env(ECO_ROUTE_TCL)
 proc route {label} {
   global_route -verbose
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -no_timing \
-    -output_drc $::env(ECO_REPORTS)/scratch_drc_$label.rpt -verbose 1
-  set left [finish_route]
+  set left [scratch_detailed_route M2 M5 $::env(ECO_REPORTS)/scratch_drc_$label.rpt]
   puts "scratch: $left violations left after the $label route"
 }
 
