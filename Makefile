@@ -85,7 +85,7 @@ signoff-slice: slice-final slice-views
 signoff-top: slice-views top-final
 	signoff run signoff/tsc_top.toml -j 8 $(SIGNOFF_FLAGS)
 
-signoff-top-eco: slice-views enable-guard-final
+signoff-top-eco: slice-views enable-guard-final enable-guard-synth enable-guard-source
 	signoff run signoff/tsc_top_enable_guard.toml -j 8 $(SIGNOFF_FLAGS)
 
 # the release bars on the slice and the fixed top that make signoff built
