@@ -427,9 +427,14 @@ the LEF views, which sign-off runs on the merged GDS instead.
 Open items
 ----------
 
-No item of the top or the slice is open. The base layers' margins hold on
-the released layout: the worst clock-tree pin reads 37.8 ps at SS, and the
-final global route leaves no gcell edge over the adjusted capacity. The
+No item of the top or the slice is open. The slice-enable guard of
+release 1.4 moved no clock wire, so the worst clock-tree pin still reads
+37.8 ps at SS and the 2 ps margin is whole for a later fix. Three of the
+fix's nets read 59.6 to 64.8 ps at SS, over the flow's 59.5 ps aim and
+under the 70 ps limit: the 47 um leg between groups ``spare_c05`` and
+``spare_c17``, and two buffers of value bits with their new branches. The
+base layers' margins hold on release 1.3's layout: the final global route
+leaves no gcell edge over the adjusted capacity. The
 latter holds on the flow's placement draw only; other draws of the same
 sources leave two or three edges, each over by one track, so a rebuild
 that moves the placement can lose it, and ``make signoff`` then fails on

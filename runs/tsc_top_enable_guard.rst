@@ -126,7 +126,10 @@ What the route changed
 The scratch session held 89,199 nets as special wire (1,681,052 shapes),
 routed the 10 tapped nets' branches and then the 17 other nets, each pass
 with no violation left, in under a minute. The splice kept every piece of
-every tapped net, and the final database wrote the spliced DEF again. The
+every tapped net, and the final database wrote the spliced DEF again. Both
+stage checks were seen to fail: the splice on G1 and G4, and the final
+database's DEF on a spliced DEF with one wire of a net outside the patch
+moved by 1 nm, by hand. The
 fix adds 14 nets and changes 13, 27 in all: the 10 tapped nets, ``_19374_``
 (cut from three pins and given one) and the tie nets of c05 and c17.
 
