@@ -1182,6 +1182,10 @@ with the start's, list the changed masks from a layer-by-layer comparison
 of the two GDS files, and require the fixed top's abstract to equal
 release 1.3's.
 
+In release 1.4's closing run the changed masks were M1, V1, M2, V2, M3, V3,
+M4, V4 and M5, and the worst signal edge of the fixed top was 64.8 ps at
+SS, at the end of the leg from c05 to c17.
+
 A later fix still has 26 whole groups, every cell of the spine within
 45.3 um of one of them, and the free cells of c05 and c17. The clock-tree
 pins keep their 2 ps margin under the 40 ps limit, since the fix moved no

@@ -521,6 +521,24 @@ there give the causes and fixes.
      - 0
      - 11,762.8 (sign-off, cells)
      - "Slice-enable guard as a metal-only fix"
+   * - closing run 1.4, slice (1fa32d7)
+     - routed, SIGNOFF PASS, equal to release 1.2's
+     - +15.0 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 3,233.3
+     - "Release 1.4"
+   * - closing run 1.4, fixed top (G6, 1fa32d7)
+     - routed, ECO, SIGNOFF PASS, every project check passes
+     - +71.9 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - none (scratch route)
+     - 0
+     - 11,762.8 (sign-off, cells)
+     - "Release 1.4"
 
 ``signoff.csv`` holds the figures that sign-off's record check compares,
 written by ``signoff run --record``.

@@ -30,6 +30,22 @@ tsc_top,setup_slack_ns,0.071831
 tsc_top,synth_cells,33914
 tsc_top,timed_endpoints,46708
 tsc_top,wire_length_um,1.27757e+06
+tsc_top_enable_guard,bench_cycles,20000
+tsc_top_enable_guard,bench_ops_per_cycle,3.772
+tsc_top_enable_guard,bench_pop_latency_cycles,9
+tsc_top_enable_guard,cell_area_um2,11762.8
+tsc_top_enable_guard,core_area_um2,133810
+tsc_top_enable_guard,die_area_um2,134649
+tsc_top_enable_guard,excepted_endpoints,40
+tsc_top_enable_guard,exceptions,8
+tsc_top_enable_guard,hold_slack_ns,0.008043
+tsc_top_enable_guard,max_delays_ns,0.555
+tsc_top_enable_guard,period_ns,1.111
+tsc_top_enable_guard,power_mw,263.188
+tsc_top_enable_guard,setup_slack_ns,0.071914
+tsc_top_enable_guard,synth_cells,33980
+tsc_top_enable_guard,timed_endpoints,46708
+tsc_top_enable_guard,wire_length_um,1.27795e+06
 tsc_top_readback,bench_cycles,20000
 tsc_top_readback,bench_ops_per_cycle,3.772
 tsc_top_readback,bench_pop_latency_cycles,9
