@@ -170,7 +170,11 @@ must-fail view failed at +19.64 ps.
 CI
 --
 
-CI-LINE
+``.ci/run`` on a clean clone of 8009fc7, the records commit after 1fa32d7,
+with ``CI=true`` and an empty HOME, passed in 1,030 s, under its 20-minute
+aim, with the fixed top's lock, design and bench checks as a third
+sign-off job beside the two levels'. The commits after 1fa32d7 change only
+records and documents.
 
 Not run
 -------
