@@ -75,13 +75,15 @@ $(SPARE_BAD)/chains.txt: $(SPARE_SCAN_CHAINS)
 SPARE_BAD_CASES := $(addprefix $(SPARE_BAD)/,no_group.def no_spares.def untied.def wrong_clock.def off_column.def chains.txt)
 
 # The check must pass the good layout read as DEF, as the bad ones are, and
-# fail on each bad one with its own message.
+# fail on each bad one with its own message. A comma in a message stands as
+# $(spare_comma), since make would end the argument there.
+spare_comma := ,
 check-spares-test: $(SPARE_BAD_CASES)
 	$(call run_check,$(SPARE_BAD)/good_def.log,$(call spare_def_settings,$(SPARE_DEF)),check_spares.tcl)
 	$(call check_verdict,$(SPARE_BAD)/good_def.log)
 	$(call run_check_bad,$(SPARE_BAD)/no_group.log,$(call spare_def_settings,$(SPARE_BAD)/no_group.def),check_spares.tcl,FAIL reach: [0-9]+ of [0-9]+ spine cells without a whole c group within $(SPARE_REACH_UM) um)
 	$(call run_check_bad,$(SPARE_BAD)/no_spares.log,$(call spare_def_settings,$(SPARE_BAD)/no_spares.def),check_spares.tcl,FAIL groups: no spare cells)
-	$(call run_check_bad,$(SPARE_BAD)/untied.log,$(call spare_def_settings,$(SPARE_BAD)/untied.def),check_spares.tcl,FAIL ties: 1 spare inputs off their group.s tie-low net, such as $(subst $() ,/,$(SPARE_BAD_INPUT)) .no net.)
-	$(call run_check_bad,$(SPARE_BAD)/wrong_clock.log,$(call spare_def_settings,$(SPARE_BAD)/wrong_clock.def),check_spares.tcl,FAIL clock: 1 spare flops off their group.s clock, such as $(SPARE_BAD_FLOP) .CLK traces to bus_clk, clk expected.)
-	$(call run_check_bad,$(SPARE_BAD)/off_column.log,$(call spare_def_settings,$(SPARE_BAD)/off_column.def),check_spares.tcl,FAIL regions: 1 cells of b groups outside the bus columns, such as $(SPARE_BAD_SHIFT))
-	$(call run_check_bad,$(SPARE_BAD)/chains.log,$(spare_settings) CHECK_ODB=$(TOP_ODB) CHECK_SCAN_CHAINS=$(SPARE_BAD)/chains.txt,check_spares.tcl,FAIL scan: 1 spare flops in the scan chain list, such as $(SPARE_BAD_FLOP))
+	$(call run_check_bad,$(SPARE_BAD)/untied.log,$(call spare_def_settings,$(SPARE_BAD)/untied.def),check_spares.tcl,FAIL ties: 1 spare inputs off their group.s tie-low net$(spare_comma) such as $(subst $() ,/,$(SPARE_BAD_INPUT)) .no net.)
+	$(call run_check_bad,$(SPARE_BAD)/wrong_clock.log,$(call spare_def_settings,$(SPARE_BAD)/wrong_clock.def),check_spares.tcl,FAIL clock: 1 spare flops off their group.s clock$(spare_comma) such as $(SPARE_BAD_FLOP) .CLK traces to bus_clk$(spare_comma) clk expected.)
+	$(call run_check_bad,$(SPARE_BAD)/off_column.log,$(call spare_def_settings,$(SPARE_BAD)/off_column.def),check_spares.tcl,FAIL regions: 1 cells of b groups outside the bus columns$(spare_comma) such as $(SPARE_BAD_SHIFT))
+	$(call run_check_bad,$(SPARE_BAD)/chains.log,$(spare_settings) CHECK_ODB=$(TOP_ODB) CHECK_SCAN_CHAINS=$(SPARE_BAD)/chains.txt,check_spares.tcl,FAIL scan: 1 spare flops in the scan chain list$(spare_comma) such as $(SPARE_BAD_FLOP))
