@@ -377,8 +377,8 @@ does that write when every slice is idle and answers it as done, and from
 then on your driver sees every op dropped and every pop answered ERROR, as
 from a fault, until it writes the enables again. From release 1.4 the
 write is refused like any other refused config op: the answer is CONFIG
-with bit 0 at 0, the enables keep their value, and a read with select 6
-returns them unchanged. A write that leaves at least one slice enabled,
+with bit 0 at 0, the enables keep their value, and reads with selects 5 and
+6 return them unchanged. A write that leaves at least one slice enabled,
 and every other config op, behaves as before.
 
 Only these masks changed, as the comparison of the fixed top's GDS with
