@@ -173,7 +173,7 @@ CI
 ``.ci/run`` on a clean clone of 8009fc7, the records commit after 1fa32d7,
 with ``CI=true`` and an empty HOME, passed in 1,030 s, under its 20-minute
 aim, with the fixed top's lock, design and bench checks as a third
-sign-off job beside the two levels'. The commits after 1fa32d7 change
+sign-off job beside the two levels', and again on 252a3ad in 1,034 s. The commits after 1fa32d7 change
 records and documents, and the must-fail cases of the spare check, whose
 messages make had cut at their first comma: with the whole messages,
 ``make check-spares-test`` passed again on the release 1.3 top that the
