@@ -14,9 +14,7 @@ include flow/handoff.mk
 include flow/top_views.mk
 -include model/model.mk
 include scripts/release.mk
-include eco/enable_guard/sources.mk
-include scripts/top_release.mk
-include eco/enable_guard/eco.mk
+include scripts/masks.mk
 include scripts/eco_checks.mk
 
 LINT_FILES := rtl/tsc_pkg.sv $(sort $(filter-out rtl/tsc_pkg.sv,$(wildcard rtl/*.sv))) \
@@ -42,20 +40,14 @@ lint:
 
 test: lint bench bench-sim slice-bench slice-bench-sim
 
-# Sign-off's source checks of each level, in a folder of its own. The three
-# can run side by side (make -j 3 ci-signoff), seven jobs for each level.
+# Sign-off's source checks of each level, in a folder of its own. The two
+# can run side by side (make -j 2 ci-signoff), seven jobs for each level.
 CI_SIGNOFF := build/signoff-ci
 CI_SIGNOFF_JOBS ?= 7
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
-CI_SIGNOFF_CONFIGS := tsc_slice tsc_top tsc_top_enable_guard
+CI_SIGNOFF_CONFIGS := tsc_slice tsc_top
 .PHONY: $(addprefix ci-signoff-,$(CI_SIGNOFF_CONFIGS))
 ci-signoff: $(addprefix ci-signoff-,$(CI_SIGNOFF_CONFIGS))
-
-# The slice-enable ECO's configuration reads the patched copy of the
-# sources, and takes lock, design and bench alone, on two jobs.
-ci-signoff-tsc_top_enable_guard: CI_SIGNOFF_CHECKS := lock,design,bench
-ci-signoff-tsc_top_enable_guard: CI_SIGNOFF_JOBS := 2
-ci-signoff-tsc_top_enable_guard: enable-guard-source
 
 $(addprefix ci-signoff-,$(CI_SIGNOFF_CONFIGS)): ci-signoff-%:
 	@mkdir -p build
@@ -80,40 +72,28 @@ signoff-slice: slice-final slice-views
 	signoff run signoff/tsc_slice.toml -j 8 $(SIGNOFF_FLAGS)
 
 # The top's levels check reads the slice's whole run, which make signoff
-# runs first. Release 1.3's top stays buildable and can be signed off whole
-# on its own; make signoff signs off its metal-only fix instead.
+# runs first.
 signoff-top: slice-views top-final
 	signoff run signoff/tsc_top.toml -j 8 $(SIGNOFF_FLAGS)
 
-signoff-top-eco: slice-views enable-guard-final enable-guard-synth enable-guard-source
-	signoff run signoff/tsc_top_enable_guard.toml -j 8 $(SIGNOFF_FLAGS)
-
-# the release bars on the slice and the fixed top that make signoff built
+# the release bars on both levels that make signoff built
 signoff-release:
 	signoff run signoff/tsc_slice.toml -j 8 --release --out build/signoff-release/tsc_slice
-	signoff run signoff/tsc_top_enable_guard.toml -j 8 --release --out build/signoff-release/tsc_top_enable_guard
+	signoff run signoff/tsc_top.toml -j 8 --release --out build/signoff-release/tsc_top
 
 # Each part runs in a make of its own, because the top's flow reads the
 # slice's views only if they exist when its makefile is read. A failed part
-# does not stop the next, and the target fails if any part did. The rebuilt
-# release 1.3 top must equal its record before its fix is built. The
-# checks' must-fail cases start from the release 1.3 top; the checks
-# themselves judge the fixed top, and the global-route margin the release's.
-SIGNOFF_CHECKS_BASE := signoff-checks-tests slice-checks slice-release-check slice-release-check-test \
-  top-release-check-test top-check-grt-margin check-pins-test netlist-resets-must-fail eco-checks-tests \
-  compare-masks-test
-SIGNOFF_CHECKS_ECO := $(ENABLE_GUARD_TOP_CHECKS) top-check-pins eco-checks top-compare-masks enable-guard-legs \
-  enable-guard-equiv enable-guard-old-rtl enable-guard-lef-check enable-guard-netlist-resets enable-guard-bench \
-  enable-guard-bench-sim enable-guard-bench-must-fail
+# does not stop the next, and the target fails if any part did. The release
+# check compares both levels' final layouts with the digests of the
+# release's record.
+SIGNOFF_CHECKS := signoff-checks-tests signoff-checks top-check-pins check-pins-test \
+  netlist-resets netlist-resets-must-fail release-check release-check-test
 signoff:
 	@$(MAKE) signoff-slice; slice=$$?; \
-	$(MAKE) top-release-check; start=$$?; \
-	$(MAKE) signoff-top-eco; top=$$?; \
-	$(MAKE) -k $(SIGNOFF_CHECKS_BASE); base=$$?; \
-	$(MAKE) -k $(SIGNOFF_CHECKS_ECO) CHECK_TOP_FINAL=$(ENABLE_GUARD_FINAL) PINS_TOP_FINAL=$(ENABLE_GUARD_FINAL); eco=$$?; \
-	checks=$$((base + eco)); \
-	echo "signoff: slice $$slice, release 1.3 top $$start, fixed top $$top, own checks $$checks (0 is a pass)"; \
-	test $$slice = 0 && test $$start = 0 && test $$top = 0 && test $$checks = 0
+	$(MAKE) signoff-top; top=$$?; \
+	$(MAKE) -k $(SIGNOFF_CHECKS); checks=$$?; \
+	echo "signoff: slice $$slice, top $$top, own checks $$checks (0 is a pass)"; \
+	test $$slice = 0 && test $$top = 0 && test $$checks = 0
 
 # layout pictures for the README and the run records
 PICTURE_LEFS := $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(MACRO_LEFS)
@@ -126,16 +106,15 @@ pictures: runs/tsc_slice_routed.png runs/tsc_top_routed.png runs/tsc_top_spares.
 runs/tsc_slice_routed.png: build/tsc_slice/final/tsc_slice.def scripts/layout_picture.tcl
 	$(call picture,$(PICTURE_LEFS),$<,$@,600)
 
-runs/tsc_top_routed.png: build/enable_guard/final/tsc_top.def build/tsc_slice/views/tsc_slice.lef scripts/layout_picture.tcl
+runs/tsc_top_routed.png: build/tsc_top/final/tsc_top.def build/tsc_slice/views/tsc_slice.lef scripts/layout_picture.tcl
 	$(call picture,$(PICTURE_LEFS) build/tsc_slice/views/tsc_slice.lef,$<,$@,800)
 
 # The spare groups on the floorplan, drawn with KLayout's Python module,
 # which PICTURE_PYTHON must hold.
 PICTURE_PYTHON ?= $(PYTHON_EXE)
-runs/tsc_top_spares.png: build/enable_guard/final/tsc_top.def build/tsc_slice/views/tsc_slice.lef scripts/spares_picture.py \
-    $(ENABLE_GUARD_PATCH)
+runs/tsc_top_spares.png: build/tsc_top/final/tsc_top.def build/tsc_slice/views/tsc_slice.lef scripts/spares_picture.py
 	$(PICTURE_PYTHON) scripts/spares_picture.py --def $< $(addprefix --lef ,$(ASAP7_CELL_LEFS) build/tsc_slice/views/tsc_slice.lef) \
-	  --spine "$$(sed -n 's/^export SPINE_AREA = *//p' build/tsc_top/outline.mk)" --used $(ENABLE_GUARD_PATCH) --out $@
+	  --spine "$$(sed -n 's/^export SPINE_AREA = *//p' build/tsc_top/outline.mk)" --out $@
 
 # worst paths into the slice's macro pins and around its stage E loop
 .PHONY: slice-report-macro-paths

@@ -74,12 +74,12 @@
       "+test=config",
       "+test=invalid",
       "+test=reset_core",
-      "+test=reset_bus",
       "+test=reset_both",
       "+test=backpressure",
       "+test=same_ray",
       "+test=review",
-      "+test=codec"
+      "+test=codec",
+      "+test=enable_guard"
     ]
   },
   "spec": "doc/specification.rst",

@@ -390,12 +390,13 @@ CONFIG, with bit 0 telling whether the write was done and bits 10:3 at 0.
 Value bits above ``NUM_SLICES - 1`` of a slice-enable write are ignored, so
 a write of 0x100 is refused like a write of 0.
 
-Release 1.3 lacks the second condition: it does a slice-enable write of all
-zeros whenever every slice is idle, and answers it with bit 0 at 1. From
-then on every op but a config op is dropped and every pop is answered
-ERROR, as for a ray of a disabled slice, so the traversal unit's driver sees
-the same answers as from a fault, until it writes the enables again.
-Release 1.4 refuses that write.
+Releases 1.3 and earlier lack the second condition. They do a slice-enable
+write of all zeros whenever every slice is idle, and answer it with bit 0 at
+1. From then on every op but a config op is dropped and every pop is
+answered ERROR, as for a ray of a disabled slice, so the traversal unit's
+driver sees the same answers as from a fault, until it writes the enables
+again. Release 1.4 added the condition as a metal-only fix, and from release
+1.5 on it is part of the decoder's RTL.
 
 Target 3 reads one byte of the registers, taken together as a word of 53
 bits: the width table in bits 14:0, spill base bits 34:5 in bits 44:15 and

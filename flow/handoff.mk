@@ -29,13 +29,12 @@ endef
 signed_gds = $(PROJECT_DIR)/$(shell $(PYTHON) -c 'import sys, tomllib; \
   print(tomllib.load(open(sys.argv[1], "rb"))["files"]["gds"])' $(PROJECT_DIR)/signoff/$(1).toml)
 
-# The top's final views, its sign-off configuration and the list of masks
-# that its metal-only fix changed. Release 1.4 hands off the fixed top;
-# HANDOFF_TOP_FINAL=build/tsc_top/final HANDOFF_TOP_CONFIG=tsc_top
-# HANDOFF_MASKS= hands off release 1.3's top as make rebuilds it.
-HANDOFF_TOP_FINAL ?= $(BUILD)/enable_guard/final
-HANDOFF_TOP_CONFIG ?= tsc_top_enable_guard
-HANDOFF_MASKS ?= $(BUILD)/enable_guard/masks.txt
+# The top's final views, its sign-off configuration and, after a metal-only
+# fix, the list of masks that the fix changed (HANDOFF_MASKS=FILE; none by
+# default, since the release is a full spin).
+HANDOFF_TOP_FINAL ?= $(TOP_FINAL)
+HANDOFF_TOP_CONFIG ?= tsc_top
+HANDOFF_MASKS ?=
 SLICE_LAYOUT := $(SLICE_FINAL)/tsc_slice.odb
 SLICE_SIGNED_GDS := $(call signed_gds,tsc_slice)
 TOP_LAYOUT := $(HANDOFF_TOP_FINAL)/tsc_top.odb
@@ -48,7 +47,7 @@ handoff: handoff-slice handoff-top
 # The hand-off reads the final databases as they stand and never builds
 # them, so that a hand-off of one layout does not start the flow.
 $(SLICE_LAYOUT) $(SLICE_FINAL)/tsc_slice.spef $(SLICE_SIGNED_GDS) $(TOP_LAYOUT) $(HANDOFF_TOP_FINAL)/tsc_top.spef $(TOP_SIGNED_GDS):
-	@echo "handoff: $@ is missing; build it with make slice-final, make top-final or make enable-guard-final"
+	@echo "handoff: $@ is missing; build it with make slice-final or make top-final"
 	@exit 1
 
 # Check that a LEF holds both supplies as pins with shapes on a layer.

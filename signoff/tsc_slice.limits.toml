@@ -33,3 +33,13 @@ fakeregfile_64x64 = 0.4
 [[goal]]
 figure = "die_area_um2"
 max = 9711
+
+# power on the traversal workload: at least 10% below 29.48 mW, in no more
+# cell area than 3,196.3 um2
+[[goal]]
+figure = "power_mw"
+max = 26.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3196.3

@@ -84,3 +84,13 @@ max = 10
 [[goal]]
 figure = "die_area_um2"
 max = 134650
+
+# power on the traversal workload: at least 10% below 263.19 mW, in no more
+# cell area than 11,762.8 um2
+[[goal]]
+figure = "power_mw"
+max = 236.8
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11762.8

@@ -56,3 +56,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# The slice-enable guard taken out of the decoder: the bench's guard run must
+# fail on a decoder that does a write of no enable.
+[[fault]]
+patch = "tests/cases/enable_guard_rule_removed.patch"
+fails = "bench"

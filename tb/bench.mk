@@ -13,11 +13,14 @@ BENCH_DESIGN := rtl/tsc_pkg.sv $(sort $(filter-out rtl/tsc_pkg.sv,$(wildcard rtl
   macros/fakeram7_128x64.sv macros/fakeregfile_64x64.sv
 BENCH_SOURCES := tb/cells/ICGx1_ASAP7_75t_L.sv tb/tsc_tb_pkg.sv tb/tsc_ref_model.sv \
   tb/tsc_l1_model.sv tb/tsc_bench.sv tb/tsc_tb.sv
-BENCH_INCLUDES := tb/tsc_tb_tests.svh tb/tsc_tb_reset_tests.svh tb/tsc_tb_readback_tests.svh
+BENCH_INCLUDES := tb/tsc_tb_tests.svh tb/tsc_tb_reset_tests.svh tb/tsc_tb_readback_tests.svh \
+  tb/tsc_tb_enable_guard_tests.svh
 BENCH_DEFINE := +define+TSC_NUM_SLICES=$(BENCH_SLICES)
 
-# The sign-off bench list holds the first twelve runs; make adds the
-# configuration read-back.
+# The top's sign-off bench list holds the first twelve runs; make adds the
+# configuration read-back and the slice-enable guard. Sign-off takes at most
+# twelve runs, so the ECO's list has test=enable_guard in place of
+# test=reset_bus, whose bus resets test=reset_both also applies.
 BENCH_RUNS := \
   test=workload \
   test=latency \
@@ -31,7 +34,8 @@ BENCH_RUNS := \
   test=same_ray \
   test=review \
   test=codec \
-  test=readback
+  test=readback \
+  test=enable_guard
 
 # Reset runs beyond the sign-off list: bus resets with their pin edges on
 # either side of a bus_clk edge, and core and bus resets of the shortest

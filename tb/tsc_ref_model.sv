@@ -311,8 +311,9 @@ package tsc_ref_model_pkg;
           end
         end
         CFG_ENABLES: begin
+          // refuse a write that leaves every slice disabled
           new_enables = value[NUM_SLICES-1:0];
-          done = 1;
+          done = new_enables != '0;
           for (int slice = 0; slice < NUM_SLICES; slice++)
             if (!new_enables[slice] && !slice_idle(slice)) done = 0;
           if (done) enables = new_enables;

@@ -534,6 +534,7 @@ module tsc_tb;
   `include "tsc_tb_tests.svh"
   `include "tsc_tb_reset_tests.svh"
   `include "tsc_tb_readback_tests.svh"
+  `include "tsc_tb_enable_guard_tests.svh"
 
   // watchdog
   initial begin
@@ -585,6 +586,7 @@ module tsc_tb;
       "review": test_review();
       "codec": test_codec();
       "readback": test_readback();
+      "enable_guard": test_enable_guard();
       "reset_length": test_reset_length();
       "l1_withdraw": test_l1_withdraw();
       "reset_bus_edges": test_reset_bus_edges();

@@ -129,6 +129,7 @@
         default: begin
           new_enables = 8'(random.range(0, 255));
           if (refuse) new_enables[0] = 1'b0;
+          else if (enables_value(new_enables) == '0) new_enables[random.range(0, NUM_SLICES - 1)] = 1'b1;
           value = enables_value(new_enables);
           select = random.range(5, 6);
         end

@@ -291,6 +291,7 @@
                                       35'h0_0000_0020, 35'h4_0000_0000, 35'h1_2345_6789, 35'h6_DCBA_9876};
     logic [7:0] enable_values [7] = '{8'h55, 8'hAA, 8'h01, 8'h80, 8'h00, 8'hFF, 8'h00};
     int from;
+    bit done;
     widths = width_value(6, 12, 20);
     spill_base = '0;
     enables = '1;
@@ -306,10 +307,13 @@
       write_config(i % 4, CFG_SPILL_BASE, spill_base, 1);
       check_registers(i + 1, widths, spill_base, enables, $sformatf("after spill base 0x%09h", spill_base));
     end
+    // a write that leaves no slice enabled is refused
     foreach (enable_values[i]) begin
-      enables = enable_values[i];
-      write_config(i % 4, CFG_ENABLES, enables_value(enables), 1);
-      check_registers(i + 2, widths, spill_base, enables, $sformatf("after slice enables 0x%02h", enables));
+      done = enables_value(enable_values[i]) != '0;
+      write_config(i % 4, CFG_ENABLES, enables_value(enable_values[i]), done);
+      if (done) enables = enable_values[i];
+      check_registers(i + 2, widths, spill_base, enables,
+                      $sformatf("after slice enables 0x%02h %s", enable_values[i], done ? "done" : "refused"));
     end
 
     // every ignored value bit set
