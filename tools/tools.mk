@@ -17,11 +17,15 @@ PNR = $(OPENROAD_EXE) -no_splash -threads $(TOOL_THREADS) -exit
 SIM_EXE := poppy
 SIM = $(SIM_EXE) sim
 
-# one four-state run: $(call sim_run,FILE_LIST,TOP,SEED)
-sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
+# one four-state run on the thread cap: $(call sim_run,FILE_LIST,TOP,SEED)
+sim_run = $(call sim_run_threads,$(1),$(2),$(3),$(TOOL_THREADS))
 
-# the same on at most N threads: $(call sim_run_threads,FILE_LIST,TOP,SEED,THREADS)
-sim_run_threads = $(call sim_run,$(1),$(2),$(3)) --threads $(4)
+# The same on at most N threads: $(call sim_run_threads,FILE_LIST,TOP,SEED,THREADS).
+# Give poppy's build pool one thread less than N, and at least one: its main
+# thread runs beside the pool, and --threads alone leaves the pool at one
+# thread a core.
+sim_run_threads = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --threads $(4) \
+  --build-threads $(shell expr $(4) - 1 \| 1)
 
 # one run with every instance of a module in two states from random values:
 # $(call sim_run_random_start,FILE_LIST,TOP,SEED,STATE_SEED,MODULE)
