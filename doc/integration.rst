@@ -392,6 +392,15 @@ are whole, and every cell of the spine still has a whole group within
 45.3 um, so a later fix has what this section lists above, less those
 cells.
 
+The equivalence of the metal-only procedure leaves two things out. It
+proved the fixed top's final netlist equal to the patched RTL with the
+control rule off, because the top has two clocks. Glitches on the fix's
+logic were therefore not checked, and the crossings between ``clk`` and
+``bus_clk`` were left to sign-off's crossings check. A later fix made by
+the same procedure has the same gaps, so read the crossings item of its
+sign-off run, and check its logic for glitches separately if that logic
+reaches a port, a clock gate or a reset.
+
 What the views estimate
 -----------------------
 

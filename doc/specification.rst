@@ -755,6 +755,16 @@ spill and pops that refill. It checks every answer against the reference
 model and against bytes worked out from the interface alone. The RTL of
 release 1.1, which has no read, fails both runs.
 
+The stimulus of ``test=readback`` has one known miss. Its last part must
+see a refill while the traffic pops only, and the generated pops do not
+always reach a ray's spilled groups in time. Of seeds 1 to 50, seeds 33,
+44, 47 and 49 end in Verilator on "test setup: no spill or no refill among
+the reads", and seed 33 does so in the four-state simulator, with no wrong
+answer in any of them. The run list's seed 1 and the seeds of ``make
+bench-seeds`` pass. The testbench is locked for release 1.5, so the
+stimulus is mended in the next release that opens it (the run record
+"Read-back seeds under Verilator").
+
 Mutants that no test reaches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -8,9 +8,9 @@ adjusted capacity, and DRC counts the router's violations. For the ECO
 top, overflow is that of the ECO's incremental global route, and the
 figures marked stage are the ECO stage's own, on the open tool's
 extraction. Area is the
-standard-cell area with taps, without macros or slices. The tables in
-``tsc_slice.rst`` and ``tsc_top.rst`` give every run, and the records named
-there give the causes and fixes.
+standard-cell area with taps, without macros or slices. The tables of
+the records "Slice runs" and "Top runs" give every run, and the records
+named there give the causes and fixes.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ there give the causes and fixes.
      - 92
      - not routed
      - 3,154.5
-     - tsc_slice_first_placement.rst
+     - "First placement of the slice"
    * - slice S4
      - placed
      - +45.9
@@ -41,7 +41,7 @@ there give the causes and fixes.
      - 0
      - not routed
      - 3,091.0
-     - tsc_slice_context_macro.rst
+     - "Context macro and threshold flavours"
    * - slice 11
      - placed
      - +37.5
@@ -50,7 +50,7 @@ there give the causes and fixes.
      - 0
      - not routed
      - 3,120.4
-     - tsc_slice_outline.rst
+     - "Outline of the slice"
    * - slice R4
      - routed
      - +19.4
@@ -59,7 +59,7 @@ there give the causes and fixes.
      - 0
      - 0
      - 3,234.2
-     - tsc_slice_route.rst
+     - "Clock tree and routing of the slice"
    * - slice R5
      - routed
      - +14.9
@@ -68,7 +68,7 @@ there give the causes and fixes.
      - 0
      - 0
      - 3,230.8
-     - tsc_slice_ir.rst
+     - "Static IR drop of the slice"
    * - slice R6
      - routed, SIGNOFF PASS
      - +15.0
@@ -77,7 +77,8 @@ there give the causes and fixes.
      - 0
      - 0
      - 3,233.3
-     - tsc_slice_clock.rst, tsc_slice_signoff_2.rst
+     - "Clock trunks and clock slew of the slice", "Whole sign-off of the
+       routed slice"
    * - slice M1
      - RTL: bench, coverage, mutants of its own bench
      - not run
@@ -86,7 +87,7 @@ there give the causes and fixes.
      - not run
      - not run
      - not measured
-     - tsc_slice_mutants.rst
+     - "Mutants of the slice from its own bench"
    * - top T1
      - placed
      - -57.5
@@ -95,7 +96,7 @@ there give the causes and fixes.
      - 322
      - not routed
      - not measured
-     - tsc_top_first_placement.rst
+     - "First placement of the top"
    * - top P3
      - placed
      - -11.0
@@ -104,7 +105,7 @@ there give the causes and fixes.
      - 4
      - not routed
      - 10,968
-     - tsc_top_slice_views.rst
+     - "Placement on the slice's views"
    * - top R3
      - routed
      - +73.6 (sign-off)
@@ -113,7 +114,8 @@ there give the causes and fixes.
      - 10
      - 0
      - 11,255.6
-     - tsc_top_route.rst, tsc_top_signoff_1.rst
+     - "Clock tree and routing of the top", "First whole sign-off run of the
+       top"
    * - top R9
      - routed, rebuilt grid and straight port runs
      - +48.2 (sign-off)
@@ -122,7 +124,9 @@ there give the causes and fixes.
      - 80
      - 0
      - 11,902.4
-     - tsc_top_grid.rst, tsc_top_slew.rst, tsc_top_route_2.rst
+     - "Power grid of the top: static drop and V6 spacing", "Signal slew of
+       the top's port wires over the slices", "Global route, hold margin and the
+       scan swap of the rebuilt top"
    * - closing run 1.0, slice
      - routed, SIGNOFF PASS
      - +15.0 (sign-off)
@@ -131,7 +135,7 @@ there give the causes and fixes.
      - 0
      - 0
      - 3,233.3
-     - tsc_closing.rst
+     - "Closing run of make signoff"
    * - closing run 1.0, top
      - routed, SIGNOFF OPEN (slew)
      - +48.2 (sign-off)
@@ -140,7 +144,7 @@ there give the causes and fixes.
      - 80
      - 0
      - 11,902.4
-     - tsc_closing.rst
+     - "Closing run of make signoff"
    * - top R14
      - routed, the crossing plan
      - +87.5 (sign-off)
@@ -149,7 +153,7 @@ there give the causes and fixes.
      - 221
      - 0
      - 11,598.3
-     - tsc_top_slew.rst
+     - "Signal slew of the top's port wires over the slices"
    * - closing run 1.1, slice
      - routed, SIGNOFF PASS
      - +15.0 (sign-off)
@@ -158,7 +162,7 @@ there give the causes and fixes.
      - 0
      - 0
      - 3,233.3
-     - release_1.1.rst
+     - "Release 1.1"
    * - closing run 1.1, top
      - routed, SIGNOFF PASS
      - +87.5 (sign-off)
@@ -167,7 +171,7 @@ there give the causes and fixes.
      - 221
      - 0
      - 11,598.3
-     - release_1.1.rst
+     - "Release 1.1"
    * - ECO top E1
      - routed, ECO, clock edge 40.3 ps
      - +84.3 (stage)
@@ -176,7 +180,7 @@ there give the causes and fixes.
      - 531
      - 0
      - not measured
-     - tsc_top_readback.rst
+     - "Configuration read-back as an ECO on the routed top"
    * - ECO top E2
      - routed, ECO, signal edge 90.5 ps
      - +84.6 (stage)
@@ -185,7 +189,7 @@ there give the causes and fixes.
      - 910
      - not recorded
      - not measured
-     - tsc_top_readback.rst
+     - "Configuration read-back as an ECO on the routed top"
    * - ECO top E3
      - routed, ECO
      - +83.9 (stage)
@@ -194,7 +198,7 @@ there give the causes and fixes.
      - 282
      - not recorded
      - not measured
-     - tsc_top_readback.rst
+     - "Configuration read-back as an ECO on the routed top"
    * - ECO top E4
      - routed, ECO, signal edge 80.0 ps
      - +84.9 (stage)
@@ -203,7 +207,7 @@ there give the causes and fixes.
      - 91
      - not recorded
      - not measured
-     - tsc_top_readback.rst
+     - "Configuration read-back as an ECO on the routed top"
    * - ECO top E5
      - routed, ECO
      - +84.7 (stage)
@@ -212,7 +216,7 @@ there give the causes and fixes.
      - 74
      - not recorded
      - not measured
-     - tsc_top_readback.rst
+     - "Configuration read-back as an ECO on the routed top"
    * - ECO top E6
      - routed, ECO, 4 start cells moved
      - +85.1 (stage)
@@ -221,7 +225,7 @@ there give the causes and fixes.
      - 0
      - 0
      - not measured
-     - tsc_top_readback.rst
+     - "Configuration read-back as an ECO on the routed top"
    * - ECO top E7
      - routed, ECO
      - +85.0 (stage)
@@ -230,7 +234,7 @@ there give the causes and fixes.
      - 0
      - 0
      - not measured
-     - tsc_top_readback.rst
+     - "Configuration read-back as an ECO on the routed top"
    * - ECO top E8
      - routed, ECO, E7 rebuilt
      - +85.0 (stage)
@@ -239,7 +243,7 @@ there give the causes and fixes.
      - 0
      - 0
      - not measured
-     - tsc_top_readback.rst
+     - "Configuration read-back as an ECO on the routed top"
 
    * - closing run 1.2, slice
      - routed, SIGNOFF PASS
@@ -249,7 +253,7 @@ there give the causes and fixes.
      - 0
      - 0
      - 3,233.3
-     - release_1.2.rst
+     - "Release 1.2"
    * - closing run 1.2, ECO top (E7)
      - routed, SIGNOFF PASS
      - +87.8 (sign-off)
@@ -258,7 +262,7 @@ there give the causes and fixes.
      - 0 added by the ECO
      - 0
      - 11,610.2
-     - release_1.2.rst
+     - "Release 1.2"
    * - top R15
      - routed, release 1.3 sources, global-route margin
      - +94.4 (stage)
@@ -267,7 +271,7 @@ there give the causes and fixes.
      - 1
      - 0
      - 11,397.2
-     - tsc_top_grt_margin.rst
+     - "Global-route margin of the top"
 
    * - top C0
      - routed, release 1.3 sources, release 1.2's settings
@@ -277,7 +281,7 @@ there give the causes and fixes.
      - 109
      - 0
      - not measured
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - top C5
      - routed, spares, clock margin
      - +73.4 (sign-off)
@@ -286,7 +290,7 @@ there give the causes and fixes.
      - 119
      - 0
      - 11,473.8 (sign-off, cells)
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - top K2
      - routed, C5 with the placement fixes; port skew failed
      - +68.7 (stage)
@@ -295,7 +299,7 @@ there give the causes and fixes.
      - 3
      - 0
      - not measured
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - top K3
      - routed, K2 with each clock gate balanced on its own
      - +78.7 (stage)
@@ -304,7 +308,7 @@ there give the causes and fixes.
      - 2
      - 0
      - not measured
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - top K4
      - routed, K3 with fewer spaced tree levels; trunk check failed
      - +73.4 (stage)
@@ -313,7 +317,7 @@ there give the causes and fixes.
      - 1
      - 0
      - not measured
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - top K5
      - routed, K3 with each clock gate at its registers' centre
      - +93.4 (sign-off)
@@ -322,7 +326,7 @@ there give the causes and fixes.
      - 3
      - 0
      - not measured
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - top K6
      - routed, K5 with the gates in a column; trunk check failed
      - +84.2 (stage)
@@ -331,7 +335,7 @@ there give the causes and fixes.
      - 3
      - 0
      - not measured
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - top K7
      - routed, K5 with fewer spaced tree levels; trunk check failed
      - +75.0 (stage)
@@ -340,7 +344,7 @@ there give the causes and fixes.
      - 0
      - 0
      - not measured
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - top K8
      - routed, K6 with fewer spaced tree levels; trunk check failed
      - +84.3 (stage)
@@ -349,7 +353,7 @@ there give the causes and fixes.
      - 1
      - 0
      - not measured
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - top K9
      - routed to global route, K5 with the clock gates fixed at their registers' centre in placement
      - not read
@@ -358,7 +362,7 @@ there give the causes and fixes.
      - 7
      - not routed
      - not measured
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - top K10
      - routed to global route, K5 with the routability aim at 80%
      - not read
@@ -367,7 +371,7 @@ there give the causes and fixes.
      - 2
      - not routed
      - not measured
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - top K11
      - routed, K9 and K10; the routed repair stopped on a trunk net
      - not read
@@ -376,7 +380,7 @@ there give the causes and fixes.
      - 0
      - not read
      - not measured
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - top K12
      - routed, K11 with trunk repeaters at most 45 um apart; trunk check failed
      - +70.2 (stage)
@@ -385,7 +389,7 @@ there give the causes and fixes.
      - 0
      - 0
      - not measured
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - top K13
      - routed, K12 with the trunks routed first; trunk check failed
      - +70.2 (stage)
@@ -394,7 +398,7 @@ there give the causes and fixes.
      - 0
      - not read
      - not measured
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - top K14
      - routed, K13 routed without timing; trunk check failed
      - +66.0 (stage)
@@ -403,7 +407,7 @@ there give the causes and fixes.
      - 0
      - 0
      - not measured
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - top K15
      - routed, K12 with the trunk mend after the repair
      - +70.2 (stage)
@@ -412,7 +416,7 @@ there give the causes and fixes.
      - 0
      - 0
      - not measured
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - top K16
      - routed, K15 with the trunk mend before the repair too
      - +71.8 (sign-off)
@@ -421,7 +425,7 @@ there give the causes and fixes.
      - 0
      - 0
      - not measured
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - first closing run 1.3, top (C5, 170504f)
      - routed, SIGNOFF PASS, trunk check fails
      - +73.4 (sign-off)
@@ -430,7 +434,7 @@ there give the causes and fixes.
      - 119
      - 0
      - 11,473.8 (sign-off, cells)
-     - tsc_top_margins.rst
+     - "Margins of the top's base layers"
    * - second closing run 1.3, slice (d09258f)
      - routed, SIGNOFF PASS
      - +15.0 (sign-off)
@@ -439,7 +443,7 @@ there give the causes and fixes.
      - 0
      - 0
      - 3,233.3
-     - release_1.3.rst
+     - "Release 1.3"
    * - second closing run 1.3, top (K5, d09258f)
      - routed, SIGNOFF PASS, every project check passes
      - +93.4 (sign-off)
@@ -448,7 +452,7 @@ there give the causes and fixes.
      - 3
      - 0
      - 11,430.8 (sign-off, cells)
-     - release_1.3.rst
+     - "Release 1.3"
    * - closing run 1.3, slice (e74a882)
      - routed, SIGNOFF PASS, equal to release 1.2's
      - +15.0 (sign-off)
@@ -457,7 +461,7 @@ there give the causes and fixes.
      - 0
      - 0
      - 3,233.3
-     - release_1.3.rst
+     - "Release 1.3"
    * - closing run 1.3, top (K16, e74a882)
      - routed, SIGNOFF PASS, every project check passes
      - +71.8 (sign-off)
@@ -466,7 +470,7 @@ there give the causes and fixes.
      - 0
      - 0
      - 11,762.8 (sign-off, cells)
-     - release_1.3.rst
+     - "Release 1.3"
    * - fixed top G1
      - ECO scratch route, one pass
      - not timed
@@ -543,6 +547,8 @@ there give the causes and fixes.
 ``signoff.csv`` holds the figures that sign-off's record check compares,
 written by ``signoff run --record``.
 
-Besides the layouts, ``tsc_model.rst`` records a whole run of ``make
-model``, and ``tsc_slice_flat_timing.rst`` the slice's flat-timing check
-against sign-off.
+Besides the layouts, the record "Run of the protocol and pipeline models"
+gives a whole run of ``make model``, and the record "Flat timing of the
+slice against sign-off" the slice's flat-timing check against sign-off.
+The record "Read-back seeds under Verilator" gives the seeds on which the
+read-back test's stimulus misses a refill.

@@ -2,7 +2,8 @@ Release 1.0
 ===========
 
 Release 1.0 is commit 87f0c47, the commit of the closing run of ``make
-signoff`` (``tsc_closing.rst``). On a clean checkout of that commit, with
+signoff`` (the record "Closing run of make signoff"). On a clean checkout
+of that commit, with
 ``build/`` linked to an empty folder, ``make -k signoff
 SIGNOFF_FLAGS=--record``, ``make handoff``, ``make signoff-release`` and
 ``make slice-abstract-compare`` ran in turn on the same build. Later
@@ -87,7 +88,8 @@ Clock trunks
 ------------
 
 Every clock trunk segment above the last-level buffers lies on M5 and M6 in
-the slice and on M6 and M7 at the top (``tsc_clock_trunks.rst``). The
+the slice and on M6 and M7 at the top (the record "Clock trunks on their
+named layers"). The
 slice has 1,421.5 um of trunk wire on M5 and M6 and 16.5 um of pin access
 pieces below them; the top has 8,264.1 um on M6 and M7 and 86.4 um of pin
 access pieces.
@@ -99,7 +101,8 @@ On the release's layouts the abstract's boundary paths agree with flat
 timing within 1.5 ps at SS and FF, into and out of the slices, for setup
 and hold. The latest register clock arrival reads 14.4 ps early at SS and
 8.2 ps at FF, because the model writer writes the clock tree paths without
-the derates (``tsc_slice_abstract.rst``). None of the worst boundary paths
+the derates (the record "Slice timing abstract against flat timing"). None
+of the worst boundary paths
 touches an SRAM macro.
 
 Views
@@ -154,7 +157,8 @@ Still open
    * - top signal slew (``tsc_top:electrical``)
      - 10 pins over 70 ps at SS, worst 75.7 ps; 1 pin at TT
      - wires over the south row of slices beside another long wire, where
-       no row can take a repeater (``tsc_top_slew.rst``)
+       no row can take a repeater (the record "Signal slew of the top's port
+       wires over the slices")
    * - slice abstract clock arrival (``slice-abstract-compare``)
      - latest register 14.4 ps early at SS
      - tree paths written without the derates; the fix, written, moves the

@@ -133,7 +133,8 @@ Targets against the measured figures
      - clean (36 of 117 windows)
      - clean (271 of 1,352 windows)
 
-The top's layout is R14 (``tsc_top_slew.rst``, ``tsc_top.rst``), rebuilt
+The top's layout is R14 (the records "Signal slew of the top's port wires
+over the slices" and "Top runs"), rebuilt
 byte for byte: its final DEF has the same sha256 as R14's. The slice's is
 R6, unchanged since release 1.0. Power and IR drop rest on the SRAMs'
 typical-only views and are estimates.
@@ -159,7 +160,8 @@ Slice abstract against flat timing
 Every class of boundary path agrees within 1.6 ps at SS and FF, and the
 latest register clock arrival within 0.5 ps (420.73 ps in the abstract
 against 420.23 ps flat at SS, 263.13 against 262.76 ps at FF), against
-the margin of 10 ps (``tsc_slice_abstract.rst``).
+the margin of 10 ps (the record "Slice timing abstract against flat
+timing", section "Release 1.1").
 
 Views
 -----
@@ -192,12 +194,13 @@ What release 1.0 left untested
      - ``test=reset_skew``, 18 rounds with each slice and the top late and
        early: passes
    * - ``make model`` whole
-     - 318 s, every model gives its expected result (``tsc_model.rst``)
+     - 318 s, every model gives its expected result (the record "Run of the
+       protocol and pipeline models")
    * - the slice's flat-timing check against sign-off
      - the check read its constraints before the parasitics, so its port
        budgets counted from another register; fixed, it reads +14.9 ps
        against sign-off's +15.0 ps, and sign-off's figure is right
-       (``tsc_slice_flat_timing.rst``)
+       (the record "Flat timing of the slice against sign-off")
    * - the manifests' clean tree
      - the views were written from a clean tree of the release commit
        (step 2 above)

@@ -4,7 +4,8 @@ Release 1.2
 Release 1.2 is commit 1fb03b6, the commit of the closing run of ``make
 signoff``. It adds the read of the configuration registers to the top of
 release 1.1 as a functional ECO on its routed database
-(``tsc_top_readback.rst``). On a clean checkout of that commit, with
+(the record "Configuration read-back as an ECO on the routed top"). On a
+clean checkout of that commit, with
 ``build/`` linked to an empty folder, these ran in turn on the same build,
 each at 8 threads:
 
@@ -86,7 +87,8 @@ The ECO top
 -----------
 
 The figures of the ECO top and of release 1.1's top side by side are in
-``tsc_top_readback.rst``. Every timing, slew, skew, IR and area figure
+the record "Configuration read-back as an ECO on the routed top", section
+"Sign-off of the ECO top". Every timing, slew, skew, IR and area figure
 moved by under 0.5 ps or 0.2%. The frozen check found ports, pins, pin
 order, outline, clock tree and placement unchanged, with 164 cells added,
 48 removed (those listed), 0 moved and 504 nets routed again, within the

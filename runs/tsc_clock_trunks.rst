@@ -92,8 +92,9 @@ rebuilt, so the figures above hold for R6 and R3 only.
 Closing run
 -----------
 
-On the layouts of the closing run (commit 87f0c47, ``tsc_closing.rst``)
-the slice's report is unchanged, since its layout is the same as R6's.
+On the layouts of the closing run (commit 87f0c47, the record "Closing run
+of make signoff") the slice's report is unchanged, since its layout is the
+same as R6's.
 The top's, on run R9:
 
 .. code-block:: text

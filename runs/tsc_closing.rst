@@ -103,7 +103,8 @@ The project's own checks all passed:
      - passed
 
 The flat setup and hold figures were read before the check was made to
-read its constraints after the parasitics (``tsc_slice_flat_timing.rst``).
+read its constraints after the parasitics (the record "Flat timing of the
+slice against sign-off").
 On this run's layouts the fixed check reads +14.9 ps at SS and +4.8 ps at
 FF for the slice, and +33.6 ps at SS for the top.
 

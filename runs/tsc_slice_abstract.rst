@@ -195,8 +195,9 @@ raw reset.
 Closing run
 -----------
 
-On the layouts of the closing run (commit 87f0c47, ``tsc_closing.rst``,
-``make slice-abstract-compare`` in the same checkout, margin 10 ps), the
+On the layouts of the closing run (commit 87f0c47, the record "Closing run
+of make signoff", ``make slice-abstract-compare`` in the same checkout,
+margin 10 ps), the
 boundary paths agree within 1.5 ps and the clock arrival still fails at
 SS, because the views are written as before:
 
@@ -227,8 +228,8 @@ The flow's slice views are now written with the derated clock tree paths
 (``flow/common/clock_tree_paths.tcl``, sourced by the views step after the
 model writer), one corner a session, and the top's clock balance targets
 the slices' latest register arrival that they give. On the layouts of the
-closing run of release 1.1 (commit c883acb, ``release_1.1.rst``, ``make
-slice-abstract-compare`` in the same checkout after ``make handoff``,
+closing run of release 1.1 (commit c883acb, the record "Release 1.1",
+``make slice-abstract-compare`` in the same checkout after ``make handoff``,
 margin 10 ps) every class and the clock arrival agree:
 
 .. code-block:: text

@@ -299,10 +299,11 @@ were not timed. Figures that rest on the placeholder are estimates.
      - 11,397.2
 
 From R5 on, the figures are the routed repair's, on the open tool's
-extraction, which equals sign-off's (``tsc_top_slew.rst``); overflow is
+extraction, which equals sign-off's (the record "Signal slew of the top's
+port wires over the slices"); overflow is
 that of the global route's first pass. R9 is the layout of release 1.0's closing
 run, where sign-off read +48.2 ps of setup at SS and +10.0 ps of hold at
-FF. R14 is the layout of release 1.1 (``release_1.1.rst``); sign-off read
+FF. R14 is the layout of release 1.1 (the record "Release 1.1"); sign-off read
 +87.5 ps of setup at SS and +6.8 ps of hold at FF on it.
 
 The records *First placement of the top* (runs T1 to T14), *Placement on

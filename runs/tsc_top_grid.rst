@@ -1,7 +1,8 @@
 Power grid of the top: static drop and V6 spacing
 =================================================
 
-The first whole sign-off run of the top (``tsc_top_signoff_1.rst``) failed
+The first whole sign-off run of the top (the record "First whole sign-off
+run of the top") failed
 on the static drop and on V6 spacing:
 
 .. code-block:: text
@@ -110,7 +111,8 @@ and M6 tracks each along the M8 straps.
 Sign-off
 --------
 
-On the closing run (``tsc_closing.rst``, commit 87f0c47), sign-off's own
+On the closing run (the record "Closing run of make signoff", commit
+87f0c47), sign-off's own
 solution with each slice at its run's 29.48 mW:
 
 .. code-block:: text

@@ -273,7 +273,8 @@ With the spare groups
 ---------------------
 
 The fixes above went into release 1.3 with the spare groups and the clock
-margin's tree settings (``tsc_top_margins.rst``, runs K2 to K6). There they
+margin's tree settings (runs K2 to K6 of the record "Margins of the top's
+base layers"). There they
 left 4 edges after the first pass and 3 after the repair on the flow's
 draw, and sign-off's port skew first failed, because the reorder queue's
 clock gates stood 54 um from their registers' centre. With each gate at

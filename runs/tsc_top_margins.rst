@@ -88,7 +88,8 @@ tree builder's.
 Global-route overflow
 ---------------------
 
-The cause and the 24 attempts are in ``tsc_top_grt_margin.rst``: the
+The cause and the 24 attempts are in the record "Global-route margin of the
+top": the
 spill merge gates and the refill registers drawn to the spine's edges,
 where every slice pin turns into the spine, the pin bands that took their
 repeaters, the grid's three-cut stacks beside clock trunks on M6, and the
@@ -97,7 +98,8 @@ without spares left 1 edge over the adjusted capacity on the flow's
 placement draw and 1 to 6 on others, against 109.
 
 With the spare groups and the clock fixes in (run K2; the K runs are named
-apart from the G runs of ``tsc_top_grt_margin.rst``), the same fixes left
+apart from the G runs of the record "Global-route margin of the top"), the
+same fixes left
 4 edges after the first pass and 3 after the repair at global route, each
 over by one track, among the reorder queue's entry registers (the
 router's lines are in the tools' log excerpts, section "Margins of the

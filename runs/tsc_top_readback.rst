@@ -223,7 +223,7 @@ One added cell is SLVT.
 Sign-off of the ECO top
 -----------------------
 
-The closing run of release 1.2 (``runs/release_1.2.rst``) rebuilt release
+The closing run of release 1.2 (the record "Release 1.2") rebuilt release
 1.1's top byte for byte, ran the ECO (its log equals E7's line for line in
 the figures above) and signed off the ECO top whole:
 

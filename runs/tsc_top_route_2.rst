@@ -1,8 +1,9 @@
 Global route, hold margin and the scan swap of the rebuilt top
 ==============================================================
 
-These notes go with the rebuilt top of run R9 (``tsc_top_grid.rst`` and
-``tsc_top_slew.rst`` give its grid and its port wires).
+These notes go with the rebuilt top of run R9. The records "Power grid of
+the top: static drop and V6 spacing" and "Signal slew of the top's port
+wires over the slices" give its grid and its port wires.
 
 Global route
 ------------

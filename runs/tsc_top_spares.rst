@@ -78,7 +78,8 @@ the spare check compares the cells' masters with the kind list instead, so
 a resized or removed spare fails it.
 
 The picture ``tsc_top_spares.png``, drawn from the top of release 1.3's
-closing run (layout K5 of ``tsc_top_margins.rst``), shows the groups on the
+closing run (layout K5 of the record "Margins of the top's base layers"),
+shows the groups on the
 floorplan: core
 groups in orange, bus groups in cyan inside the green bus columns, the
 top's other cells in grey and the slices in blue. Each spare cell is drawn
