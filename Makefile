@@ -14,6 +14,7 @@ include flow/handoff.mk
 include flow/top_views.mk
 -include model/model.mk
 include scripts/release.mk
+include scripts/power.mk
 include scripts/masks.mk
 include scripts/eco_checks.mk
 
@@ -87,7 +88,7 @@ signoff-release:
 # check compares both levels' final layouts with the digests of the
 # release's record.
 SIGNOFF_CHECKS := signoff-checks-tests signoff-checks top-check-pins check-pins-test \
-  netlist-resets netlist-resets-must-fail release-check release-check-test
+  netlist-resets netlist-resets-must-fail slice-lef-check slice-lef-check-test release-check release-check-test
 signoff:
 	@$(MAKE) signoff-slice; slice=$$?; \
 	$(MAKE) signoff-top; top=$$?; \
