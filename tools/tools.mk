@@ -25,7 +25,7 @@ sim_run = $(call sim_run_threads,$(1),$(2),$(3),$(TOOL_THREADS))
 # thread runs beside the pool, and --threads alone leaves the pool at one
 # thread a core.
 sim_run_threads = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --threads $(4) \
-  --build-threads $(shell expr $(4) - 1 \| 1)
+  --build-threads $(shell n='$(4)'; case $$n in (''|*[!0-9]*) echo 1 ;; (*) expr $$n - 1 \| 1 ;; esac)
 
 # one run with every instance of a module in two states from random values:
 # $(call sim_run_random_start,FILE_LIST,TOP,SEED,STATE_SEED,MODULE)
