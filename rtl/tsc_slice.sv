@@ -273,6 +273,8 @@ module tsc_slice
   tsc_slice_context u_context (
     .clk                (clk),
     .rst_n              (rst_sync_n),
+    .test_enable        (test_enable),
+    .head_valid         (head_valid),
     .freeze             (freeze),
     .read_ray           (head_local_ray),
     .issue              (issue),
@@ -322,6 +324,7 @@ module tsc_slice
   tsc_slice_line_banks u_line_banks (
     .clk                (clk),
     .rst_n              (rst_sync_n),
+    .test_enable        (test_enable),
     .freeze             (freeze),
     .read_top           (read_top),
     .read_top_bank      (read_top_bank),

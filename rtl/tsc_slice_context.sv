@@ -4,9 +4,11 @@ module tsc_slice_context
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
   input  logic                       freeze,
 
   // stage I
+  input  logic                       head_valid,
   input  logic [LOCAL_RAY_BITS-1:0]  read_ray,
   input  logic                       issue,
   input  logic [2:0]                 issue_opcode,
@@ -83,15 +85,18 @@ module tsc_slice_context
   logic        w_match;
   logic        last_write_match;
 
-  // context macro, read in stage I
+  // Context macro, read in stage I. An op enters C only from a valid head,
+  // so the read clock needs to run only while the head is valid.
   tsc_ctx_ram u_context (
-    .clk           (clk),
-    .read_enable   (1'b1),
-    .read_address  (read_ray),
-    .read_data     (macro_data),
-    .write_enable  (write_enable),
-    .write_address (write_ray),
-    .write_data    (write_data)
+    .clk               (clk),
+    .test_enable       (test_enable),
+    .read_clock_enable (head_valid),
+    .read_enable       (1'b1),
+    .read_address      (read_ray),
+    .read_data         (macro_data),
+    .write_enable      (write_enable),
+    .write_address     (write_ray),
+    .write_data        (write_data)
   );
 
   // stage C register

@@ -4,6 +4,7 @@ module tsc_slice_line_banks
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
   input  logic                       freeze,
 
   // stage C reads
@@ -183,7 +184,8 @@ module tsc_slice_line_banks
 
   for (genvar k = 0; k < 4; k++) begin : g_bank
     tsc_bank_ram u_bank (
-      .clk        (clk),
+      .clk         (clk),
+      .test_enable (test_enable),
       .enable     (macro_enable[k]),
       .write      (macro_write[k]),
       .address    (macro_address[k]),

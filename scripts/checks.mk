@@ -305,10 +305,11 @@ check-crossings-test:
 
 # ---------------------------------------------------------------------------
 # simulation models of the cells, from their Liberty functions; the clock
-# gate, which Liberty gives no function, has its own model
+# gates, which Liberty gives no function, have their own models (the RTL's
+# ICGx1, and the ICGx3 that the clock tree makes of each macro's gate)
 
 CELL_MODELS := $(CHECKS)/cells/cells.v
-CELL_MODEL_FILES := $(CELL_MODELS) $(PROJECT_DIR)/tb/cells/ICGx1_ASAP7_75t_L.sv \
+CELL_MODEL_FILES := $(CELL_MODELS) $(PROJECT_DIR)/tb/cells/ICGx1_ASAP7_75t_L.sv $(PROJECT_DIR)/scripts/cells/ICGx3_ASAP7_75t_L.sv \
   $(PROJECT_DIR)/macros/fakeram7_128x64.sv $(PROJECT_DIR)/macros/fakeregfile_64x64.sv
 
 $(CELL_MODELS): $(LAYOUT_SLOW_LIBS)

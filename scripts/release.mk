@@ -37,3 +37,24 @@ release-check-test:
 	  grep -m 1 'FAIL' $(RELEASE_BAD)/$$case.log || { echo "release: FAIL, the $$case record failed for another reason"; exit 1; }; \
 	done
 	@echo "release: ok, the check failed on both bad records"
+
+# The slice's abstract (pins, outline and blockages) must stay as released,
+# so that the top's floorplan and pin record hold. The check must fail on a
+# record whose digest is changed.
+SLICE_LEF_RECORD := signoff/tsc_slice_lef.sha256
+
+.PHONY: slice-lef-check slice-lef-check-test
+
+slice-lef-check: slice-views
+	@echo "release: the slice's abstract against the released one"
+	$(RELEASE_DIGEST) check --record $(SLICE_LEF_RECORD) --root build
+
+slice-lef-check-test:
+	@mkdir -p $(RELEASE_BAD)
+	@awk '!done && /^[0-9a-f]/ {$$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2); done = 1} 1' \
+	  $(SLICE_LEF_RECORD) > $(RELEASE_BAD)/lef_changed.sha256
+	@if $(RELEASE_DIGEST) check --record $(RELEASE_BAD)/lef_changed.sha256 --root build > $(RELEASE_BAD)/lef_changed.log 2>&1; then \
+	  echo "release: FAIL, the check passed a changed abstract record"; exit 1; \
+	fi
+	@grep -m 1 'FAIL' $(RELEASE_BAD)/lef_changed.log || { echo "release: FAIL, the changed abstract record failed for another reason"; exit 1; }
+	@echo "release: ok, the check failed on the changed abstract record"

@@ -47,17 +47,7 @@ puts "clock: [dict size $leaf_buffers] leaf buffers on the ungated tree"
 # is clocked one buffer below that net, as the registers around it are. A
 # macro clock pin loads as much as some 50 register clock pins, so each pin
 # gets a strong buffer of its own.
-set macro_buffer_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)]
-set macro_index 0
-set feed_nets {}
-foreach entry $::macro_clock_pins {
-  lassign $entry name pin
-  set inst [$block findInst $name]
-  set pin_box [[$inst findITerm $pin] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-
-  # the leaf buffer nearest the pin, and the net that feeds it
+proc nearest_feed {leaf_buffers pin_x pin_y} {
   set best ""
   set best_distance 0
   dict for {leaf_name leaf} $leaf_buffers {
@@ -68,9 +58,15 @@ foreach entry $::macro_clock_pins {
       set best_distance $distance
     }
   }
-  set feed [[$best findITerm A] getNet]
+  return [list [[$best findITerm A] getNet] $best $best_distance]
+}
 
-  # place the buffer just outside the macro's pin edge
+# Return a point just outside the macro's edge nearest the pin.
+proc beside_pin {inst pin} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin_box [[$inst findITerm $pin] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set macro_box [$inst getBBox]
   set step [expr {4 * $micron}]
   if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
@@ -78,6 +74,18 @@ foreach entry $::macro_clock_pins {
   } else {
     set x [expr {[$macro_box xMax] + $step}]
   }
+  return [list $pin_x $pin_y $x]
+}
+
+set macro_buffer_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)]
+set macro_index 0
+set feed_nets {}
+foreach entry $::macro_clock_pins {
+  lassign $entry name pin
+  set inst [$block findInst $name]
+  lassign [beside_pin $inst $pin] pin_x pin_y x
+  lassign [nearest_feed $leaf_buffers $pin_x $pin_y] feed best best_distance
+
   set buffer [odb::dbInst_create $block $macro_buffer_master "clock_macro_$macro_index"]
   set net [odb::dbNet_create $block "clock_macro_net_$macro_index"]
   $net setSigType CLOCK
@@ -89,6 +97,45 @@ foreach entry $::macro_clock_pins {
   dict set feed_nets [$feed getName] $feed
   puts [format "clock: %s/%s on %s, fed from %s above %s (%.1f um away)" \
     $name $pin [$buffer getName] [$feed getName] [$best getName] [expr {double($best_distance) / $micron}]]
+  incr macro_index
+}
+
+# A gate comes one level above its macro's buffer, fed from the net above
+# the feed net, in the place of the feed's own driver and beside it, so
+# that the macro keeps the registers' depth and the net above gets no long
+# branch: no gate can drive a macro clock pin within the clock slew limit.
+foreach entry $::macro_clock_gates {
+  lassign $entry name pin gate_name
+  set inst [$block findInst $name]
+  set gate [$block findInst $gate_name]
+  lassign [beside_pin $inst $pin] pin_x pin_y x
+  lassign [nearest_feed $leaf_buffers $pin_x $pin_y] feed best best_distance
+  set above $feed
+  set gate_x $x
+  set gate_y $pin_y
+  set feed_driver [clock_driver $feed]
+  if {$feed_driver ne "NULL" && [string match BUF* [[$feed_driver getMaster] getName]]} {
+    set above [[$feed_driver findITerm A] getNet]
+    lassign [$feed_driver getLocation] gate_x gate_y
+  }
+
+  set gated [[$gate findITerm GCLK] getNet]
+  set buffer [odb::dbInst_create $block $macro_buffer_master "clock_macro_$macro_index"]
+  set net [odb::dbNet_create $block "clock_macro_net_$macro_index"]
+  $net setSigType CLOCK
+  [$inst findITerm $pin] disconnect
+  [$gate findITerm CLK] connect $above
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm $pin] connect $net
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  replace_cell $gate_name $::env(CLOCK_MACRO_GATE)
+  puts [format "clock: %s/%s on %s behind %s (%s), fed from %s above %s (%.1f um away)" \
+    $name $pin [$buffer getName] $gate_name $::env(CLOCK_MACRO_GATE) [$above getName] [$best getName] \
+    [expr {double($best_distance) / $micron}]]
   incr macro_index
 }
 

@@ -6,6 +6,9 @@ include $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))/config.mk
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_finish.tcl
 export CLOCK_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+# A macro's own clock gate drives the macro's buffer, which loads it with
+# 2.3 fF.
+export CLOCK_MACRO_GATE = ICGx3_ASAP7_75t_L
 # The tree spends skew on timing unless bounded. 40 ps is the slice's share
 # of the 100 ps skew limit through the hierarchy.
 export CTS_MAX_SKEW = 40
