@@ -59,6 +59,7 @@ export SCAN_PORT_EDGE = north
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/place_repair.tcl
+export PORT_DRIVER_SIZE = BUFx3
 export PLACE_DENSITY = 0.62
 # Timing-driven global placement buffered ahead of the repair that follows
 # it, for 1.4% more cell area and 3 ps less slack than placement by wire
