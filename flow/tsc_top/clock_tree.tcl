@@ -210,6 +210,7 @@ foreach iterm $gate_sinks {
 set top_net [clock_trunk::buffer top [expr {$tree_x + 1}] [expr {$spine_centre + 1}] $centre_net]
 foreach iterm $register_sinks { $iterm connect $top_net }
 set tree_nets [list [$top_net getName]]
+set gates_tree_net ""
 if {[llength $gate_sinks]} {
   set gate_x 0.0
   set gate_y 0.0
@@ -224,7 +225,11 @@ if {[llength $gate_sinks]} {
     $iterm connect $gate_net
     lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
   }
-  puts [format "clock: %d clock gates at %.1f %.1f on %s" [llength $gate_sinks] $gate_x $gate_y [$gate_net getName]]
+  # The gates stand at their registers' centres along the spine, so the
+  # tree builder takes the gates' own net too.
+  lappend tree_nets [$gate_net getName]
+  set gates_tree_net [$gate_net getName]
+  puts [format "clock: %d clock gates around %.1f %.1f on %s" [llength $gate_sinks] $gate_x $gate_y [$gate_net getName]]
 }
 
 # build the bus clock's tree from its port
@@ -239,7 +244,7 @@ foreach inst [$block getInsts] {
   if {[string match clock_trunk_* [$inst getName]]} { lappend trunk_cells [$inst getName] }
 }
 foreach net [$block getNets] {
-  if {[string match clock_net_* [$net getName]] && [$net getName] ne [$top_net getName]} {
+  if {[string match clock_net_* [$net getName]] && [$net getName] ni [list [$top_net getName] $gates_tree_net]} {
     lappend trunk_nets [$net getName]
   }
 }

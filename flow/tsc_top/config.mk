@@ -85,16 +85,23 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
-# Placement draw: on one netlist, draws moved the worst setup slack by more
-# than 100 ps and the global-route overflow from 4 to 28 edges, and this one
-# ended with the least overflow and total negative slack.
-PLACE_SEED ?= 9
+# Placement draw: of ten draws of release 1.5's sources, this one alone
+# met both release 1.4's cell area and the global-route margin; the others
+# ended 0 to 6 edges over the adjusted capacity, in 11,601 to 12,314 um2 of
+# cells (run record "Power recovery").
+PLACE_SEED ?= 6
 # The clock tree, the repairs and the hold buffers add about 13% to the
-# wire after placement, so the placer's routability pass aims at 80% of the
-# routing capacity, not at all of it. At the full capacity the busiest rows
-# of the spine ended over the adjusted capacity at global route; at 90%,
-# 3 to 12 edges still did on each of four draws, at 80% none to three.
-export GLOBAL_PLACEMENT_ARGS = -random_seed $(PLACE_SEED) -routability_target_rc_metric 0.8
+# wire after placement, so the placer's routability pass aims at 85% of the
+# routing capacity, not at all of it. With the reorder queue's gates copied
+# by band, the full capacity left 33 edges over the adjusted capacity at
+# global route and 90% left 5, at the op crossbar's slot registers; 80%
+# cost about 250 um2 more cell area than 85%, where the top must stay under
+# release 1.4's.
+export GLOBAL_PLACEMENT_ARGS = -random_seed $(PLACE_SEED) -routability_target_rc_metric 0.85
+
+# A clock gate whose registers spread along the spine is copied for each
+# band of about 80 um, and each copy stands at its band's centre.
+export CLOCK_GATE_BAND = 80
 
 # Spare groups after placement, within 50 um of every cell of the spine.
 # A group's cells spread up to about 5 um from its point once legalized.

@@ -154,32 +154,78 @@ puts "global_place: [expr {[llength $fixed_places] / 5}] port and landing buffer
 # set the heights of the long buses' cells
 source [file dirname [info script]]/spine_heights.tcl
 
-# Fix each clock gate at the centre of the registers that it gates, from
+# Split each clock gate's registers into bands along the spine, give each
+# band a copy of the gate, and fix each gate at the centre of its band, from
 # the first placement, so that the second placement spreads the logic
-# around it. Moved there only at the clock tree stage, the reorder queue's
-# eight gates and their trees' first buffers were legalized into the
-# densest part of its read multiplexer, where the global route then ended
-# over the adjusted capacity on the edges beside them.
-set gates_fixed 0
+# around them. Each of the reorder queue's eight gates clocks 256 registers
+# spread over some 320 um of the spine: from one gate each, the eight trees
+# ran side by side along the spine from their gates, which stood together
+# at the registers' common centre, and the global route ended over the
+# adjusted capacity beside the gates and under the trees' branches.
+set band_width $::env(CLOCK_GATE_BAND)
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set gates_fixed 0
+set gate_copies 0
+set gate_index -1
+foreach inst $gates {
+  incr gate_index
+  set loads {}
   foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
     if {![$load isInputSignal]} continue
     set box [[$load getInst] getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $unit}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $unit}]
-    incr count
+    lappend loads [list $load [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
   }
-  if {!$count} continue
-  # clear of fixed cells and of the M3 supply straps, which block its pins
-  $inst setLocation [expr {round($sum_x / $count * $unit)}] [lindex [$inst getLocation] 1]
-  place_at_height $inst [expr {$sum_y / $count}]
-  incr gates_fixed
+  if {![llength $loads]} continue
+  set loads [lsort -real -index 1 $loads]
+  set span [expr {[lindex $loads end 1] - [lindex $loads 0 1]}]
+  set bands [expr {max(1, int(round($span / $band_width)))}]
+  set per_band [expr {int(ceil(double([llength $loads]) / $bands))}]
+
+  # Shift the bands' bounds by an eighth of a band from one gate to the
+  # next. The reorder queue's entries interleave their registers, so with
+  # the same bounds the eight gates of a band stood at one point, and their
+  # trees crowded the same gcells.
+  set shift [expr {$gate_index % 8 * $per_band / 8}]
+  set bounds [list 0]
+  for {set band 1} {$band < $bands} {incr band} { lappend bounds [expr {$band * $per_band - $shift}] }
+  lappend bounds [llength $loads]
+
+  for {set band 0} {$band < $bands} {incr band} {
+    set members [lrange $loads [lindex $bounds $band] [expr {[lindex $bounds $band+1] - 1}]]
+    if {![llength $members]} continue
+    set gate $inst
+    if {$band > 0} {
+      set gate [odb::dbInst_create $block [$inst getMaster] "clock_gate_copy_${gate_copies}"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "clock_gate_copy_net_${gate_copies}"]
+      $net setSigType [[[$inst findITerm GCLK] getNet] getSigType]
+      [$gate findITerm GCLK] connect $net
+      foreach member $members {
+        set load [lindex $member 0]
+        $load disconnect
+        $load connect $net
+      }
+      puts [format "global_place: %s copied as %s for %d registers" [$inst getName] [$gate getName] [llength $members]]
+      incr gate_copies
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    # clear of fixed cells and of the M3 supply straps, which block its pins
+    $gate setLocation [expr {round($sum_x / [llength $members] * $unit)}] [lindex [$inst getLocation] 1]
+    place_at_height $gate [expr {$sum_y / [llength $members]}]
+    incr gates_fixed
+  }
 }
-puts "global_place: $gates_fixed clock gates fixed at their registers' centre"
+puts "global_place: $gates_fixed clock gates fixed at their registers' centres, $gate_copies of them copies"
 
 # Place the cells again around the fixed buffers. In the first placement the
 # logic beside each port was drawn toward the port's pin, across the row of
