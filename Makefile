@@ -86,9 +86,11 @@ signoff-release:
 # slice's views only if they exist when its makefile is read. A failed part
 # does not stop the next, and the target fails if any part did. The release
 # check compares both levels' final layouts with the digests of the
-# release's record.
+# release's record, and the power breakdown is written from both sign-off
+# runs.
 SIGNOFF_CHECKS := signoff-checks-tests signoff-checks top-check-pins check-pins-test \
-  netlist-resets netlist-resets-must-fail slice-lef-check slice-lef-check-test release-check release-check-test
+  netlist-resets netlist-resets-must-fail slice-lef-check slice-lef-check-test release-check release-check-test \
+  power-breakdown power-breakdown-test
 signoff:
 	@$(MAKE) signoff-slice; slice=$$?; \
 	$(MAKE) signoff-top; top=$$?; \
