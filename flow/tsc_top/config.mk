@@ -85,10 +85,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
-# Placement draw: of ten draws of release 1.5's sources, this one alone
-# met both release 1.4's cell area and the global-route margin; the others
-# ended 0 to 6 edges over the adjusted capacity, in 11,601 to 12,314 um2 of
-# cells (run record "Power recovery").
+# Placement draw: of ten draws of release 1.5's sources with the gates'
+# copies by band, this one alone met both release 1.4's cell area and the
+# global-route margin; the others ended 0 to 6 edges over the adjusted
+# capacity, in 11,601 to 12,314 um2 of cells. With the copies by window it
+# meets both again, and draws 9 and 11 end one edge over (run record
+# "Power recovery").
 PLACE_SEED ?= 6
 # The clock tree, the repairs and the hold buffers add about 13% to the
 # wire after placement, so the placer's routability pass aims at 85% of the
@@ -100,7 +102,8 @@ PLACE_SEED ?= 6
 export GLOBAL_PLACEMENT_ARGS = -random_seed $(PLACE_SEED) -routability_target_rc_metric 0.85
 
 # A clock gate whose registers spread along the spine is copied for each
-# band of about 80 um, and each copy stands at its band's centre.
+# window of 80 um of the spine that holds some of them, and each copy
+# stands at the centre of its window's registers.
 export CLOCK_GATE_BAND = 80
 
 # Spare groups after placement, within 50 um of every cell of the spine.

@@ -180,22 +180,26 @@ foreach inst $gates {
   }
   if {![llength $loads]} continue
   set loads [lsort -real -index 1 $loads]
-  set span [expr {[lindex $loads end 1] - [lindex $loads 0 1]}]
-  set bands [expr {max(1, int(round($span / $band_width)))}]
-  set per_band [expr {int(ceil(double([llength $loads]) / $bands))}]
 
-  # Shift the bands' bounds by an eighth of a band from one gate to the
-  # next. The reorder queue's entries interleave their registers, so with
-  # the same bounds the eight gates of a band stood at one point, and their
-  # trees crowded the same gcells.
-  set shift [expr {$gate_index % 8 * $per_band / 8}]
-  set bounds [list 0]
-  for {set band 1} {$band < $bands} {incr band} { lappend bounds [expr {$band * $per_band - $shift}] }
-  lappend bounds [llength $loads]
+  # Bin the registers by their place along the spine, in windows of the
+  # band's width, and give each window that holds registers a gate of its
+  # own. The windows' origin moves by an eighth of a band from one gate to
+  # the next: the reorder queue's entries interleave their registers, so
+  # with the same windows the eight gates of a window stood at one point,
+  # and their trees crowded the same gcells. Bands of equal counts instead
+  # spanned the gap between the queue's two groups of registers, and their
+  # trees came out up to 150 ps late.
+  set shift [expr {$gate_index % 8 * $band_width / 8.0}]
+  set origin [expr {[lindex $loads 0 1] - $shift}]
+  set windows {}
+  foreach load $loads {
+    dict lappend windows [expr {int(([lindex $load 1] - $origin) / $band_width)}] $load
+  }
 
-  for {set band 0} {$band < $bands} {incr band} {
-    set members [lrange $loads [lindex $bounds $band] [expr {[lindex $bounds $band+1] - 1}]]
-    if {![llength $members]} continue
+  set band -1
+  foreach window [lsort -integer [dict keys $windows]] {
+    incr band
+    set members [dict get $windows $window]
     set gate $inst
     if {$band > 0} {
       set gate [odb::dbInst_create $block [$inst getMaster] "clock_gate_copy_${gate_copies}"]
