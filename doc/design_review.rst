@@ -442,3 +442,121 @@ plan was fixed before the work began.
        OR tree, so the fix takes 14 cells of two groups (c05 and c17) and
        leaves 26 groups whole.
      - The patch table and the spare check's list of used cells.
+
+Release 1.5: power recovery
+---------------------------
+
+The plan of release 1.5 was reviewed from the requirements, the plan and
+release 1.4's sources, flow and records. Each row gives what the work did
+about it and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15-1
+     - Every register but the synchronizers resets synchronously and a
+       group's load enable is 0 in reset, so a new gate driven by that
+       enable alone passes no edge in reset, and a stale op could run on a
+       freshly reset ray.
+     - serious
+     - No register gate was added. The new gates clock the macros, which
+       act only on edges with their own enable high and hold nothing that
+       resets, so each takes that enable alone; the reset term was tried
+       first and left two mutants that nothing could catch and an
+       equivalence without verdict.
+     - The top's reset runs, the netlist reset runs on the gated netlists
+       and the four-state reset runs in ``make signoff``; sign-off's
+       mutants (26 of 30) and equivalence at the slice.
+   * - R15-2
+     - Gated branches are not balanced by the flow's own trunks, a gate in
+       series with a leaf costs a cell delay, and gated port registers
+       leave the port-skew window.
+     - serious
+     - Each macro gate stands in for the feed buffer above its macro's
+       clock buffer, beside it, so the macro keeps the registers' depth; no
+       port register is gated. The top's copied gates take the tree
+       builder's tree on their own net and are balanced by hand as before.
+     - The slice's clock record after the tree (latest register 185.0 ps
+       against 180.3), sign-off's clocks and port-skew items, and the flat
+       skew and insertion through the hierarchy.
+   * - R15-3
+     - The slice's utilization window puts a floor near 3,045 um2 under its
+       cell area, and gates and downsizing remove area.
+     - serious
+     - The slice's recovery adds six gates and removes nothing; its only
+       other change sizes weak output drivers up. Each trial's area stands
+       beside its power in the run record "Power recovery".
+     - The project's utilization check on the slice; the run record's
+       tables.
+   * - R15-4
+     - A post-route downsize moves pins out from under their wires, and the
+       reroute risks the trunks, the clock-pin margin and the global-route
+       margin.
+     - serious
+     - Power recovery was tried after the clock tree and after global
+       route, both before detailed routing; neither is in the release (the
+       repair on the global routes undid the first, and the second took
+       its moves back at the chosen routability aim). Nothing is resized
+       after routing.
+     - The trunk-layer and clock-slew checks and the global-route margin
+       check on the release's draw; the run record "Power recovery".
+   * - R15-5
+     - A change judged at placement cannot show the tree's or the hold
+       repair's costs.
+     - serious
+     - Each trial is judged at the stage named in the run record, the
+       macro gates after the clock tree and at sign-off, the top's changes
+       on the final layout.
+     - The run record "Power recovery".
+   * - R15-6
+     - 263.19 x 0.9 = 236.87, so a bound of 236.9 mW would allow a 9.99%
+       cut.
+     - minor
+     - The bounds are the locked limits' goals, 26.5 and 236.8 mW.
+     - Sign-off's goals at both levels.
+   * - R15-7
+     - The logic's share is not known while the macros' share is not.
+     - minor
+     - The breakdown gives the macros' share (21.73 mW, 15.33 of it their
+       views'); most of the views' share turned out to be clock-pin energy
+       that the gates remove, so the target was met on the macros.
+     - The run record "Power breakdown".
+   * - R15-8
+     - Claimed: a bare ``*`` pending row opens nothing.
+     - refuted
+     - None needed; ``signoff/pending`` is the one list.
+     - ``signoff lock`` in CI.
+   * - R15-9
+     - The read-back test fails under Verilator for seeds 33, 44, 47 and
+       49, outside the run list, in no document.
+     - minor
+     - Listed in the README's open items and the specification's section
+       "Read-back runs"; the bench is locked for this release.
+     - The run record "Read-back seeds under Verilator".
+   * - R15-10
+     - A committed file named a build folder of this machine, and records
+       cited records by file name.
+     - minor
+     - The release 1.3 digest file is gone with the fix's stages; records
+       cite records by title.
+     - A search of the tree for machine paths and ``.rst`` citations.
+   * - R15-11
+     - The four-state simulator's runs started more threads than the cap.
+     - minor
+     - The simulator's build pool takes one thread less than the cap.
+     - A timed run of ``bench-sim`` and ``slice-bench-sim`` at a cap of 4
+       (4 threads at most), in the commit that made the change.
+   * - R15-12
+     - The fixed top's equivalence ran with the control rule off, so
+       glitches on the fix's logic were left unchecked.
+     - minor
+     - Release 1.5 needs no metal fix; the integration notes say what the
+       metal-only procedure's equivalence leaves out.
+     - The integration notes, section "Release 1.4: the slice-enable
+       guard".

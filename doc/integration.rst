@@ -34,11 +34,10 @@ change that define in the parent's build.
      .scan_out  (dft_scan_out)
    );
 
-For RTL simulation of release 1.4, run ``make enable-guard-source``, which
-applies the fix's patches to a copy of the sources, and compile the files
-of ``designs/tsc_top_enable_guard.json`` with the SRAM models in
-``macros/``. ``designs/tsc_top.json`` lists release 1.3's sources, which
-lack the slice-enable guard (see `Release 1.4: the slice-enable guard`_). For gate-level simulation and timing, use the
+For RTL simulation, compile the files of ``designs/tsc_top.json`` with the
+SRAM models in ``macros/``. From release 1.5 they hold the slice-enable
+guard of release 1.4 (see `Release 1.4: the slice-enable guard`_) and the
+macros' clock gates. For gate-level simulation and timing, use the
 hand-off netlists, ``tsc_top.v`` with ``tsc_slice.v``, which ``make handoff``
 writes from the final layouts into ``build/handoff`` (see `Views`_).
 
@@ -150,10 +149,10 @@ sign-off bars, into ``tsc_top_budgets.txt``, read from the constraints and
 the sign-off configuration.
 
 To place your registers against these budgets you need the block's own
-insertion delay. In the closing run of release 1.3 the late clock arrival
-at the registers of ``clk``, slices included, was 426.9 to 472.9 ps after
-the pin at SS and 259.0 to 292.2 ps at FF, and at those of ``bus_clk``
-311.7 to 320.8 ps and 195.8 to 205.5 ps, with the
+insertion delay. In the closing run of release 1.5 the late clock arrival
+at the registers of ``clk``, slices included, was 426.6 to 474.3 ps after
+the pin at SS and 254.9 to 285.4 ps at FF, and at those of ``bus_clk``
+324.7 to 329.9 ps and 205.5 to 212.1 ps, with the
 sign-off derates and a ``BUFx4_ASAP7_75t_L`` driving each clock pin (the
 project's flat-timing check). The slice's Liberty views give its clock
 tree paths with the sign-off derates, within 0.5 ps of flat timing. The
@@ -264,6 +263,46 @@ top's own grid, counted from its M9 pins down to the slices' M6 pins and the
 top's cells, and 1% for each slice, counted from its M6 pins. The figures
 of the signed-off layouts stand in the README's table of targets. They rest
 on typical-only SRAM power and are estimates.
+
+For your SoC's power model, take the block's power on the traversal
+workload from the table below, which gives sign-off's figures of release
+1.5's closing run (run record "Release 1.5") at the typical corner. The
+macros' part rests on their typical-only views, with 1.5 mW for each bank
+and 0.4 mW for each context macro added as the limits give, so every
+figure that holds it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - One slice
+     - The top, slices included
+   * - total
+     - 24.39
+     - 222.26
+   * - macros, or the eight slices at the top
+     - 16.66
+     - 195.15
+   * - clock (the tree and gates)
+     - 1.18
+     - 5.28
+   * - sequential
+     - 2.85
+     - 9.31
+   * - combinational
+     - 3.70
+     - 12.52
+   * - leakage, within the above
+     - 0.69
+     - 0.21 (the top's own cells)
+
+The workload keeps each slice's banks enabled in about half of the
+cycles. The macros' clocks stop while the macros are not enabled, so their
+part follows the banks' and the context macro's activity; the 6.4 mW that
+the limits add for each slice stands whatever the activity. The slice's
+figure is that of its own bench, at 0.838 ops a cycle, which is busier than
+a slice of the top's bench (3.772 ops a cycle over eight slices), so the
+top's figure counts the slices high.
 
 Keep-outs and routing layers
 ----------------------------
@@ -436,25 +475,22 @@ the LEF views, which sign-off runs on the merged GDS instead.
 Open items
 ----------
 
-No item of the top or the slice is open. The slice-enable guard of
-release 1.4 moved no clock wire, so the worst clock-tree pin still reads
-37.8 ps at SS and the 2 ps margin is whole for a later fix. Three of the
-fix's nets read 59.6 to 64.8 ps at SS, over the flow's 59.5 ps aim and
-under the 70 ps limit: the 47 um leg between groups ``spare_c05`` and
-``spare_c17``, and two buffers of value bits with their new branches. The
-base layers' margins hold on release 1.3's layout: the final global route
-leaves no gcell edge over the adjusted capacity. The
-latter holds on the flow's placement draw only; other draws of the same
-sources leave two or three edges, each over by one track, so a rebuild
+No item of the top or the slice is open. The global-route margin of the
+base layers, which a later metal-only fix needs, holds on release 1.5's
+layout: its final global route leaves no gcell edge over the adjusted
+capacity. It holds on the flow's placement draw only; other draws of the
+same sources leave one to six edges, each over by one track, so a rebuild
 that moves the placement can lose it, and ``make signoff`` then fails on
-the project's global-route margin check.
+the project's global-route margin check. The digests of both levels' final
+layouts are in ``signoff/release_1.5.sha256``, and ``make release-check``
+tells whether a rebuild is the released one.
 
 The router keeps the clock trunks to M6 and M7 only as far as it can: on
 most rebuilds it leaves one trunk net with a step of about 0.1 um on M5
 and M4, where an M6 wire changes track. The routed repair routes such a
 trunk again, first, with the nets beside the step, and the project's trunk
-check then passes (on release 1.3, one trunk was mended so). A metal-only
-fix that reroutes a trunk net needs that check again.
+check then passes. A metal-only fix that reroutes a trunk net needs that
+check again.
 
 After each
 rebuild, run ``make handoff`` again and take the views with their new

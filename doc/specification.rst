@@ -616,13 +616,18 @@ arrival at the slices' flops (slice pin arrival plus the slice's own
 insertion), not against the slice pins. The slice's insertion is its
 timing view's latest register arrival with the sign-off derates, which lies
 about 8 ps after the slice's mean, so the top's flops stand that much after
-the mean of the slices'. Each of the reorder queue's eight clock gates is
-fixed at the centre of the registers that it gates before the second
-global placement, which places the other logic around it, and gets a
-tree of its own, and the eight trees, each over the whole spine, come out
-with different insertion delays. The top delays the gates' common branch
-until its latest gate's registers reach the target, and then each gate that
-is still early, at the gate's clock input.
+the mean of the slices'. Each of the reorder queue's eight clock gates
+clocks 256 registers spread over some 320 um of the spine, in two groups
+with a gap between them, so the flow copies each gate for each window of
+80 um of the spine that holds some of its registers, 36 gates in all, and
+fixes every gate at the centre of its window's registers before the second
+global placement, which places the other logic around them. The windows'
+origin moves by 10 um from one entry's gate to the next, so that no two
+gates stand together. The tree builder builds the gates' own
+net and a tree under each gate, and these come out with different
+insertion delays. The top delays the gates' common branch until its latest
+gate's registers reach the target, and then each gate that is still early,
+at the gate's clock input.
 
 The static IR drop limit of 3% is split as 2% at the top, fed at its M9
 pins, and 1% in a slice, fed at its M6 pins. The parent holds the top's M9
@@ -630,6 +635,60 @@ pins at the supply along their length (see the integration notes, section
 "Power"), so its own drop down to them is not part of the 3%. Each bank counts 1.5 mW and
 each context macro 0.4 mW. These figures rest on typical-only SRAM views,
 so power and drop are estimates.
+
+Power
+-----
+
+Power is judged on the traversal workload (``test=workload``), as sign-off
+measures it: the final netlist at the typical corner, with the activity of
+the workload's run in sign-off's window and the extracted parasitics. The
+limits add 1.5 mW for each bank and 0.4 mW for each context macro to what
+the macros' views give, and the top counts each slice at the slice's own
+run's figure. Each level must stay at least 10% under release 1.4's
+(29.48 mW a slice, 263.19 mW the top), in no more cell area.
+
+Most of a slice's power is its macros'. Their views charge each clock pin
+1.345 pJ on every edge, rising and falling, whether the macro is enabled or
+not, which is 2.42 mW a pin at 900 MHz, and the slice has six such pins.
+Each macro's clock therefore stops while the macro has nothing to do:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Gate enable
+   * - ``clk`` of each bank
+     - the bank's chip enable, the same net as its ``ce_in``
+   * - ``wclk`` of the context macro
+     - the context write enable, the same net as its ``wen_in``
+   * - ``rclk`` of the context macro
+     - stage I holds an op (``head_valid``)
+
+A macro acts only on the edges on which its enable is high, so the gated
+macro acts on exactly the edges on which the ungated one did, and nothing
+in it is reset. The gates therefore take the enable alone, in reset too,
+unlike a gate of registers that must take their reset values. The context
+macro's read data is used only in the cycle after an issue, and an issue
+comes only from a valid head, so the read clock may run in more cycles than
+the reads need. Each gate is an ``ICGx1`` behind ``tsc_clock_gate`` in the
+RTL, with its test enable driven by ``scan_en | test_mode`` as the other
+gates'. In the clock tree it takes the place of the feed buffer above the
+macro's own clock buffer, beside that buffer, and is sized to ``ICGx3``,
+so the macro keeps the registers' depth. No gate drives a macro clock pin
+itself: at 25 fF even an ``ICGx8DC`` leaves the pin over 40 ps at SS.
+
+The slice's other register groups that share an enable of useful size
+already have gates (the input queue's entries, the spill quarters and beat
+register, the read stage's hold register and the response output
+register). Every output port of the slice is driven by a ``BUFx3`` at
+least, which later repair keeps, because the top sees the slice only
+through its timing views, and weaker drivers cost the top's repair area.
+
+At the top, the reorder queue's gates are copied by band (see "Clocks,
+power and layers"), and the placer's routability pass aims at 85% of the
+routing capacity. Release 1.5's figures, from its closing run, stand in the
+README's table of targets and in the run record "Release 1.5". They rest
+on typical-only SRAM views, so they are estimates.
 
 Test
 ----

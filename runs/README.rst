@@ -543,6 +543,51 @@ named there give the causes and fixes.
      - 0
      - 11,762.8 (sign-off, cells)
      - "Release 1.4"
+   * - slice S4 (macro clock gates)
+     - routed, sign-off but the record
+     - +19.1 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0
+     - 3,183.2 (sign-off, cells)
+     - "Power recovery"
+   * - top T4 (gate copies by band, aim 0.8)
+     - routed
+     - not signed off
+     - not read
+     - not read
+     - 1
+     - 0
+     - 12,101 (cells)
+     - "Power recovery"
+   * - top C1 (draw 6, first closing run of 1.5)
+     - routed, SIGNOFF FAIL (port skew), flat skew over
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 11,596.1 (cells)
+     - "Power recovery"
+   * - closing run 1.5, slice (158a07d)
+     - routed, SIGNOFF PASS
+     - +19.0 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 3,183.6 (sign-off, cells)
+     - "Release 1.5"
+   * - closing run 1.5, top (T11, draw 6, 158a07d)
+     - routed, SIGNOFF PASS, every project check passes
+     - +51.7 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0
+     - 11,552.7 (sign-off, cells)
+     - "Release 1.5"
 
 ``signoff.csv`` holds the figures that sign-off's record check compares,
 written by ``signoff run --record``.

@@ -1039,4 +1039,298 @@ No layout or sign-off run was made for this record.
 After the recovery
 ------------------
 
-Release 1.5's figures follow from its closing run, in the same tables.
+Release 1.5's closing run (record "Release 1.5", commit 158a07d) gives,
+with the same tables written by ``make power-breakdown`` in that run:
+
+.. list-table:: before and after, mW
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+     - change
+   * - slice: total
+     - 29.482
+     - 24.394
+     - -17.3%
+   * - slice: macros (views and the limits' 6.400)
+     - 21.729
+     - 16.665
+     - -5.064
+   * - slice: clock, sequential, combinational
+     - 1.257, 2.856, 3.641
+     - 1.180, 2.853, 3.696
+     - -0.077, -0.003, +0.055
+   * - top: total
+     - 263.188
+     - 222.261
+     - -15.6%
+   * - top: the eight slices
+     - 235.853
+     - 195.149
+     - -40.704
+   * - top: own logic
+     - 27.336
+     - 27.112
+     - -0.224
+   * - cell area, slice and top (um2)
+     - 3,196.3 and 11,762.8
+     - 3,183.6 and 11,552.7
+     - -12.7 and -210.1
+
+The macros' clock gates took 5.06 mW off each slice, and the rest of the
+slice moved by less than 0.1 mW. At the top the copied clock gates raised
+the clock's power from 4.94 to 5.28 mW, and the top's other logic drew
+0.56 mW less, with 210 um2 fewer cells.
+
+.. list-table:: tsc_slice: power by kind, mW
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - figure
+     - mW
+     - share
+   * - internal
+     - 14.313
+     - 58.7%
+   * - switching
+     - 2.986
+     - 12.2%
+   * - leakage
+     - 0.695
+     - 2.8%
+   * - internal + switching + leakage
+     - 17.994
+     - 73.8%
+   * - clock
+     - 1.180
+     - 4.8%
+   * - sequential
+     - 2.853
+     - 11.7%
+   * - combinational
+     - 3.696
+     - 15.2%
+   * - macro
+     - 16.665
+     - 68.3%
+   * - clock + sequential + combinational + macro
+     - 24.394
+     - 100.0%
+   * - **total (power_mw)**
+     - **24.394**
+     - 100.0%
+   * - cell area, um2
+     - 3,183.6
+     -
+
+.. list-table:: tsc_slice: instance table by cell class, mW
+   :header-rows: 1
+   :widths: 30 10 10 10 10 10 10 10
+
+   * - class
+     - cells
+     - internal
+     - switching
+     - leakage
+     - total
+     - of table
+     - of power_mw
+   * - clock buffers
+     - 157
+     - 0.442
+     - 0.711
+     - 0.001
+     - 1.154
+     - 6.4%
+     - 4.7%
+   * - clock gates
+     - 21
+     - 0.016
+     - 0.010
+     - 0.000
+     - 0.026
+     - 0.1%
+     - 0.1%
+   * - flops
+     - 3,075
+     - 2.725
+     - 0.120
+     - 0.008
+     - 2.853
+     - 15.9%
+     - 11.7%
+   * - macros
+     - 5
+     - 9.498
+     - 0.122
+     - 0.644
+     - 10.265
+     - 57.0%
+     - 42.1%
+   * - hold buffers
+     - 1,421
+     - 0.083
+     - 0.069
+     - 0.001
+     - 0.152
+     - 0.8%
+     - 0.6%
+   * - spares
+     - 0
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.0%
+     - 0.0%
+   * - taps and fill
+     - 25,268
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.0%
+     - 0.0%
+   * - combinational
+     - 18,043
+     - 1.549
+     - 1.954
+     - 0.040
+     - 3.544
+     - 19.7%
+     - 14.5%
+   * - **instance table**
+     - 47,990
+     - 14.313
+     - 2.986
+     - 0.695
+     - 17.994
+     - 100.0%
+     - 73.8%
+
+.. list-table:: tsc_top: power by kind, mW
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - figure
+     - mW
+     - share
+   * - internal
+     - 16.661
+     - 7.5%
+   * - switching
+     - 10.239
+     - 4.6%
+   * - leakage
+     - 0.213
+     - 0.1%
+   * - internal + switching + leakage
+     - 27.112
+     - 12.2%
+   * - clock
+     - 5.275
+     - 2.4%
+   * - sequential
+     - 9.313
+     - 4.2%
+   * - combinational
+     - 12.525
+     - 5.6%
+   * - macro
+     - 195.149
+     - 87.8%
+   * - clock + sequential + combinational + macro
+     - 222.261
+     - 100.0%
+   * - **total (power_mw)**
+     - **222.261**
+     - 100.0%
+   * - cell area, um2
+     - 11,552.7
+     -
+
+.. list-table:: tsc_top: instance table by cell class, mW
+   :header-rows: 1
+   :widths: 30 10 10 10 10 10 10 10
+
+   * - class
+     - cells
+     - internal
+     - switching
+     - leakage
+     - total
+     - of table
+     - of power_mw
+   * - clock buffers
+     - 796
+     - 2.219
+     - 3.040
+     - 0.004
+     - 5.263
+     - 19.4%
+     - 2.4%
+   * - clock gates
+     - 36
+     - 0.012
+     - 0.000
+     - 0.000
+     - 0.012
+     - 0.0%
+     - 0.0%
+   * - flops
+     - 9,796
+     - 9.101
+     - 0.123
+     - 0.026
+     - 9.250
+     - 34.1%
+     - 4.2%
+   * - macros
+     - 8
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.0%
+     - 0.0%
+   * - hold buffers
+     - 6,886
+     - 0.087
+     - 0.085
+     - 0.004
+     - 0.176
+     - 0.6%
+     - 0.1%
+   * - spares
+     - 448
+     - 0.062
+     - 0.000
+     - 0.000
+     - 0.063
+     - 0.2%
+     - 0.0%
+   * - taps and fill
+     - 200,803
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.0%
+     - 0.0%
+   * - combinational
+     - 64,540
+     - 5.180
+     - 6.991
+     - 0.179
+     - 12.349
+     - 45.5%
+     - 5.6%
+   * - **instance table**
+     - 283,313
+     - 16.661
+     - 10.239
+     - 0.213
+     - 27.112
+     - 100.0%
+     - 12.2%

@@ -1,35 +1,35 @@
 name,figure,value
 tsc_slice,bench_cycles,20000
 tsc_slice,bench_ops_per_cycle,0.838
-tsc_slice,cell_area_um2,3196.33
+tsc_slice,cell_area_um2,3183.65
 tsc_slice,core_area_um2,9152.89
 tsc_slice,die_area_um2,9710.72
 tsc_slice,excepted_endpoints,4
 tsc_slice,exceptions,8
-tsc_slice,hold_slack_ns,0.00479
+tsc_slice,hold_slack_ns,0.005178
 tsc_slice,max_delays_ns,0.5
 tsc_slice,period_ns,1.111
-tsc_slice,power_mw,29.4816
-tsc_slice,setup_slack_ns,0.01501
-tsc_slice,synth_cells,16529
-tsc_slice,timed_endpoints,13700
-tsc_slice,wire_length_um,147553
+tsc_slice,power_mw,24.3936
+tsc_slice,setup_slack_ns,0.019031
+tsc_slice,synth_cells,16066
+tsc_slice,timed_endpoints,13712
+tsc_slice,wire_length_um,147908
 tsc_top,bench_cycles,20000
 tsc_top,bench_ops_per_cycle,3.772
 tsc_top,bench_pop_latency_cycles,9
-tsc_top,cell_area_um2,11762.8
+tsc_top,cell_area_um2,11552.7
 tsc_top,core_area_um2,133810
 tsc_top,die_area_um2,134649
 tsc_top,excepted_endpoints,40
 tsc_top,exceptions,8
-tsc_top,hold_slack_ns,0.008175
+tsc_top,hold_slack_ns,0.009128
 tsc_top,max_delays_ns,0.555
 tsc_top,period_ns,1.111
-tsc_top,power_mw,263.188
-tsc_top,setup_slack_ns,0.071831
-tsc_top,synth_cells,33914
-tsc_top,timed_endpoints,46708
-tsc_top,wire_length_um,1.27757e+06
+tsc_top,power_mw,222.261
+tsc_top,setup_slack_ns,0.051671
+tsc_top,synth_cells,33806
+tsc_top,timed_endpoints,46764
+tsc_top,wire_length_um,1.27855e+06
 tsc_top_enable_guard,bench_cycles,20000
 tsc_top_enable_guard,bench_ops_per_cycle,3.772
 tsc_top_enable_guard,bench_pop_latency_cycles,9
