@@ -155,7 +155,7 @@ the pin at SS and 254.9 to 285.4 ps at FF, and at those of ``bus_clk``
 324.7 to 329.9 ps and 205.5 to 212.1 ps, with the
 sign-off derates and a ``BUFx4_ASAP7_75t_L`` driving each clock pin (the
 project's flat-timing check). The slice's Liberty views give its clock
-tree paths with the sign-off derates, within 0.5 ps of flat timing. The
+tree paths with the sign-off derates, within 0.6 ps of flat timing. The
 top's cover its own registers only (see `What the views estimate`_).
 
 Clocks, resets and modes
@@ -449,10 +449,10 @@ starts or ends at an SRAM, and the power and IR figures, are therefore
 estimates. No path across the slice boundary starts or ends at an SRAM.
 
 The slice's Liberty views time the boundary as flat timing does. On the
-layouts of release 1.3 every class of path between a top register and a
-slice register read within 1.7 ps of flat timing at SS and FF, and every
-pin within 0.73 ps. Their clock tree paths carry the
-sign-off derates and put the slices' latest register within 0.5 ps of
+layouts of release 1.5 every class of path between a top register and a
+slice register read within 1.5 ps of flat timing at SS and FF, and every
+pin within 0.9 ps. Their clock tree paths carry the
+sign-off derates and put the slices' latest register within 0.6 ps of
 flat timing at SS and FF. The top's views carry the derates in their clock
 tree paths too, but these cover the top's own registers only, not the
 slices'.
@@ -461,9 +461,9 @@ The top's Liberty views give their delay arcs (clock to output) without
 the derates, and their checks and clock tree paths with them. Time them
 with the sign-off derates of the constraints (1.1025 late and 0.95 early on
 cells), as ``make top-views-compare`` does: without the derates, a view
-reads the clock to output up to 84.8 ps early at SS. Read so, the views of
-release 1.3 were optimistic by at most 1.23 ps on any input's setup (a
-scan input at SS) and 0.19 ps on its hold, by 0.31 ps on any output's
+reads the clock to output up to 83.0 ps early at SS. Read so, the views of
+release 1.5 were optimistic by at most 1.13 ps on any input's setup (a
+scan input at SS) and 0.01 ps on its hold, by 0.37 ps on any output's
 earliest clock to output and never on its latest, and gave the top's
 register arrivals exactly, at SS and FF. The reset inputs, which the top
 bounds as wires, are not compared.

@@ -144,7 +144,29 @@ Release runs
 Hand-off
 --------
 
-@@HANDOFF@@
+``make handoff`` ran from a clean tree of 158a07d (the manifest reads
+"tree clean") on the closing run's layouts, and exited 0. The view
+comparisons then ran from the same tree and passed:
+
+.. code-block:: text
+
+   compare: ok   slow setup: largest difference +1.13 ps at scan_in[61] rise, slew 20 ps, view -131.72 ps, top -130.59 ps
+   compare: ok   slow output_max: largest difference -2.91 ps at bus_out[187] rise, slew 0 ps, view 561.25 ps, top 558.34 ps (+82.98 ps without the timer's derates)
+   compare: ok   slow tree_max: largest difference +0.00 ps at clk rise, slew 0 ps, view 465.07 ps, top 465.07 ps
+   compare: ok   fast setup: largest difference +1.06 ps at scan_in[61] rise, slew 20 ps, view -98.52 ps, top -97.46 ps
+   compare: FAIL fast hold: largest difference +20.01 ps at l1_rsp_data[123] rise, slew 0 ps, view 160.20 ps, top 180.21 ps, optimistic beyond 2 ps
+   compare: ok, the comparison failed on the lowered hold checks
+   compare: ok   slow out setup: abstract 169.01 ps, flat 170.49 ps, difference -1.48 ps, largest at a pin -0.88 ps
+   compare: ok   slow clock arrival: latest 455.44 ps in the abstract, 454.85 ps flat; earliest 349.65 ps, 349.22 ps flat
+   compare: ok   fast out setup: abstract 551.20 ps, flat 552.48 ps, difference -1.28 ps, largest at a pin -0.45 ps
+   compare: ok   fast clock arrival: latest 282.64 ps in the abstract, 282.15 ps flat; earliest 217.59 ps, 217.26 ps flat
+   compare: all passed
+
+The top's views are optimistic by at most 1.13 ps (a scan input's setup
+at SS) and give the register arrivals exactly; the slice's abstract lies
+within 1.5 ps of flat timing at every class of path and within 0.6 ps at
+its clock arrivals. The FAIL line is the comparison's must-fail case, a
+view with its hold checks lowered by 20 ps.
 
 Not run
 -------
