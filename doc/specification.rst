@@ -675,7 +675,9 @@ RTL, with its test enable driven by ``scan_en | test_mode`` as the other
 gates'. In the clock tree it takes the place of the feed buffer above the
 macro's own clock buffer, beside that buffer, and is sized to ``ICGx3``,
 so the macro keeps the registers' depth. No gate drives a macro clock pin
-itself: at 25 fF even an ``ICGx8DC`` leaves the pin over 40 ps at SS.
+itself: by the slow corner's tables, even an ``ICGx8DC`` gives a macro
+clock pin (25 fF and its wire) over 40 ps, and the first trial's
+``ICGx5`` gave 74.8 ps.
 
 The slice's other register groups that share an enable of useful size
 already have gates (the input queue's entries, the spill quarters and beat
