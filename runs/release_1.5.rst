@@ -139,7 +139,15 @@ Every check's must-fail cases failed first, as ``make signoff`` runs them.
 Release runs
 ------------
 
-@@RELEASE@@
+``make signoff-release`` ran on the closing run's layouts, in the same
+checkout, from 23:12 to 00:13 UTC, 61 minutes, and exited 0:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tsc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tsc_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
 Hand-off
 --------
