@@ -195,12 +195,12 @@ Bring-up runs as follows:
    return the whole register word, as the section "Configuration
    registers" of the interface lays it out.
 
-A read is a config op like a write: it holds the op lanes until its
-answer leaves, so read while traffic is low if lane throughput matters. You
-can read at any time, also with rays active or slices disabled, and a read
-changes nothing. To check the registers for upsets in the field, read all
-seven bytes and compare them with the values that software last wrote and
-saw done.
+A read is a config op like a write, so it holds the op lanes as the
+interface's section "Ordering" gives. Read while traffic is low if lane
+throughput matters. You can read at any time, also with rays active or
+slices disabled, and a read changes nothing. To check the registers for
+upsets in the field, read all seven bytes and compare them with the values
+that software last wrote and saw done.
 
 L1 requirements
 ---------------

@@ -34,7 +34,9 @@ that interval every register of the domain is cleared by a synchronous reset
 and no port accepts a transfer: ``op*_ready``, ``rsp*_valid``,
 ``l1_req_valid`` and ``l1_rsp_ready`` are 0. These outputs are driven from
 registers, so they change only on a ``clk`` edge, never as a direct effect
-of the reset pin. A reset therefore needs its clock running.
+of the reset pin. A reset therefore needs its clock running. Either clock
+may stop while its domain is out of reset; that domain then holds its
+state, and the other runs on.
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +65,8 @@ next, so a pulse of N cycles at the pin lasts N - 1 to N + 1 cycles inside.
 The lengths in the table keep a warm reset at 31 synchronized cycles or
 fewer and a cold one at 32 or more. A pulse longer than 30 cycles and
 shorter than 33 can be taken as either kind, and you must not apply one.
+Between two pulses, ``rst_n`` must stay high for at least 2 cycles of
+``clk``.
 
 The context macro of each slice is not cleared by any reset. Its contents
 are rewritten before they are read again, because a ray's context is written
@@ -70,8 +74,10 @@ by the resume that makes it active.
 
 At power-up you must apply a cold reset. You must also apply a cold reset,
 and not a warm one, whenever the L1 is reset with the block, since only then
-is it known that no L1 answer is outstanding. A reset of either domain alone
-has no effect on the other domain. The first transfer after a reset can
+is it known that no L1 answer is outstanding. Hold ``rst_n`` low for 33
+cycles or more only while no L1 answer is owed, that is at power-up or with
+the L1 reset. A reset of either domain alone has no effect on the other
+domain. The first transfer after a reset can
 occur in the cycle in which the port's handshake output first rises, which
 is the third or fourth ``clk`` edge after ``rst_n`` rises.
 
@@ -327,9 +333,9 @@ A push2 changes at most two lines.
 
 Lines are numbered from 0 at the bottom of the stack. A ray has at most 1024
 lines (line index 0 to 1023). Four lines make a group, group ``g`` holding
-lines ``4g`` to ``4g + 3``. The two newest groups, the top line's group and
-the one below it, are resident in the slice. Line ``i`` of local ray ``r``
-is held in bank ``(i + r) mod 4`` at entry ``2r + (i div 4) mod 2``. Older
+lines ``4g`` to ``4g + 3``. The top line's group, and the group below it
+unless that group is in the L1, are resident in the slice. Line ``i`` of
+local ray ``r`` is held in bank ``(i + r) mod 4`` at entry ``2r + (i div 4) mod 2``. Older
 groups are in the L1, one group to a 256-bit beat, line ``4g + j`` in beat
 bits ``64j + 63`` to ``64j``.
 
@@ -355,7 +361,8 @@ on the same lane is free.
 
 A config op takes effect only after every op accepted before it has
 completed in its slice, and every op accepted after it takes effect after
-it. While it waits, and until it is answered, no op lane accepts an op.
+it. ``op<n>_ready`` is 0 from the edge at which a config op is taken, and
+rises again at the edge after its answer is taken unless the lane is full.
 
 Configuration registers
 -----------------------
@@ -388,7 +395,8 @@ at least one of value bits ``NUM_SLICES - 1``:0 is 1. Enabling a slice is
 always allowed. A refused write changes nothing. In each case the answer is
 CONFIG, with bit 0 telling whether the write was done and bits 10:3 at 0.
 Value bits above ``NUM_SLICES - 1`` of a slice-enable write are ignored, so
-a write of 0x100 is refused like a write of 0.
+a write of 0x100 is refused like a write of 0. Value bits 34:15 of a
+width-table write are ignored.
 
 Releases 1.3 and earlier lack the second condition. They do a slice-enable
 write of all zeros whenever every slice is idle, and answer it with bit 0 at
@@ -438,9 +446,8 @@ are 3 in both cases. A read never changes a register.
      - none
      - refused, 0
 
-A read is sequenced as a write is. It waits until every op accepted before
-it has completed, the op lanes are held until its answer leaves, and it
-returns the registers as every earlier config op left them. Spill base bits
+A read is sequenced as a write is (see `Ordering`_), so it returns the
+registers as every earlier config op left them. Spill base bits
 4:0 are always 0 and are not in the word. Config ops accepted in the same
 cycle on two lanes take effect lower lane first, one at a time, each
 answered on its own lane. A read on lane 0 and a write on lane 1 accepted
@@ -484,7 +491,8 @@ the L1, 256 groups of 32 bytes.
 The tags of all outstanding requests are distinct. Each slice has at most
 two spill writes outstanding, and the refill reorder queue has eight entries,
 so at most 24 requests are outstanding. Refill beats return to each slice in
-the order of its reads, whatever order the L1 answers in.
+the order of its reads, whatever order the L1 answers in. A refill of two
+groups reads group ``s - 1`` first, then group ``s - 2``.
 
 Core reset and the L1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -516,8 +524,8 @@ No signal passes between ``bus_clk`` and ``clk``.
 Latency and throughput
 ----------------------
 
-A pop that needs no refill, on an idle block, raises ``rsp<n>_valid`` 9
-cycles after the cycle in which its op was accepted (the limit is 10). Each
+A pop that needs no refill, on an idle block, can be answered at the ninth
+``clk`` edge after the edge at which it was taken (the limit is 10). Each
 slice takes one op a cycle, including a run of ops on one ray, and gives one
 answer a cycle. Only the stalls listed in the specification (section
 Slice pipeline) slow a slice.

@@ -314,8 +314,9 @@ Configuration
 -------------
 
 A config op takes effect only after every op accepted before it has
-completed, and the op lanes are held until it is answered. The decoder knows
-this from each slice's ``quiet`` flag, which is 0 from the cycle after an op
+completed, and the interface's section "Ordering" gives when the op lanes
+close and open again. The decoder knows that the ops have completed from
+each slice's ``quiet`` flag, which is 0 from the cycle after an op
 reaches the slice until its answer has left, and during a spill or refill.
 Because the flag is registered and the op crosses a registered boundary, the
 decoder waits until every request queue and boundary register is empty and
@@ -324,30 +325,26 @@ the RTL a slice counts as drained when its queue and boundary register are
 empty, no op has crossed for three cycles, and a registered copy of its
 ``quiet`` is 1, and every slice must show this for four cycles in a row.
 Only then are the ``all_idle`` flags current, and the refusal rules are
-applied to them. The op lanes close on the edge after a config is accepted
-and open again two edges after its answer leaves the response port. Without this wait, a resume still inside a slice is missed: the
-slice would be disabled with an active ray in it.
+applied to them. Without this wait, a resume still inside a slice is
+missed: the slice would be disabled with an active ray in it.
 
 A config op with target 3 reads the registers back, one byte a read, as the
 interface's sections on the configuration registers and the response format
-give it. The registers read as one 53-bit word (width table in bits 14:0,
-spill base bits 34:5 in bits 44:15, slice enables in bits 52:45), value
-bits 2:0 select the byte, and the answer carries it in bits 10:3 with the
-done bit set. Select 7 is refused with the done bit clear. A read waits for
-the slices to drain as a write does, so it returns the registers as the
-next op will see them. The decoder already holds the op's target and value,
-so the read needs no new register, only a byte select in the decoder and
-a term in each response lane's data select. The check of a write and the
-write enables are those of release 1.1, which take target 3 as never
-allowed for a write.
+give it. A read waits for the slices to drain as a write does, so it
+returns the registers as the next op will see them. The decoder already
+holds the op's target and value, so the read needs no new register, only a
+byte select in the decoder and a term in each response lane's data select.
+The write check (``allowed``) is 0 for target 3, and for target 2 it holds
+the slice-enable guard (section "Slice-enable guard"). Every register's
+write enable comes from it, so a read writes nothing.
 
 Latency and throughput
 ----------------------
 
 A pop without refill passes the op skid register, the slice request queue,
 stages I, C, R, E and W, the receive buffer and arbiter of the response
-crossbar, and the response skid register. That is 9 cycles from the
-handshake on ``op<n>`` to ``rsp<n>_valid``, one under the limit of 10.
+crossbar, and the response skid register. These nine registers give the
+pop latency of the interface's section "Latency and throughput".
 
 With four lanes and eight slices, an op meets another op for the same slice
 in about a third of the cycles, and the request queue takes two ops a cycle
@@ -355,6 +352,24 @@ to absorb that. A slice takes one op a cycle and sends one answer a cycle:
 the receive buffer in the response crossbar covers the round trip of the
 registered ``rsp_ready``, so a run of pops on one ray is not halved. The
 target is 3.0 ops a cycle on the testbench's traversal workload.
+
+The traversal workload is the top testbench's run ``test=workload``. Each
+op lane offers an op in every cycle and uses its own quarter of the 512
+rays, one picked at random for each op (lane ``l`` takes local rays ``l``,
+``l + 4`` and so on up to ``l + 60`` of every slice). An idle ray is
+resumed with a budget of 30 to 300 ops and a target depth of 1 to 16
+entries, or 40 to 120 for 3% of the rays. An active ray is then pushed in
+65% of its ops below its target depth and 35% above it, and popped
+otherwise, with two pushes in five a ``push2`` and the width codes 0 to 3
+drawn 50:25:15:10. It is suspended in 2% of its ops and resumed by the next
+op that picks it, and once its budget is spent it is popped until its stack
+is empty. Each response lane is ready in 92% of the cycles. The L1 model
+is ready for a request in 90% of the cycles and answers each one after
+a random wait of 6 to 30 cycles, in any order, with an answer offered in
+90% of the cycles that have one due. After 500 cycles the testbench counts
+the ops accepted over 20,000 cycles and prints the rate as ``FIGURE
+ops_per_cycle``. The README's figure comes from sign-off's run of this
+test with eight slices.
 
 Timing
 ------
@@ -482,11 +497,11 @@ data register is fixed at a height of its own by bit: the merge gates 6 to
 registers over the middle third. Each bus stage's fence holds the gates in
 front of its registers, and the grid's stacks from M3 to M8 are two cuts
 tall, so that a clock trunk on M6 finds its tracks beside them. The
-reorder queue's clock gates are fixed at their registers' centre before
-the second global placement, and the placer's routability pass aims at
-80% of the routing capacity. Global routing then leaves no gcell edge over
-the adjusted capacity on the flow's placement draw after the repair, and
-two or three on other draws, each with free tracks.
+placer's routability pass aims at 85% of the routing capacity, and the
+reorder queue's clock gates stand as section "Clocks, power and layers"
+gives. Global routing then leaves no gcell edge over the adjusted capacity
+on the flow's placement draw after the repair, and one or more on some
+other draws (run record "Power recovery").
 
 The op and response ports are on the south edge and the L1 port on the
 north edge, all on M7, and the bus on M4 at the west and east ends of the
@@ -686,11 +701,12 @@ register). Every output port of the slice is driven by a ``BUFx3`` at
 least, which later repair keeps, because the top sees the slice only
 through its timing views, and weaker drivers cost the top's repair area.
 
-At the top, the reorder queue's gates are copied by band (see "Clocks,
-power and layers"), and the placer's routability pass aims at 85% of the
-routing capacity. Release 1.5's figures, from its closing run, stand in the
-README's table of targets and in the run record "Release 1.5". They rest
-on typical-only SRAM views, so they are estimates.
+At the top, the reorder queue's gates are copied for each window of their
+registers (section "Clocks, power and layers"), and the placer's routability
+aim is the one that section "Floorplan" gives. Release 1.5's figures, from
+its closing run, stand in the README's table of targets and in the run
+record "Release 1.5". They rest on typical-only SRAM views, so they are
+estimates.
 
 Test
 ----
@@ -996,22 +1012,40 @@ its polarity. It stays under 1.5 times the sign-off configuration's planned
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1630f83, the last change to ``rtl/``. It came
-from the placed top's worst paths, as did the commit before it, and the
-slice's last change (commit 8394321) came from a four-state bench failure.
-Coverage of lines and branches passes at both levels and runs in CI from
-the freeze on. A later RTL change needs a reason from a report, a review or
-a failing test, named in its commit.
+The RTL was frozen at commit 1630f83. It came from the placed top's worst
+paths, as did the commit before it, and the slice's last change before the
+freeze (commit 8394321) came from a four-state bench failure. Coverage of
+lines and branches passes at both levels and runs in CI from the freeze on.
+A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 
-The one change since the freeze is the configuration read-back, the
-functional change of release 1.2. It first stood as patches applied to a
-copy of the sources, and release 1.3 carries it in the RTL and the
-testbench. Its target constant stands in the decoder rather than the
-package, which the slice reads too, so the slice's sources are as released
-and the slice is rebuilt byte for byte: ``make signoff`` compares its final
-DEF, GDS, netlist, SPEF and views with release 1.2's digests
-(``signoff/tsc_slice_release_1.2.sha256``; the GDS dates and the SPEF's
-date line are left out of the digest, because the writers stamp them).
+Three functional changes have gone in since, each for a release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Release
+     - Change
+   * - e23088b
+     - 1.3
+     - the configuration read-back of release 1.2, until then patches on a
+       copy of the sources
+   * - 3be1cf1
+     - 1.5
+     - the slice-enable guard, release 1.4's metal-only fix, in the
+       decoder's write rule
+   * - a60169d
+     - 1.5
+     - a clock gate on each of the slice's macro clock pins (section
+       "Power")
+
+The RTL of release 1.5 (commit a60169d) is the present freeze point, and
+later commits to ``rtl/`` change comments only. Every rebuild is held to
+the release: ``make signoff`` compares both levels' final DEF, GDS and database with release 1.5's digests
+(``signoff/release_1.5.sha256``; GDS dates are left out of the digest,
+because the writer stamps them), and the slice's LEF with the digest of the
+released abstract (``signoff/tsc_slice_lef.sha256``).
 
 The outlines at the freeze, as measured on the routed layouts:
 
@@ -1149,115 +1183,22 @@ records them, and ``make top-check-pins`` compares the new top's LEF with it.
 Slice-enable guard
 ------------------
 
-Release 1.4 refuses a slice-enable write whose value bits 7:0 are all 0, as
-the interface's section "Configuration registers" gives it. Release 1.3 did
-that write whenever every slice was idle. The fix is made in metal and vias
-alone on release 1.3's top, whose base layers have gone into the SoC's
-masks: rtl/, tb/ and the flow's scripts stay those of release 1.3, so that
-make rebuilds its top as the fix's start, and the fix lives in
-``eco/enable_guard/``.
+The decoder refuses a slice-enable write whose value bits
+``NUM_SLICES - 1``:0 are all 0, as the interface's section "Configuration
+registers" gives it, because from such a write on every op would be
+dropped and every pop answered ERROR. The guard is one term of the write
+rule: for target 2, ``allowed`` is ``disable_legal`` and the OR of those
+value bits (``enable_any``). The top's testbench checks it in
+``test=enable_guard``: writes of 0 and 0x100 with every slice idle are
+refused and the enables read back unchanged, a write that leaves one slice
+enabled is done, and a spill-base write whose value bits 7:0 are 0 is
+still done. The top's sign-off configuration has a fault that takes the
+term out, and the testbench must fail on it.
 
-The RTL change is one term in the decoder's write rule (``rtl.patch``): a
-slice-enable write is allowed only if ``disable_legal`` holds and one of
-value bits 7:0 is 1. In the netlist the rule is one net, the output of a
-``NAND2x2`` that serves every target, and it reaches the enable registers
-through the A2 input of their load gate and the done bit through both B
-inputs of an ``AO32x2``. The patch gives those three pins the AND of the rule
-with "not a slice-enable write with value bits 7:0 at 0", and leaves the
-rule's loads for the other targets as they are:
-
-.. code-block:: text
-
-   allow = allowed & ~(target == 2 & value[7:0] == 0)
-
-Fourteen spare cells of the two groups nearest the decoder make it, and no
-cell is added, removed, moved or resized:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Cells
-     - Function
-   * - ``spare_c05``, 17 um below the decoder
-     - ``nand_0``, ``nand_1``, ``aoi_0``, ``oai_0``, ``nor_0``, ``nor_1``,
-       ``andor_0``, ``buf_0``
-     - value bits 7:0 all 0, from the registers' QN pairs (the AOI21 and
-       OAI21 with one input tied low serve as NAND2), sent north on a
-       ``BUFx2``
-   * - ``spare_c05``
-     - ``inv_0``, ``buf_1``
-     - the write rule, inverted and sent north
-   * - ``spare_c17``, 27 um above the decoder
-     - ``inv_0``, ``nor_0``, ``aoi_0``, ``buf_0``
-     - target 2 from the target registers' buffers, the AOI21 of
-       ``allow``, and the ``BUFx2`` that drives the three pins
-
-Left free are one inverter, the XOR2 and both flops of c05, and both
-NAND2, one NOR2, the XOR2, AO21, OAI21, one inverter, one ``BUFx2`` and both
-flops of c17. The other 26 groups are whole.
-
-The patch is a table (``patch.txt``): each line moves one pin from a net to
-another, so it names every net that the fix taps, cuts or unties, the tie
-nets of the two groups included, 27 nets in all. The ECO's stages
-(``eco.mk``) check the rebuilt start against release 1.3's digests, route
-the patch alone in a scratch session from the start's DEF, with every
-other net held as special wire and M5 as the top routing layer, splice the
-routed nets into the start's DEF, and write the final database, netlist,
-parasitics and GDS. A tapped net keeps its wiring and gains a branch: the
-branches are routed first, with the new nets waiting, and the new, cut and
-untied nets then route with the tapped nets held. The splice fails if a
-tapped net lost any piece of its wiring or if a net of the patch has wire
-above M5, and the final database must write the spliced DEF again.
-
-Slew binds, since the fix cannot repair. The leg limits come from the slow
-Liberty tables at the flow's 59.5 ps aim and 0.2 fF of wire a micron, the
-figure of the fix's long M5 legs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Driver
-     - Load at 59.5 ps
-     - Wire with one input
-   * - ``NAND2x1``, ``OAI21x1``, ``AOI21x1``
-     - 4.1 to 4.3 fF
-     - 16 to 17 um
-   * - ``NOR2x1``, ``INVx1``, ``AO21x1``
-     - 4.6 to 4.7 fF
-     - 18 to 19 um
-   * - ``BUFx2``
-     - 9.5 fF
-     - 43 um
-   * - ``SDFHx1`` QN
-     - 3.9 fF
-     - 15 um
-   * - ``SDFHx2`` QN
-     - 7.0 fF
-     - 30 um
-
-Every leg between a group and the decoder, 17 um or more, is therefore
-driven by a ``BUFx2`` spare, by the ``SDFHx2`` QN of value bits 0 and 1, or
-by the buffers of the other value bits and of the target registers, whose
-own nets have room where the ``SDFHx1`` QN has not. The x1 spares drive
-only wires inside their group. The two legs between the groups, 46 to
-47 um, stand just over the ``BUFx2`` figure, and the run record gives each
-leg's slew.
-
-Only M1 to M5 and V1 to V4 may change. The fixed top's configuration
-(``signoff/tsc_top_enable_guard.toml``) keeps base layers, ports, pins, pin
-order, outline and the clock tree, names M6 to M9 and V5 to V8 as unchanged
-layers, and bounds the cells added, removed, resized and moved at 0 and the
-nets rerouted at 27. The project's checks compare every clock net's wiring
-with the start's, list the changed masks from a layer-by-layer comparison
-of the two GDS files, and require the fixed top's abstract to equal
-release 1.3's.
-
-In release 1.4's closing run the changed masks were M1, V1, M2, V2, M3, V3,
-M4, V4 and M5, and the worst signal edge of the fixed top was 64.8 ps at
-SS, at the end of the leg from c05 to c17.
-
-A later fix still has 26 whole groups, every cell of the spine within
-45.3 um of one of them, and the free cells of c05 and c17. The clock-tree
-pins keep their 2 ps margin under the 40 ps limit, since the fix moved no
-clock wire.
+Release 1.4 made the same change in metal and vias alone on release 1.3's
+top, with fourteen spare cells of two groups. Its patches, netlist patch
+and scripts stay in ``eco/enable_guard/`` as the procedure for a later
+metal-only fix, outside ``make signoff`` and CI, and run from release 1.4's
+commit, which the README names. The run record "Slice-enable guard as a
+metal-only fix" gives its trials and figures. From release 1.5 on the
+guard is part of the base logic, and every spare group is whole.
