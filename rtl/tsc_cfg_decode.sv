@@ -57,8 +57,8 @@ module tsc_cfg_decode
   logic        allowed;
 
   // Config target 3 reads the registers back (interface, "Configuration
-  // registers"). The constant stands here rather than in the package, which
-  // the slice reads too, so that the slice's sources stay as released.
+  // registers"). Only the decoder uses the read target, so the constant
+  // stands here rather than in the package, which the slice reads too.
   localparam logic [1:0] CFG_READ = 2'd3;
   logic        read_legal;
   logic [55:0] read_word;
