@@ -622,7 +622,8 @@ keeps their edges under the 38 ps of the base layers' margin whatever
 wires run beside them.
 
 The insertion delay through the hierarchy must stay within 595 ps to every
-flop and the skew within 100 ps per domain, both read with the sign-off
+sink of a clock, the flops and the macros' clock pins alike, and the skew
+over those sinks within 100 ps per domain, both read with the sign-off
 derates. The trees are built to about 320 ps at the top and 190 ps in a
 slice, 510 ps in all, which reads about 562 ps with the 1.1025 cell derate
 and leaves 33 ps. The skew is split as 40 ps inside a slice and 60 ps

@@ -93,18 +93,37 @@ if {$bare || $partial} {
   check_pass "every loaded net annotated"
 }
 
-# Take the late arrival of the rising edge at every flop's clock pin, with the
-# constraints' derates, and group it by clock and by level.
+# Take the late arrival of the rising edge at every sink of each clock,
+# flops and macro clock pins alike, with the constraints' derates, and group
+# it by clock and by level. A macro's write clock has timing checks but no
+# clock-to-output arc, so it is not a register clock and is found by its
+# Liberty clock flag. A clock pin that is neither a sink nor a clock gate's
+# input fails the check.
 set report [open $report_path w]
-puts $report "# flat insertion delay, $label: clock pin, clock, level, late and early arrival in ps"
+puts $report "# flat insertion delay, $label: clock pin, kind, clock, level, late and early arrival in ps"
 set arrivals {}
 set unread 0
-set macros 0
+set counts [dict create flop 0 macro 0 gate 0 other 0]
+set candidates [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  set name [get_full_name $pin]
+  dict set candidates [get_full_name $pin] $pin
+}
+foreach pin [get_pins -hierarchical -filter "is_clock == 1" *] {
+  dict set candidates [get_full_name $pin] $pin
+}
+foreach name [lsort [dict keys $candidates]] {
+  set pin [dict get $candidates $name]
   set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
   if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
-    incr macros
+    set kind macro
+  } elseif {[get_property $cell is_clock_gate]} {
+    dict incr counts gate
+    continue
+  } elseif {[get_property $pin is_register_clock]} {
+    set kind flop
+  } else {
+    dict incr counts other
+    if {[dict get $counts other] <= 5} { check_info "clock pin of unknown kind: $name ([get_name $cell])" }
     continue
   }
   set clocks [get_property $pin clocks]
@@ -125,33 +144,46 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     if {$unread <= 5} { check_info "no arrival at $name" }
     continue
   }
-  puts $report [format "%s\t%s\t%s\t%.2f\t%.2f" $name $clock $level $late $early]
-  dict lappend arrivals $clock $late
-  dict lappend arrivals "$clock $level" $late
+  dict incr counts $kind
+  puts $report [format "%s\t%s\t%s\t%s\t%.2f\t%.2f" $name $kind $clock $level $late $early]
+  dict lappend arrivals $clock [list $late $name]
+  dict lappend arrivals "$clock $level" [list $late $name]
+  dict lappend arrivals "$clock $kind" [list $late $name]
 }
 close $report
-check_info "$macros macro clock pins left out"
+check_info "[dict get $counts flop] flop and [dict get $counts macro] macro clock pins, [dict get $counts gate] clock gate inputs left to the tree"
+if {[dict get $counts macro] != [check_env CHECK_MACRO_PINS]} {
+  check_fail "[dict get $counts macro] macro clock pins found, [check_env CHECK_MACRO_PINS] expected"
+}
+if {[dict get $counts other]} {
+  check_fail "[dict get $counts other] clock pins neither a sink nor a clock gate's input"
+}
 if {$unread} {
-  check_fail "$unread flop clock pins without one clock and an arrival"
+  check_fail "$unread clock sinks without one clock and an arrival"
 }
 if {[dict size $arrivals] == 0} {
-  check_abort "no flop clock pins found"
+  check_abort "no clock sinks found"
 }
 
-# Judge insertion and skew per clock, and show each level's share. The skew
-# is the spread of the late arrivals over the clock's flops.
+# Judge insertion and skew per clock over all its sinks, and show each
+# level's and each kind's share. The skew is the spread of the late arrivals.
 set domains [lsort -unique [lmap key [dict keys $arrivals] { lindex $key 0 }]]
 foreach clock $domains {
   foreach key [lsort [dict keys $arrivals "$clock *"]] {
-    set values [dict get $arrivals $key]
-    check_info [format "%-24s %6d flops, arrival %6.1f to %6.1f ps" [lindex $key 1] [llength $values] \
-      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    set sinks [lsort -real -index 0 [dict get $arrivals $key]]
+    check_info [format "%-24s %6d sinks, arrival %6.1f to %6.1f ps" [lindex $key 1] [llength $sinks] \
+      [lindex $sinks 0 0] [lindex $sinks end 0]]
   }
-  set values [dict get $arrivals $clock]
-  set latest [tcl::mathfunc::max {*}$values]
-  set skew [expr {$latest - [tcl::mathfunc::min {*}$values]}]
-  set line [format "%s %s: %d flops, insertion at most %.1f ps (limit %s), skew %.1f ps (limit %s)" \
-    $clock $label [llength $values] $latest $insertion_limit $skew $skew_limit]
+  set sinks [lsort -real -index 0 [dict get $arrivals $clock]]
+  set macro_count 0
+  if {[dict exists $arrivals "$clock macro"]} {
+    set macro_count [llength [dict get $arrivals "$clock macro"]]
+  }
+  set latest [lindex $sinks end 0]
+  set skew [expr {$latest - [lindex $sinks 0 0]}]
+  set line [format "%s %s: %d sinks (%d macro clock pins), insertion at most %.1f ps at %s (limit %s), skew %.1f ps from %s (limit %s)" \
+    $clock $label [llength $sinks] $macro_count $latest [lindex $sinks end 1] $insertion_limit \
+    $skew [lindex $sinks 0 1] $skew_limit]
   if {$latest > $insertion_limit || $skew > $skew_limit} {
     check_fail $line
   } else {

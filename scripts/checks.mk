@@ -135,7 +135,13 @@ check-clock-slew-test: $(CHECKS)/bad/heavy_clock.spef
 
 flat_settings = CHECK_LIBS="$(call corner_libs,$(2))" CHECK_MODE=$(1) CHECK_CORNER=$(2) \
   CHECK_INSERTION_PS=$(INSERTION_PS) CHECK_SKEW_PS=$(SKEW_PS) CHECK_REPORT=$(CHECKS)/$(3)/flat_$(1)_$(2).txt \
-  CHECK_SDC=$(PROJECT_DIR)/constraints/$(3)_$(1).sdc CHECK_TOP=$(3)
+  CHECK_SDC=$(PROJECT_DIR)/constraints/$(3)_$(1).sdc CHECK_TOP=$(3) \
+  CHECK_MACRO_PINS=$($(3)_MACRO_CLOCK_PINS)
+
+# Each slice has six macro clock pins: four banks and the context macro's
+# read and write clocks.
+tsc_slice_MACRO_CLOCK_PINS := 6
+tsc_top_MACRO_CLOCK_PINS := 48
 
 # the slice alone, which holds the share of the tree that is the slice's
 slice-check-flat-timing:
@@ -150,10 +156,21 @@ top-check-flat-timing:
 	  CHECK_BLOCK=tsc_slice CHECK_BLOCK_COPIES=8 CHECK_BLOCK_SPEF=$(SLICE_SPEF),check_flat_timing.tcl)))
 	$(call check_verdict,$(CHECKS)/tsc_top/flat_*.log)
 
-# The check must fail on the same heavy leaf net, whose flops then come late.
-check-flat-timing-test: $(CHECKS)/bad/heavy_clock.spef
+# The check must fail on the same heavy leaf net, whose flops then come late,
+# and on a heavy clock net of one bank, whose macro clock pin alone is late.
+BAD_MACRO_CLOCK_NET := clock_macro_net_2
+$(CHECKS)/bad/heavy_macro_clock.spef: $(SLICE_SPEF)
+	@mkdir -p $(@D)
+	awk -v net=$(BAD_MACRO_CLOCK_NET) '$$2 == net && /^\*[0-9]+ / {id = $$1} \
+	  /^\*D_NET / {inside = ($$2 == id)} /^\*(CAP|RES)$$/ {section = 1} /^\*END/ {inside = 0; section = 0} \
+	  inside && section && NF >= 3 {$$NF = $$NF * 50} 1' $< > $@
+
+check-flat-timing-test: $(CHECKS)/bad/heavy_clock.spef $(CHECKS)/bad/heavy_macro_clock.spef
 	$(call run_check_bad,$(CHECKS)/bad/flat_timing.log,$(call flat_settings,func,slow,tsc_slice) \
 	  CHECK_REPORT=$(CHECKS)/bad/flat_timing.txt CHECK_NETLISTS=$(SLICE_NETLIST) CHECK_SPEF=$<,check_flat_timing.tcl,FAIL clk func slow: .* skew)
+	$(call run_check_bad,$(CHECKS)/bad/flat_timing_macro.log,$(call flat_settings,func,slow,tsc_slice) \
+	  CHECK_REPORT=$(CHECKS)/bad/flat_timing_macro.txt CHECK_NETLISTS=$(SLICE_NETLIST) \
+	  CHECK_SPEF=$(CHECKS)/bad/heavy_macro_clock.spef,check_flat_timing.tcl,FAIL clk func slow: .* at u_line_banks.g_bank.0..u_bank.u_macro/clk )
 
 # ---------------------------------------------------------------------------
 # utilization, channels, SLVT share and hold buffers
