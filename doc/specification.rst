@@ -359,8 +359,8 @@ rays, one picked at random for each op (lane ``l`` takes local rays ``l``,
 ``l + 4`` and so on up to ``l + 60`` of every slice). An idle ray is
 resumed with a budget of 30 to 300 ops and a target depth of 1 to 16
 entries, or 40 to 120 for 3% of the rays. An active ray is then pushed in
-65% of its ops below its target depth and 35% above it, and popped
-otherwise, with two pushes in five a ``push2`` and the width codes 0 to 3
+65% of its ops while its stack is below the target depth and in 35% once
+it is not, and popped otherwise, with two pushes in five a ``push2`` and the width codes 0 to 3
 drawn 50:25:15:10. It is suspended in 2% of its ops and resumed by the next
 op that picks it, and once its budget is spent it is popped until its stack
 is empty. Each response lane is ready in 92% of the cycles. The L1 model
