@@ -149,12 +149,14 @@ sign-off bars, into ``tsc_top_budgets.txt``, read from the constraints and
 the sign-off configuration.
 
 To place your registers against these budgets you need the block's own
-insertion delay. In the closing run of release 1.5 the late clock arrival
-at the registers of ``clk``, slices included, was 426.6 to 474.3 ps after
-the pin at SS and 254.9 to 285.4 ps at FF, and at those of ``bus_clk``
-324.7 to 329.9 ps and 205.5 to 212.1 ps, with the
-sign-off derates and a ``BUFx4_ASAP7_75t_L`` driving each clock pin (the
-project's flat-timing check). The slice's Liberty views give its clock
+insertion delay. On release 1.5's layouts the late clock arrival at the
+sinks of ``clk``, slices included, was 426.6 to 474.3 ps after the pin at
+SS and 254.8 to 285.4 ps at FF, with the 48 macro clock pins inside that
+spread (434.0 to 454.4 ps and 266.6 to 279.2 ps), and at the registers of
+``bus_clk`` 324.8 to 329.9 ps and 205.5 to 212.1 ps. These figures come
+from the project's flat-timing check, with the sign-off derates and a
+``BUFx4_ASAP7_75t_L`` driving each clock pin (run record "Insertion delay
+and skew at every clock sink"). The slice's Liberty views give its clock
 tree paths with the sign-off derates, within 0.6 ps of flat timing. The
 top's cover its own registers only (see `What the views estimate`_).
 

@@ -588,6 +588,25 @@ named there give the causes and fixes.
      - 0
      - 11,552.7 (sign-off, cells)
      - "Release 1.5"
+   * - closing run on 5d2ea3c, slice (every clock sink)
+     - routed, SIGNOFF PASS, equal to release 1.5's digests
+     - +19.0 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 3,183.6 (sign-off, cells)
+     - "Insertion delay and skew at every clock sink"
+   * - closing run on 5d2ea3c, top (every clock sink)
+     - routed, SIGNOFF PASS, equal to release 1.5's digests, every project
+       check passes
+     - +51.7 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0
+     - 11,552.7 (sign-off, cells)
+     - "Insertion delay and skew at every clock sink"
 
 ``signoff.csv`` holds the figures that sign-off's record check compares,
 written by ``signoff run --record``.
