@@ -22,8 +22,8 @@ the check, and so does a macro pin count other than 6 in the slice and 48
 at the top. The verdict names the latest sink and the earliest one, and
 the log gives the arrival range of each level and of the macro pins.
 
-A new must-fail case loads bank 0's clock net (``clock_macro_net_2``, a
-``BUFx12f`` to the bank's clock pin) fifty times over in the slice's
+A new must-fail case loads bank 0's clock net (``clock_macro_net_2``, from the
+bank's own ``BUFx16f`` clock buffer to its clock pin) fifty times over in the slice's
 parasitics. The check fails on it, with the bank's pin as the latest sink:
 
 .. code-block:: text
